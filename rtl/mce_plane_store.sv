@@ -1,0 +1,189 @@
+module mce_plane_store (
+  input  logic         clk,
+  input  logic         core_rst_n,
+
+  input  logic         plane_wr_valid,
+  output logic         plane_wr_ready,
+  input  logic [1:0]   plane_wr_slot,
+  input  logic [3:0]   plane_wr_block,
+  input  logic [111:0] plane_wr_plane,
+  input  logic         plane_wr_coded,
+
+  input  logic         cand_read,
+  input  logic [1:0]   cand_slot,
+  input  logic [3:0]   cand_block,
+  output logic [15:0]  plane_written,
+
+  output logic         north_cand_valid,
+  output logic [111:0] north_cand_plane,
+  output logic         east_cand_valid,
+  output logic [111:0] east_cand_plane
+);
+
+  // write buffer
+  logic         buffer_full  [2];
+  logic [1:0]   buffer_slot  [2];
+  logic [3:0]   buffer_block [2];
+  logic [111:0] buffer_plane [2];
+  logic         buffer_coded [2];
+  logic         push_index;
+  logic         pop_index;
+  logic         push;
+  logic         pop;
+  logic [5:0]   pop_entry;
+
+  // cycle-0 registers beside each plane SRAM
+  logic         plane_ce    [4];
+  logic         plane_we    [4];
+  logic [5:0]   plane_addr  [4];
+  logic [27:0]  plane_wdata [4];
+  logic [27:0]  rd_out      [4];
+
+  logic [63:0]  entry_valid;
+  logic         cand_tag_valid_0;
+  logic         cand_tag_odd_0;
+  logic         cand_tag_plane_0;
+  logic         cand_tag_valid_1;
+  logic         cand_tag_odd_1;
+  logic         cand_tag_plane_1;
+  logic [111:0] cand_rows;
+
+  assign plane_wr_ready = !buffer_full[push_index];
+  assign push           = plane_wr_valid & plane_wr_ready;
+
+  // writes take every cycle that no candidate read needs
+  assign pop       = buffer_full[pop_index] & !cand_read;
+  assign pop_entry = {buffer_slot[pop_index], buffer_block[pop_index]};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      buffer_full[0] <= 1'b0;
+      buffer_full[1] <= 1'b0;
+      push_index     <= 1'b0;
+      pop_index      <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (push & (push_index == 1'(e))) begin
+          buffer_full[e] <= 1'b1;
+        end else if (pop & (pop_index == 1'(e))) begin
+          buffer_full[e] <= 1'b0;
+        end
+      end
+      if (push) begin
+        push_index <= !push_index;
+      end
+      if (pop) begin
+        pop_index <= !pop_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (push & (push_index == 1'(e))) begin
+        buffer_slot[e]  <= plane_wr_slot;
+        buffer_block[e] <= plane_wr_block;
+        buffer_plane[e] <= plane_wr_plane;
+        buffer_coded[e] <= plane_wr_coded;
+      end
+    end
+  end
+
+  // a raw block only clears its valid bit
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!core_rst_n) begin
+        plane_ce[c] <= 1'b0;
+        plane_we[c] <= 1'b0;
+      end else begin
+        plane_ce[c] <= cand_read | (pop & buffer_coded[pop_index]);
+        plane_we[c] <= !cand_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (cand_read) begin
+        plane_addr[c] <= {cand_slot, cand_block};
+      end else if (pop) begin
+        plane_addr[c]  <= pop_entry;
+        plane_wdata[c] <= buffer_plane[pop_index][28*c +: 28];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    mce_sram_plane u_sram (
+      .clk   (clk),
+      .ce    (plane_ce[c]),
+      .we    (plane_we[c]),
+      .addr  (plane_addr[c]),
+      .wdata (plane_wdata[c]),
+      .rdata (rd_out[c])
+    );
+  end
+
+  // valid bits and the count of written tiles per block, kept as its parity
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_valid   <= 64'd0;
+      plane_written <= 16'd0;
+    end else if (pop) begin
+      entry_valid[pop_entry]                <= buffer_coded[pop_index];
+      plane_written[buffer_block[pop_index]] <= !plane_written[buffer_block[pop_index]];
+    end
+  end
+
+  // candidate tags follow the read
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cand_tag_valid_0 <= 1'b0;
+      cand_tag_valid_1 <= 1'b0;
+    end else begin
+      cand_tag_valid_0 <= cand_read;
+      cand_tag_valid_1 <= cand_tag_valid_0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_read) begin
+      cand_tag_odd_0   <= cand_block[0];
+      cand_tag_plane_0 <= entry_valid[{cand_slot, cand_block}];
+    end
+    if (cand_tag_valid_0) begin
+      cand_tag_odd_1   <= cand_tag_odd_0;
+      cand_tag_plane_1 <= cand_tag_plane_0;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      cand_rows[28*c +: 28] = rd_out[c];
+    end
+  end
+
+  // candidate registers, even blocks north and odd blocks east
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      north_cand_valid <= 1'b0;
+      east_cand_valid  <= 1'b0;
+    end else if (cand_tag_valid_1) begin
+      if (cand_tag_odd_1) begin
+        east_cand_valid <= cand_tag_plane_1;
+      end else begin
+        north_cand_valid <= cand_tag_plane_1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_tag_valid_1 & !cand_tag_odd_1) begin
+      north_cand_plane <= cand_rows;
+    end
+    if (cand_tag_valid_1 & cand_tag_odd_1) begin
+      east_cand_plane <= cand_rows;
+    end
+  end
+
+endmodule
