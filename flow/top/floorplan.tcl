@@ -1,0 +1,187 @@
+source [file join [file dirname [info script]] read.tcl]
+read_views
+read_verilog $::env(TOP_NETLIST)
+link_design mce_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# macros of one master, in the order of the last number in their names
+# (bank or channel index of the wrapper that holds them)
+proc macros_of {master} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set index [lindex [regexp -all -inline {[0-9]+} [$inst getName]] end]
+      lappend found [list $index $inst]
+    }
+  }
+  set ordered {}
+  set expected 0
+  foreach entry [lsort -integer -index 0 $found] {
+    lassign $entry index inst
+    if {$index != $expected} {
+      error "$master instances are not numbered 0 to [expr {[llength $found] - 1}]"
+    }
+    lappend ordered $inst
+    incr expected
+  }
+  return $ordered
+}
+
+# edge of the tile that carries its signal pins, south or north in R0
+proc pin_edge {master} {
+  set low 1e9
+  set high -1e9
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+      }
+    }
+  }
+  if {$high <= [$master getHeight] / 2} {
+    return south
+  }
+  if {$low >= [$master getHeight] / 2} {
+    return north
+  }
+  error "[$master getName] has signal pins on more than one edge"
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# sizes
+set tile [$db findMaster mce_tile]
+set tile_width [microns [$tile getWidth]]
+set tile_height [microns [$tile getHeight]]
+set row 0.27
+set site 0.054
+
+# channels between partitions within 12 um, the spines a whole number of
+# rows; the trunk is a whole number of sites and of M5 tracks (0.432 um),
+# so that the tiles right of it keep their pins on track
+set channel_limit 12.0
+set spine [expr {floor($channel_limit / $row) * $row}]
+set trunk [expr {floor($channel_limit / 0.432) * 0.432}]
+
+# the L: north arm, elbow and east arm, with the notch at the origin
+set north_width [expr {2 * $tile_width}]
+set east_width [expr {2 * $tile_width + $trunk}]
+set arm_height [expr {2 * $tile_height + $spine}]
+set die_width [expr {$north_width + $east_width}]
+set die_height [expr {2 * $arm_height}]
+set corner_x $north_width
+set corner_y $arm_height
+set outline [list \
+  $corner_x 0 $die_width 0 $die_width $die_height \
+  0 $die_height 0 $corner_y $corner_x $corner_y]
+
+initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+source $::env(KIT_TRACKS)
+
+# tiles
+# Partitions 2k and 2k+1 take mirror places about the L's diagonal, so each
+# pair is the same distance from the staging banks.
+set orient [dict create]
+if {[pin_edge $tile] eq "south"} {
+  dict set orient above R0
+  dict set orient below MX
+} else {
+  dict set orient above MX
+  dict set orient below R0
+}
+set north_spine [expr {$corner_y + $tile_height}]
+set east_spine $tile_height
+set east_right [expr {$corner_x + $tile_width + $trunk}]
+set places [list \
+  0 $tile_width $corner_y below \
+  2 0 $corner_y below \
+  4 $tile_width [expr {$north_spine + $spine}] above \
+  6 0 [expr {$north_spine + $spine}] above \
+  1 $corner_x [expr {$east_spine + $spine}] above \
+  3 $corner_x 0 below \
+  5 $east_right [expr {$east_spine + $spine}] above \
+  7 $east_right 0 below]
+foreach {partition x y side} $places {
+  place_fixed [$block findInst u_tile$partition] $x $y [dict get $orient $side]
+}
+
+# staging banks
+# Bank w and bank 4+w take the same word of the beat in the two groups, so
+# they face each other across a channel that holds their shared write data
+# register and the group select of their read data. Words 0 and 1 feed the
+# north arm and sit at the elbow's north-west, words 2 and 3 feed the east
+# arm and sit on its trunk.
+set banks [macros_of fakeram7_64x256]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set bank_channel [expr {round(20.0 / $site) * $site}]
+set quad_width [expr {2 * $bank_width + $bank_channel}]
+
+set trunk_axis [expr {$corner_x + $tile_width + $trunk / 2}]
+set east_left [expr {$trunk_axis - $bank_channel / 2 - $bank_width}]
+set north_left [expr {$corner_x + round(10.8 / $site) * $site}]
+set north_bottom [expr {$die_height - 2 * $bank_height}]
+foreach {word x y} [list \
+    0 $north_left $north_bottom \
+    1 $north_left [expr {$north_bottom + $bank_height}] \
+    2 $east_left $corner_y \
+    3 $east_left [expr {$corner_y + $bank_height}]] {
+  place_fixed [lindex $banks $word] $x $y MY
+  place_fixed [lindex $banks [expr {$word + 4}]] \
+    [expr {$x + $bank_width + $bank_channel}] $y R0
+}
+
+# plane memories, pins toward the packer
+set planes [macros_of fakeram7_64x28]
+set plane_master [[lindex $planes 0] getMaster]
+set plane_height [microns [$plane_master getHeight]]
+set plane_x [expr {$north_left + $quad_width + 2.16}]
+set plane_y [expr {$corner_y + 2 * $bank_height + 4.86}]
+foreach plane $planes {
+  place_fixed $plane $plane_x $plane_y MY
+  set plane_y [expr {$plane_y + $plane_height + 2.16}]
+}
+
+# channel widths as placed
+proc gap {low high} {
+  return [expr {[microns [[$high getBBox] yMin]] - [microns [[$low getBBox] yMax]]}]
+}
+proc side_gap {left right} {
+  return [expr {[microns [[$right getBBox] xMin]] - [microns [[$left getBBox] xMax]]}]
+}
+set channels [list \
+  "north spine" [gap [$block findInst u_tile0] [$block findInst u_tile4]] \
+  "east spine" [gap [$block findInst u_tile3] [$block findInst u_tile1]] \
+  "east trunk" [side_gap [$block findInst u_tile1] [$block findInst u_tile5]]]
+foreach {name width} $channels {
+  puts [format "channel %-12s %.3f um" $name $width]
+  if {$width > $channel_limit} {
+    error "$name is wider than $channel_limit um"
+  }
+}
+
+# rows clear of the macros, and taps
+# Above and below a macro four rows are left out, so that wires can reach
+# the tiles' pins from the spines past the ends of the straps there.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+check_macros {R0 MX MY}
+
+save_stage floorplan

@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] read.tcl]
+read_timing
+read_db $::env(TOP_BUILD)/floorplan.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails, M5 and M6 in the top's own rows, M7 to M9 over everything
+# M8 and M9 carry power only, so they are wide. M7 is at its widest strap,
+# and its pitch sets the drop into the tiles; it also carries the buses over
+# the tiles.
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Vias above M6 are spaced out, because the default arrays break the cut
+# spacing rules of V6 and V8.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# memories, supply pins on M4 under the M5 straps
+define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram7_64x28} \
+  -halo {1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# tiles, supply pins on M6 under the M7 straps
+define_pdn_grid -name tiles -macro -cells mce_tile -halo {1.08 1.08}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Rails and the M5 and M6 straps stay off the tiles, which hold their own
+# M5 and M6 grid and leave M6 between its straps to the top's buses. The
+# blockages hold the grid off and are removed again once it is built.
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mce_tile"} {
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend held [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+pdngen
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
+check_supplies
+save_stage pdn
+
+# drop at the typical corner, memories as the specification gives them and
+# tiles at an estimate until their own runs give their power
+source $::env(KIT_RC)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set tile_watts [expr {$::env(TOP_TILE_MW) / 1000.0}]
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 {set_pdnsim_inst_power -inst [$inst getName] -power 4e-3}
+    fakeram7_64x28 {set_pdnsim_inst_power -inst [$inst getName] -power 1e-3}
+    mce_tile {set_pdnsim_inst_power -inst [$inst getName] -power $tile_watts}
+  }
+}
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage 0.7
+  analyze_power_grid -net $net -voltage_file $::env(TOP_BUILD)/pdn_$net.csv
+}

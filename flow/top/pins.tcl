@@ -1,0 +1,217 @@
+source [file join [file dirname [info script]] read.tcl]
+read_db $::env(TOP_BUILD)/pdn.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc bits {name width {first 0}} {
+  set names {}
+  for {set i $first} {$i < $first + $width} {incr i} {
+    lappend names "$name\[$i\]"
+  }
+  return $names
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# the L, read back from the die outline
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set corner_x 1e9
+set corner_y 1e9
+foreach point [odb::Polygon_getPoints [$block getDieAreaPolygon]] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set corner_x [microns $x]
+    set corner_y [microns $y]
+  }
+}
+if {$corner_x == 1e9} {
+  error "the die has no inner corner"
+}
+set tile_width [microns [[$db findMaster mce_tile] getWidth]]
+
+# supply metal on one layer within a box: the grid's own wires and the
+# supply pins of the macros, as spans along x or y
+proc supply_spans {layer low_x low_y high_x high_y along} {
+  global block
+  set boxes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set place [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orientation [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+            continue
+          }
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          if {$orientation in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          if {$orientation in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          lappend boxes [list [expr {$x0 + [$place xMin]}] [expr {$y0 + [$place yMin]}] \
+                              [expr {$x1 + [$place xMin]}] [expr {$y1 + [$place yMin]}]]
+        }
+      }
+    }
+  }
+  set spans {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 < $low_x || $x0 > $high_x || $y1 < $low_y || $y0 > $high_y} {
+      continue
+    }
+    lappend spans [expr {$along eq "x" ? [list $x0 $x1] : [list $y0 $y1]}]
+  }
+  return $spans
+}
+
+# Lays pins in order along the die edge at a coordinate (x or y), from a
+# start point in one direction, every few tracks of the layer, skipping
+# tracks that supply metal blocks. Inward is +1 or -1 across the edge.
+# Returns where the last pin went, in microns.
+proc lay_pins {pins layer edge position inward start direction spacing} {
+  global block tech dbu
+  set layer_object [$tech findLayer $layer]
+  set wire [$layer_object getWidth]
+  set length [expr {round(0.256 * $dbu)}]
+  # wide straps want more than the least spacing
+  set clearance [expr {round(0.1 * $dbu) + $wire / 2}]
+  set grid [$block findTrackGrid $layer_object]
+  set along [expr {$edge eq "horizontal" ? "x" : "y"}]
+  set tracks [expr {$along eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+
+  # the pins' own strip, and as far into the die again, must be clear
+  set edge_at [expr {round($position * $dbu)}]
+  set body_low [expr {min($edge_at, $edge_at + 2 * $inward * $length)}]
+  set body_high [expr {max($edge_at, $edge_at + 2 * $inward * $length)}]
+  if {$along eq "x"} {
+    set spans [supply_spans $layer -1e12 $body_low 1e12 $body_high x]
+  } else {
+    set spans [supply_spans $layer $body_low -1e12 $body_high 1e12 y]
+  }
+
+  set from [expr {round($start * $dbu)}]
+  set index 0
+  while {$index < [llength $tracks] - 1 && [lindex $tracks $index] < $from} {
+    incr index
+  }
+  if {$direction < 0 && [lindex $tracks $index] > $from} {
+    incr index -1
+  }
+  set centre [expr {($edge_at + $inward * $length / 2.0) / $dbu}]
+  set long [expr {$length * 1.0 / $dbu}]
+  set narrow [expr {$wire * 1.0 / $dbu}]
+  set size [expr {$along eq "x" ? [list $narrow $long] : [list $long $narrow]}]
+  foreach pin $pins {
+    while 1 {
+      set track [lindex $tracks $index]
+      set free 1
+      foreach span $spans {
+        if {$track + $clearance > [lindex $span 0] && $track - $clearance < [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+      incr index $direction
+    }
+    set at [expr {$track * 1.0 / $dbu}]
+    set location [expr {$along eq "x" ? [list $at $centre] : [list $centre $at]}]
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+    incr index [expr {$direction * $spacing}]
+  }
+  return $at
+}
+
+# flush port
+# Words 0 and 1 come in on the notch's top edge and words 2 and 3 on its
+# right edge, both from the inner corner outward, where the clock enters.
+set flush_reach 70.0
+set top_pins [concat clk [bits flush_tag 16] [bits flush_data 512]]
+set right_pins [concat rst_n flush_valid flush_last flush_ready [bits flush_data 512 512]]
+foreach spacing {2 1} {
+  set west_end [lay_pins $top_pins M7 horizontal $corner_y 1 $corner_x -1 $spacing]
+  set south_end [lay_pins $right_pins M6 vertical $corner_x 1 $corner_y -1 $spacing]
+  set reach [expr {max($corner_x - $west_end, $corner_y - $south_end)}]
+  if {$reach <= $flush_reach} {
+    break
+  }
+}
+puts [format "flush pins within %.1f um of the inner corner, every %d tracks" $reach $spacing]
+if {$reach > $flush_reach} {
+  error "flush pins reach beyond $flush_reach um"
+}
+
+# stream port on the elbow's east edge beside the packer
+set stream_pins [concat stream_valid stream_last stream_ready [bits stream_tag 16] [bits stream_data 512]]
+set stream_end [lay_pins $stream_pins M4 vertical $die_width -1 [expr {$corner_y + 100.0}] 1 3]
+puts [format "stream pins from %.1f to %.1f um" [expr {$corner_y + 100.0}] $stream_end]
+
+# register port and the top's own scan chains on the elbow's north edge
+set register_start [expr {$corner_x + 120.0}]
+set register_pins [concat reg_clk reg_rst_n reg_req reg_write reg_ack \
+  [bits reg_addr 8] [bits reg_wdata 32] [bits reg_rdata 32]]
+set register_end [lay_pins $register_pins M5 horizontal $die_height -1 $register_start 1 3]
+set scan_pins [concat scan_en [bits scan_in 17 64] [bits scan_out 17 64]]
+foreach partition {1 3 5 7} {
+  lappend scan_pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
+}
+set scan_end [lay_pins $scan_pins M5 horizontal $die_height -1 [expr {$register_end + 2.0}] 1 3]
+puts [format "register and scan pins from %.1f to %.1f um" $register_start $scan_end]
+
+# chains of the north arm's tiles above the column that holds them
+foreach {column partitions} [list [expr {$tile_width / 2}] {2 6} [expr {$tile_width * 1.5}] {0 4}] {
+  set pins {}
+  foreach partition $partitions {
+    lappend pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
+  }
+  lay_pins $pins M7 horizontal $die_height -1 $column 1 2
+}
+
+# every port has its place
+set loose {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend loose [$bterm getName]
+  }
+}
+if {[llength $loose] > 0} {
+  error "ports without a place: [lrange $loose 0 9]"
+}
+
+save_stage pins

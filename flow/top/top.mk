@@ -1,0 +1,54 @@
+TOP_BUILD ?= build/top
+OPENROAD ?= openroad
+
+# tile views: the outline stand-in until the tile's own abstract exists
+TOP_TILE_ABSTRACT = $(TOP_BUILD)/abstract/mce_tile.lef
+TOP_TILE_LEF ?= $(TOP_TILE_ABSTRACT)
+TOP_TILE_LIB ?=
+
+# tile power for the drop estimate until the tile's own run gives it
+TOP_TILE_MW ?= 40
+
+# synthesized top, with tiles and memories as macros
+TOP_NETLIST ?= build/mce_top/synth/mce_top.v
+TOP_MACRO_LEFS = $(kit)/lef/fakeram7_64x256.lef $(kit)/lef/fakeram7_64x28.lef $(TOP_TILE_LEF)
+TOP_MACRO_LIBS = $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib $(TOP_TILE_LIB)
+
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_TILE_MW=$(TOP_TILE_MW) \
+  TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+
+.PHONY: top-abstract top-floorplan top-pdn top-pins top-place top-route top-pictures
+
+top-abstract: $(TOP_TILE_ABSTRACT)
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-pins: $(TOP_BUILD)/pins.odb
+top-place: $(TOP_BUILD)/place.odb
+top-route: $(TOP_BUILD)/groute.odb
+top-pictures: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png
+
+$(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
+	mkdir -p $(@D)
+	TILE_ABSTRACT=$@ tclsh $<
+
+$(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl flow/top/read.tcl $(TOP_NETLIST) $(TOP_TILE_LEF)
+	mkdir -p $(@D)
+	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/floorplan.log)
+
+$(TOP_BUILD)/pdn.odb: flow/top/pdn.tcl $(TOP_BUILD)/floorplan.odb
+	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/pdn.log)
+
+$(TOP_BUILD)/pins.odb: flow/top/pins.tcl $(TOP_BUILD)/pdn.odb
+	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/pins.log)
+
+$(TOP_BUILD)/place.odb: flow/top/place.tcl $(TOP_BUILD)/pins.odb
+	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/place.log)
+
+$(TOP_BUILD)/groute.odb: flow/top/groute.tcl $(TOP_BUILD)/place.odb
+	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/groute.log)
+
+$(TOP_BUILD)/floorplan.png: flow/top/picture.tcl $(TOP_BUILD)/pins.odb
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE=floorplan $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/floorplan_picture.log
+
+$(TOP_BUILD)/congestion.png: flow/top/picture.tcl $(TOP_BUILD)/groute.odb
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE=congestion $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/congestion_picture.log
