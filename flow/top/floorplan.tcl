@@ -6,10 +6,6 @@ link_design mce_top
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc microns {value} {
-  return [ord::dbu_to_microns $value]
-}
-
 # macros of one master, in the order of the last number in their names
 # (bank or channel index of the wrapper that holds them)
 proc macros_of {master} {
@@ -67,13 +63,17 @@ proc place_fixed {inst x y orientation} {
 set tile [$db findMaster mce_tile]
 set tile_width [microns [$tile getWidth]]
 set tile_height [microns [$tile getHeight]]
-set row 0.27
-set site 0.054
+foreach library [$db getLibs] {
+  set found [$library findSite $site]
+  if {$found ne "NULL"} {
+    set row [microns [$found getHeight]]
+    set site_width [microns [$found getWidth]]
+  }
+}
 
-# channels between partitions within 12 um, the spines a whole number of
-# rows; the trunk is a whole number of sites and of M5 tracks (0.432 um),
+# channels between partitions within their limit, the spines a whole number
+# of rows; the trunk is a whole number of sites and of M5 tracks (0.432 um),
 # so that the tiles right of it keep their pins on track
-set channel_limit 12.0
 set spine [expr {floor($channel_limit / $row) * $row}]
 set trunk [expr {floor($channel_limit / 0.432) * 0.432}]
 
@@ -89,7 +89,7 @@ set outline [list \
   $corner_x 0 $die_width 0 $die_width $die_height \
   0 $die_height 0 $corner_y $corner_x $corner_y]
 
-initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+initialize_floorplan -die_area $outline -core_area $outline -site $site
 source $::env(KIT_TRACKS)
 
 # tiles
@@ -129,12 +129,12 @@ set banks [macros_of fakeram7_64x256]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set bank_channel [expr {round(20.0 / $site) * $site}]
+set bank_channel [expr {round($bank_channel / $site_width) * $site_width}]
 set quad_width [expr {2 * $bank_width + $bank_channel}]
 
 set trunk_axis [expr {$corner_x + $tile_width + $trunk / 2}]
 set east_left [expr {$trunk_axis - $bank_channel / 2 - $bank_width}]
-set north_left [expr {$corner_x + round(10.8 / $site) * $site}]
+set north_left [expr {$corner_x + round($north_bank_inset / $site_width) * $site_width}]
 set north_bottom [expr {$die_height - 2 * $bank_height}]
 foreach {word x y} [list \
     0 $north_left $north_bottom \
@@ -178,10 +178,9 @@ foreach {name width} $channels {
 # rows clear of the macros, and taps
 # Above and below a macro four rows are left out, so that wires can reach
 # the tiles' pins from the spines past the ends of the straps there.
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 1.08 -halo_width_y 1.08
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-check_macros {R0 MX MY}
+check_macros $macro_orientations
 
 save_stage floorplan

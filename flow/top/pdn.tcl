@@ -14,14 +14,13 @@ set_voltage_domain -power VDD -ground VSS
 # M8 and M9 carry power only, so they are wide. M7 is at its widest strap,
 # and its pitch sets the drop into the tiles; it also carries the buses over
 # the tiles.
-define_pdn_grid -name top -pins M9
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+define_pdn_grid -name top -pins $grid_pin_layer
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+dict for {layer strap} $straps {
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -34,11 +33,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories, supply pins on M4 under the M5 straps
 define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram7_64x28} \
-  -halo {1.08 1.08}
+  -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # tiles, supply pins on M6 under the M7 straps
-define_pdn_grid -name tiles -macro -cells mce_tile -halo {1.08 1.08}
+define_pdn_grid -name tiles -macro -cells mce_tile -halo $macro_halo
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Rails and the M5 and M6 straps stay off the tiles, which hold their own
@@ -66,15 +65,14 @@ save_stage pdn
 source $::env(KIT_RC)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set tile_watts [expr {$::env(TOP_TILE_MW) / 1000.0}]
+dict set macro_power_mw mce_tile $::env(TOP_TILE_MW)
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeram7_64x256 {set_pdnsim_inst_power -inst [$inst getName] -power 4e-3}
-    fakeram7_64x28 {set_pdnsim_inst_power -inst [$inst getName] -power 1e-3}
-    mce_tile {set_pdnsim_inst_power -inst [$inst getName] -power $tile_watts}
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] / 1000.0}]
   }
 }
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage 0.7
+  set_pdnsim_net_voltage -net $net -voltage $drop_volts
   analyze_power_grid -net $net -voltage_file $::env(TOP_BUILD)/pdn_$net.csv
 }

@@ -14,90 +14,15 @@ proc bits {name width {first 0}} {
   return $names
 }
 
-proc microns {value} {
-  return [ord::dbu_to_microns $value]
-}
-
-# the L, read back from the die outline
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set corner_x 1e9
-set corner_y 1e9
-foreach point [odb::Polygon_getPoints [$block getDieAreaPolygon]] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-    set corner_x [microns $x]
-    set corner_y [microns $y]
-  }
-}
-if {$corner_x == 1e9} {
-  error "the die has no inner corner"
-}
+lassign [inner_corner] corner_x corner_y
 set tile_width [microns [[$db findMaster mce_tile] getWidth]]
-
-# supply metal on one layer within a box: the grid's own wires and the
-# supply pins of the macros, as spans along x or y
-proc supply_spans {layer low_x low_y high_x high_y along} {
-  global block
-  set boxes {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      continue
-    }
-    set place [$inst getBBox]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set orientation [$inst getOrient]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
-            continue
-          }
-          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-          if {$orientation in {MY R180}} {
-            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-          }
-          if {$orientation in {MX R180}} {
-            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-          }
-          lappend boxes [list [expr {$x0 + [$place xMin]}] [expr {$y0 + [$place yMin]}] \
-                              [expr {$x1 + [$place xMin]}] [expr {$y1 + [$place yMin]}]]
-        }
-      }
-    }
-  }
-  set spans {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x1 < $low_x || $x0 > $high_x || $y1 < $low_y || $y0 > $high_y} {
-      continue
-    }
-    lappend spans [expr {$along eq "x" ? [list $x0 $x1] : [list $y0 $y1]}]
-  }
-  return $spans
-}
 
 # Lays pins in order along the die edge at a coordinate (x or y), from a
 # start point in one direction, every few tracks of the layer, skipping
-# tracks that supply metal blocks. Inward is +1 or -1 across the edge.
+# tracks that fixed metal blocks. Inward is +1 or -1 across the edge.
 # Returns where the last pin went, in microns.
 proc lay_pins {pins layer edge position inward start direction spacing} {
   global block tech dbu
@@ -114,10 +39,15 @@ proc lay_pins {pins layer edge position inward start direction spacing} {
   set edge_at [expr {round($position * $dbu)}]
   set body_low [expr {min($edge_at, $edge_at + 2 * $inward * $length)}]
   set body_high [expr {max($edge_at, $edge_at + 2 * $inward * $length)}]
-  if {$along eq "x"} {
-    set spans [supply_spans $layer -1e12 $body_low 1e12 $body_high x]
-  } else {
-    set spans [supply_spans $layer $body_low -1e12 $body_high 1e12 y]
+  set spans {}
+  foreach box [fixed_metal $layer] {
+    lassign $box x0 y0 x1 y1
+    if {$along eq "x" && $y1 >= $body_low && $y0 <= $body_high} {
+      lappend spans [list $x0 $x1]
+    }
+    if {$along eq "y" && $x1 >= $body_low && $x0 <= $body_high} {
+      lappend spans [list $y0 $y1]
+    }
   }
 
   set from [expr {round($start * $dbu)}]
@@ -158,12 +88,11 @@ proc lay_pins {pins layer edge position inward start direction spacing} {
 # flush port
 # Words 0 and 1 come in on the notch's top edge and words 2 and 3 on its
 # right edge, both from the inner corner outward, where the clock enters.
-set flush_reach 70.0
 set top_pins [concat clk [bits flush_tag 16] [bits flush_data 512]]
 set right_pins [concat rst_n flush_valid flush_last flush_ready [bits flush_data 512 512]]
 foreach spacing {2 1} {
-  set west_end [lay_pins $top_pins M7 horizontal $corner_y 1 $corner_x -1 $spacing]
-  set south_end [lay_pins $right_pins M6 vertical $corner_x 1 $corner_y -1 $spacing]
+  set west_end [lay_pins $top_pins $flush_top_layer horizontal $corner_y 1 $corner_x -1 $spacing]
+  set south_end [lay_pins $right_pins $flush_right_layer vertical $corner_x 1 $corner_y -1 $spacing]
   set reach [expr {max($corner_x - $west_end, $corner_y - $south_end)}]
   if {$reach <= $flush_reach} {
     break
@@ -176,19 +105,19 @@ if {$reach > $flush_reach} {
 
 # stream port on the elbow's east edge beside the packer
 set stream_pins [concat stream_valid stream_last stream_ready [bits stream_tag 16] [bits stream_data 512]]
-set stream_end [lay_pins $stream_pins M4 vertical $die_width -1 [expr {$corner_y + 100.0}] 1 3]
+set stream_end [lay_pins $stream_pins $stream_layer vertical $die_width -1 [expr {$corner_y + 100.0}] 1 3]
 puts [format "stream pins from %.1f to %.1f um" [expr {$corner_y + 100.0}] $stream_end]
 
 # register port and the top's own scan chains on the elbow's north edge
 set register_start [expr {$corner_x + 120.0}]
 set register_pins [concat reg_clk reg_rst_n reg_req reg_write reg_ack \
   [bits reg_addr 8] [bits reg_wdata 32] [bits reg_rdata 32]]
-set register_end [lay_pins $register_pins M5 horizontal $die_height -1 $register_start 1 3]
+set register_end [lay_pins $register_pins $north_layer horizontal $die_height -1 $register_start 1 3]
 set scan_pins [concat scan_en [bits scan_in 17 64] [bits scan_out 17 64]]
 foreach partition {1 3 5 7} {
   lappend scan_pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
 }
-set scan_end [lay_pins $scan_pins M5 horizontal $die_height -1 [expr {$register_end + 2.0}] 1 3]
+set scan_end [lay_pins $scan_pins $north_layer horizontal $die_height -1 [expr {$register_end + 2.0}] 1 3]
 puts [format "register and scan pins from %.1f to %.1f um" $register_start $scan_end]
 
 # chains of the north arm's tiles above the column that holds them
@@ -197,7 +126,7 @@ foreach {column partitions} [list [expr {$tile_width / 2}] {2 6} [expr {$tile_wi
   foreach partition $partitions {
     lappend pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
   }
-  lay_pins $pins M7 horizontal $die_height -1 $column 1 2
+  lay_pins $pins $tile_scan_layer horizontal $die_height -1 $column 1 2
 }
 
 # every port has its place

@@ -1,4 +1,5 @@
 source flow/common/checks.tcl
+source flow/top/settings.tcl
 
 proc read_views {} {
   read_lef $::env(TECH_LEF)
@@ -16,4 +17,73 @@ proc read_timing {} {
 proc save_stage {name} {
   write_db $::env(TOP_BUILD)/$name.odb
   write_def $::env(TOP_BUILD)/$name.def
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Fixed metal on one layer, as boxes in database units: the grid's wires,
+# and the supply pins and obstructions of the macros where they stand.
+proc fixed_metal {layer} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        foreach mpin [$mterm getMPins] {
+          lappend shapes {*}[$mpin getGeometry]
+        }
+      }
+    }
+    set place [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orientation [$inst getOrient]
+    foreach box $shapes {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$orientation in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orientation in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend boxes [list [expr {$x0 + [$place xMin]}] [expr {$y0 + [$place yMin]}] \
+                          [expr {$x1 + [$place xMin]}] [expr {$y1 + [$place yMin]}]]
+    }
+  }
+  return $boxes
+}
+
+# the L's inner corner, read back from the die outline
+proc inner_corner {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach point [odb::Polygon_getPoints [$block getDieAreaPolygon]] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      return [list [microns $x] [microns $y]]
+    }
+  }
+  error "the die has no inner corner"
 }

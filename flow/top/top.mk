@@ -31,7 +31,7 @@ $(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
 	mkdir -p $(@D)
 	TILE_ABSTRACT=$@ tclsh $<
 
-$(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl flow/top/read.tcl $(TOP_NETLIST) $(TOP_TILE_LEF)
+$(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl flow/top/read.tcl flow/top/settings.tcl $(TOP_NETLIST) $(TOP_TILE_LEF)
 	mkdir -p $(@D)
 	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/floorplan.log)
 

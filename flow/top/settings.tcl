@@ -1,0 +1,36 @@
+# floorplan
+set site asap7sc7p5t
+set channel_limit 12.0
+set bank_channel 20.0
+set north_bank_inset 10.8
+set macro_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_orientations {R0 MX MY}
+
+# pins
+set flush_reach 70.0
+set flush_top_layer M7
+set flush_right_layer M6
+set stream_layer M4
+set north_layer M5
+set tile_scan_layer M7
+
+# power grid, pins on the M9 straps
+set rail_width 0.018
+set grid_pin_layer M9
+set straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+  M6 {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+  M7 {width 0.544 spacing 0.480 pitch 10.80 offset 5.400}
+  M8 {width 1.600 spacing 1.600 pitch 10.80 offset 5.400}
+  M9 {width 1.600 spacing 1.600 pitch 21.60 offset 5.400}
+}
+set drop_volts 0.7
+set macro_power_mw {fakeram7_64x256 4.0 fakeram7_64x28 1.0}
+
+# placement and global routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set routing_adjustment 0.25
