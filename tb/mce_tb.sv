@@ -2,9 +2,9 @@ module mce_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Cycles from the edge that takes the last flush beat of a lone uniform tile
-  // to its first stream beat, encoder idle and stream_ready high. The value 0
-  // leaves the check off until the specification states the number.
+  // cycles from the edge that takes the last flush beat of a lone uniform tile
+  // to its first stream beat, with the encoder idle and stream_ready high; 0
+  // leaves the check off until the specification states the number
   localparam int READ_PATH_LATENCY = 0;
 
   localparam int MAX_TILES = 1024;
@@ -112,8 +112,8 @@ module mce_tb;
   bit measure_latency = 1'b0;
   bit require_busy_reset = 1'b0;
 
-  // case data, each memory one entry longer than its file so that a missing
-  // or extra line shows up in the top bits
+  // case data; every entry is filled with ones before the files are read, and
+  // a line read clears its top bits, so a missing or extra line is seen
   logic [63:0] tile_mem [MAX_TILES];
   logic [1027:0] flush_mem [MAX_BEATS];
   logic [512:0] stream_mem [MAX_STREAM];
@@ -899,9 +899,10 @@ module mce_tb;
           if (period > worst)
             worst = period;
         end
-        $display("steady state over %0d tiles: %0.2f cycles a tile between last beats, %0.2f between first beats, longest period %0d",
+        $display("steady state over %0d tiles: %0.2f cycles a tile between last beats, %0.2f between first beats",
                  count - 1 - first, average,
-                 real'(first_cycle[order[count - 1]] - first_cycle[order[first]]) / real'(count - 1 - first), worst);
+                 real'(first_cycle[order[count - 1]] - first_cycle[order[first]]) / real'(count - 1 - first));
+        $display("longest period %0d cycles", worst);
         if (measure_tile_cycles) begin
           $display("FIGURE tile_cycles %0.2f", average);
           if (average > TILE_CYCLES_LIMIT)
@@ -915,16 +916,17 @@ module mce_tb;
       end
     end
 
-    // a tile's own bound holds where it follows tiles like it, because raw
-    // re-reads delay a later tile and a longer tile stretches its own period
+    // a tile's own bound holds only where it follows tiles like it, because
+    // raw re-reads delay a later tile and a long tile after a short one
+    // stretches its own period
     if (check_periods) begin
       for (int k = 1; k < count; k++) begin
         bit steady;
         string note;
         period = last_cycle[order[k]] - last_cycle[order[k - 1]];
-        steady = k >= 2 && !paused_before[order[k]] && !paused_before[order[k - 1]] &&
-                 tile_raw(order[k]) == tile_raw(order[k - 1]) && tile_raw(order[k - 1]) == tile_raw(order[k - 2]) &&
-                 tile_expect(order[k]) <= tile_expect(order[k - 1]) + 1;
+        steady = k >= 2 && !paused_before[order[k]] && !paused_before[order[k - 1]];
+        for (int j = k - 2; j < k && steady; j++)
+          steady = j >= 0 && tile_raw(order[j]) == tile_raw(order[k]) && tile_bound(order[j]) == tile_bound(order[k]);
         note = "";
         if (steady)
           note = ", checked";
@@ -1043,9 +1045,9 @@ module mce_tb;
 
     $display("%0d flush beats taken, %0d stream beats checked, %0d tiles out, %0d mismatching beats", taken_count,
              stream_beats_seen, tiles_out_seen, stream_mismatches);
-    $display("%0d core resets (%0d tiles and %0d beats cut), %0d register resets, %0d CONFIG writes, %0d framing checks, %0d register accesses",
-             core_resets, skipped_tiles, skipped_beats, reg_resets, config_writes, framing_checks,
-             reg_accesses);
+    $display("%0d core resets (%0d tiles and %0d beats cut), %0d register resets, %0d CONFIG writes", core_resets,
+             skipped_tiles, skipped_beats, reg_resets, config_writes);
+    $display("%0d framing checks, %0d register accesses", framing_checks, reg_accesses);
     if (random_traffic || stall_traffic)
       $display("%0d flush gap cycles, %0d cycles with stream_ready low", gap_cycles, ready_low_cycles);
     $display("FIGURE cycles %0d", cycle);
