@@ -312,6 +312,22 @@ acknowledge handshake. It is captured with the first beat of a tile into a
 copy for that tile's staging slot, and travels with the tile's blocks on the
 buses, so every block of a tile is coded under one configuration.
 
+Rates
+-----
+
+With ``stream_ready`` high and beats offered in every cycle, the steady-state
+period of a stream of like tiles is::
+
+    P = max(32 + 2r, B)
+
+cycles a tile, where ``r`` is the number of raw blocks of the tile and ``B``
+its number of stream beats. A tile with no raw block that fits 32 beats thus
+takes 32 cycles, and an all-raw tile (16 blocks of 2,050 bits, 65 beats) takes
+65. The term ``32 + 2r`` is the staging banks' limit: each group serves every
+other tile with 32 writes, 32 block reads and four re-read rows for each raw
+block. The term ``B`` is the stream's limit. The bench allows one cycle over
+``P`` for arbitration.
+
 Clocks, resets and test
 -----------------------
 
