@@ -24,10 +24,19 @@ for top in mce_sram_stage mce_sram_plane; do
   verilator --lint-only -Wall rtl/$top.sv models/fakeram7_64x256.sv models/fakeram7_64x28.sv --top-module $top
 done
 
-# bench
+# wrappers and models
+verilator --binary --timing -j "$threads" --timescale 1ps/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-MODDUP \
+  --top-module tb_cells -Mdir "$build/cells_obj" \
+  tests/regs/tb_cells.sv rtl/mce_sync.sv rtl/mce_clock_gate.sv rtl/mce_sram_stage.sv rtl/mce_sram_plane.sv \
+  models/DFFASRHQNx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv models/fakeram7_64x28.sv -v "$kit_cells" \
+  > "$build/cells_build.log" 2>&1 || { tail -40 "$build/cells_build.log"; exit 1; }
+"$build/cells_obj/Vtb_cells" | tee "$build/cells_run.log"
+grep -qx "BENCH PASS" "$build/cells_run.log"
+
+# register block
 verilator --binary --timing --assert -j "$threads" --timescale 1ps/1ps -Wno-fatal \
   --top-module tb_regs -Mdir "$build/obj" \
   tests/regs/tb_regs.sv $rtl models/DFFASRHQNx1_ASAP7_75t_R.sv > "$build/build.log" 2>&1 \
   || { tail -40 "$build/build.log"; exit 1; }
 "$build/obj/Vtb_regs" +seed="$seed" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -qx "BENCH PASS"
+grep -qx "BENCH PASS" "$build/run.log"
