@@ -164,6 +164,8 @@ module mce_tb;
   int framing_checks = 0;
   int reg_accesses = 0;
   int gap_cycles = 0;
+  int idle_cycles = 0;
+  int refused_cycles = 0;
   int ready_low_cycles = 0;
   logic [31:0] flush_random = 32'h1;
   logic [31:0] ready_random = 32'h1;
@@ -370,6 +372,12 @@ module mce_tb;
     stream_ready_at_edge = stream_ready;
     stream_busy = stream_valid;
     flush_ready_seen = flush_ready;
+    if (started && rst_n && taken_count < flush_limit) begin
+      if (!flush_valid)
+        idle_cycles++;
+      else if (!flush_ready)
+        refused_cycles++;
+    end
 
     if (flush_valid && flush_ready) begin
       if (offer_index != taken_count)
@@ -1048,8 +1056,10 @@ module mce_tb;
     $display("%0d core resets (%0d tiles and %0d beats cut), %0d register resets, %0d CONFIG writes", core_resets,
              skipped_tiles, skipped_beats, reg_resets, config_writes);
     $display("%0d framing checks, %0d register accesses", framing_checks, reg_accesses);
+    $display("%0d cycles with a beat waiting and flush_valid low (%0d of them random gaps), %0d with flush_ready low",
+             idle_cycles, gap_cycles, refused_cycles);
     if (random_traffic || stall_traffic)
-      $display("%0d flush gap cycles, %0d cycles with stream_ready low", gap_cycles, ready_low_cycles);
+      $display("%0d cycles with stream_ready low", ready_low_cycles);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
