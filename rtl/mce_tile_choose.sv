@@ -1,0 +1,107 @@
+module mce_tile_choose #(
+  parameter int NUM_FITTERS = 4
+) (
+  input  logic                       clk,
+  input  logic [127:0]               values_next,
+  input  logic [NUM_FITTERS:0][47:0] operands,
+  input  logic [NUM_FITTERS:0]       lane_enable,
+  output logic [47:0]                chosen,
+  output logic [3:0]                 width
+);
+
+  localparam int LANES = NUM_FITTERS + 1;
+
+  logic [127:0] values;
+  logic [6:0]   magnitude [LANES];
+  logic         nonzero [LANES];
+  logic [47:0]  delayed [LANES];
+  logic [7:0]   above [LANES];
+  logic [7:0]   minimum;
+  logic [LANES-1:0] equal;
+  logic [LANES-1:0] select;
+  logic [47:0]  chosen_next;
+  logic [3:0]   width_next;
+
+  always_ff @(posedge clk) begin
+    values <= values_next;
+  end
+
+  // evaluation: every lane on the 16 values of one channel
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [127:0] residuals;
+    logic [6:0]   magnitude_next;
+    logic         nonzero_next;
+
+    mce_tile_predict u_predict (
+      .values    (values),
+      .operands  (operands[k]),
+      .residuals (residuals)
+    );
+
+    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1)
+    always_comb begin
+      magnitude_next = 7'd0;
+      nonzero_next   = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        magnitude_next = magnitude_next | (residuals[8 * i +: 7] ^ {7{residuals[8 * i + 7]}});
+        nonzero_next   = nonzero_next | (residuals[8 * i +: 8] != 8'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      magnitude[k] <= magnitude_next;
+      nonzero[k]   <= nonzero_next;
+      delayed[k]   <= operands[k];
+    end
+
+    // thermometer of the width: bit j set when the width exceeds j
+    assign above[k][0] = nonzero[k];
+    for (genvar j = 1; j < 8; j++) begin : g_above
+      assign above[k][j] = |magnitude[k][6:j-1];
+    end
+  end
+
+  // least width over the enabled lanes, lowest lane first
+  always_comb begin
+    minimum = 8'hFF;
+    for (int k = 0; k < LANES; k++) begin
+      minimum = minimum & (above[k] | {8{!lane_enable[k]}});
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      equal[k] = lane_enable[k] & ((above[k] & ~minimum) == 8'd0);
+    end
+  end
+
+  always_comb begin
+    select = '0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (equal[k]) begin
+        select = '0;
+        select[k] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    chosen_next = 48'd0;
+    for (int k = 0; k < LANES; k++) begin
+      chosen_next = chosen_next | ({48{select[k]}} & delayed[k]);
+    end
+  end
+
+  always_comb begin
+    width_next = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      width_next = width_next + 4'(minimum[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen <= chosen_next;
+    width  <= width_next;
+  end
+
+endmodule

@@ -1,0 +1,283 @@
+#!/usr/bin/env python3
+"""Unit bench of the tile partition: blocks from the reference model, through mce_tile in the simulator."""
+
+import argparse
+import os
+import pathlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from mce_model import (  # noqa: E402
+    EDGE, PLANE, RAW, UNIFORM, Config, code_block, pack_plane, pixels_row, predict,
+)
+
+RTL = ["mce_tile.sv", "mce_tile_reduce.sv", "mce_tile_sums.sv", "mce_tile_fit.sv", "mce_tile_predict.sv",
+       "mce_tile_choose.sv", "mce_tile_code.sv", "mce_tile_frag.sv", "mce_tile_pack.sv", "mce_clock_gate.sv"]
+KIT_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+SCENARIOS = ["rate", "stall", "random", "reset"]
+MAX_BLOCKS = 4096
+
+
+# blocks
+
+def color(channels):
+    return sum((value % 256) << 8 * c for c, value in enumerate(channels))
+
+
+def random_plane(rng, steepness):
+    return [(rng.randrange(256), rng.randint(-steepness, steepness), rng.randint(-steepness, steepness))
+            for _ in range(4)]
+
+
+def plane_block(rng, plane, noise):
+    colors = []
+    for y in range(4):
+        for x in range(4):
+            colors.append(color([predict(plane[c], x, y) + rng.randint(-noise, noise) for c in range(4)]))
+    return colors
+
+
+def pixels_from(colors, seconds=None, masks=None):
+    pixels = []
+    for p, first in enumerate(colors):
+        samples = [first] * 4
+        if seconds and seconds[p] is not None:
+            for s in range(1, 4):
+                if masks[p] >> s & 1:
+                    samples[s] = seconds[p]
+        pixels.append(tuple(samples))
+    return pixels
+
+
+def two_color(rng, colors, count):
+    seconds = [None] * 16
+    masks = [0] * 16
+    for p in rng.sample(range(16), count):
+        second = rng.getrandbits(32)
+        if second == colors[p]:
+            second ^= 1
+        seconds[p] = second
+        masks[p] = rng.randrange(1, 8) << 1
+    return pixels_from(colors, seconds, masks)
+
+
+def make_block(rng, kind):
+    if kind == "uniform":
+        return pixels_from([rng.getrandbits(32)] * 16)
+    if kind == "plane":
+        return pixels_from(plane_block(rng, random_plane(rng, rng.choice([0, 4, 40, 300, 511])), rng.choice([0, 1, 3, 9])))
+    if kind == "noise":
+        return pixels_from([rng.getrandbits(32) for _ in range(16)])
+    if kind == "steep":
+        # extreme corners drive the origin fitter into saturation
+        values = [rng.choice([0, 255]) for _ in range(16)]
+        return pixels_from([color([v, 255 - v, v, rng.randrange(256)]) for v in values])
+    if kind == "edge":
+        colors = plane_block(rng, random_plane(rng, 30), rng.choice([0, 2, 20]))
+        return two_color(rng, colors, rng.randint(1, 16))
+    if kind == "edge_full":
+        return two_color(rng, [rng.getrandbits(32) for _ in range(16)], 16)
+    if kind == "flat_edge":
+        # equal colors 0 with one two-color pixel is not uniform
+        return two_color(rng, [rng.getrandbits(32)] * 16, 1)
+    if kind == "raw":
+        pixels = make_block(rng, rng.choice(["plane", "edge", "uniform"]))
+        p = rng.randrange(16)
+        a, b = rng.getrandbits(32), rng.getrandbits(32)
+        base = pixels[p][0]
+        while len({base, a, b}) < 3:
+            a, b = rng.getrandbits(32), rng.getrandbits(32)
+        samples = [base, a, b, rng.choice([base, a, b])]
+        pixels[p] = tuple(samples[:1] + rng.sample(samples[1:], 3))
+        return pixels
+    raise ValueError(kind)
+
+
+KINDS = ["uniform", "plane", "plane", "plane", "noise", "steep", "edge", "edge", "edge_full", "flat_edge", "raw"]
+
+
+def make_config(rng):
+    choice = rng.random()
+    if choice < 0.35:
+        return 0xFF
+    if choice < 0.45:
+        return 0xFD
+    if choice < 0.55:
+        return rng.choice([0x00, 0x01, 0x03, 0x02])
+    if choice < 0.75:
+        # a single fitter puts its own plane in the header
+        return 1 << rng.randrange(2, 8) | rng.getrandbits(2)
+    return rng.getrandbits(8)
+
+
+def make_vectors(count, seed, num_fitters):
+    rng = random.Random(seed)
+    blocks = []
+    previous = None
+    for index in range(count):
+        pixels = make_block(rng, rng.choice(KINDS))
+        rows = [pixels_row(pixels[4 * y:4 * y + 4]) for y in range(4)]
+        config = make_config(rng)
+        stored_kind = rng.random()
+        if stored_kind < 0.3 or previous is None:
+            stored = [(rng.randrange(256), rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(4)]
+        elif stored_kind < 0.6:
+            stored = list(previous)
+        else:
+            # a plane that fits the block exactly makes the stored candidate win
+            values = [[p[0] >> 8 * c & 0xFF for p in pixels] for c in range(4)]
+            stored = [(values[c][0], 0, 0) for c in range(4)]
+        stored_valid = rng.random() < 0.7
+        coded = code_block(rows, Config.from_byte(config), tuple(stored) if stored_valid else None, num_fitters)
+        previous = coded.choice.plane
+        blocks.append((rows, config, pack_plane(stored), stored_valid, coded))
+    return blocks
+
+
+def expected_words(coded):
+    if coded.mode == RAW:
+        return 2050, 1, [RAW]
+    length = coded.bits.length
+    words = -(-length // 256)
+    return length, words, [coded.bits.value >> 256 * j & ((1 << 256) - 1) for j in range(words)]
+
+
+def write_vectors(directory, blocks):
+    directory.mkdir(parents=True, exist_ok=True)
+    modes = {}
+    with open(directory / "rows.hex", "w") as rows_file, open(directory / "meta.hex", "w") as meta_file, \
+            open(directory / "head.hex", "w") as head_file, open(directory / "words.hex", "w") as words_file:
+        for rows, config, stored, stored_valid, coded in blocks:
+            for row in rows:
+                rows_file.write(f"{row:0128x}\n")
+            meta_file.write(f"{int(stored_valid) << 120 | stored << 8 | config:031x}\n")
+            length, words, data = expected_words(coded)
+            head = coded.mode << 127 | length << 115 | words << 112 | pack_plane(coded.choice.plane)
+            head_file.write(f"{head:033x}\n")
+            for j in range(5):
+                words_file.write(f"{data[j] if j < len(data) else 0:064x}\n")
+            modes[coded.mode] = modes.get(coded.mode, 0) + 1
+    return modes
+
+
+def coverage(blocks):
+    sources = {}
+    widths = set()
+    lengths = set()
+    for _, _, _, _, coded in blocks:
+        if coded.mode in (PLANE, EDGE):
+            widths.update(coded.choice.widths)
+            lengths.add(coded.bits.length)
+        for source in coded.choice.sources:
+            sources[source] = sources.get(source, 0) + 1
+    return (", ".join(f"{name} {sources[name]}" for name in sorted(sources)) +
+            f"; widths {min(widths)} to {max(widths)}; longest {max(lengths)} bits")
+
+
+# simulator
+
+def run(command, log, cwd=ROOT):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def kit_cells():
+    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    return str(pathlib.Path(flow) / KIT_CELLS)
+
+
+def lint(build, num_fitters):
+    command = ["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timing", "--timescale", "1ps/1ps",
+               f"-GNUM_FITTERS={num_fitters}", "tests/tile/lint.vlt"] + [f"rtl/{name}" for name in RTL] + \
+              ["-v", kit_cells(), "--top-module", "mce_tile"]
+    return run(command, build / f"lint_{num_fitters}.log") == 0
+
+
+def compile_bench(build, num_fitters, threads):
+    obj = build / f"obj_{num_fitters}"
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--timescale", "1ps/1ps",
+               "-Wno-fatal", "-Wno-SPECIFYIGN", f"-GNUM_FITTERS={num_fitters}", "--top-module", "tb_mce_tile",
+               "-Mdir", str(obj), "tests/tile/tb_mce_tile.sv"] + [f"rtl/{name}" for name in RTL] + \
+              ["-v", kit_cells()]
+    if run(command, build / f"build_{num_fitters}.log") != 0:
+        return None
+    return obj / "Vtb_mce_tile"
+
+
+def simulate(binary, vectors, scenario, count, seed, log):
+    command = [str(binary), f"+vectors={vectors}", f"+scenario={scenario}", f"+blocks={count}", f"+seed={seed}"]
+    run(command, log)
+    text = pathlib.Path(log).read_text()
+    result = re.search(r"^RESULT (\w+) .*$", text, re.M)
+    latency = re.search(r"^LATENCY.*$", text, re.M)
+    failed = result is None or result.group(1) != "PASS" or "Assertion failed" in text or "%Error" in text
+    return not failed, (result.group(0) if result else "no RESULT line"), (latency.group(0) if latency else "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--blocks", type=int, default=1200)
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--fitters", default="4,2,3,5,6", help="fitter counts to build, the first gets every scenario")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--build", default=str(ROOT / "build" / "tile"))
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    count = min(args.blocks, MAX_BLOCKS)
+    passed = failed = 0
+
+    def record(name, ok, line=""):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name} {line}".rstrip())
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+
+    for position, fitters in enumerate(int(f) for f in args.fitters.split(",")):
+        vectors = build / f"vectors_{fitters}"
+        blocks = make_vectors(count, args.seed + fitters, fitters)
+        modes = write_vectors(vectors, blocks)
+        print(f"fitters {fitters}: {count} blocks, modes " +
+              ", ".join(f"{name} {modes.get(mode, 0)}" for name, mode in
+                        (("uniform", UNIFORM), ("plane", PLANE), ("edge", EDGE), ("raw", RAW))))
+        print(f"     channel choices {coverage(blocks)}")
+        record(f"lint fitters={fitters}", lint(build, fitters))
+        binary = compile_bench(build, fitters, args.threads)
+        if binary is None:
+            record(f"build fitters={fitters}", False)
+            continue
+        scenarios = SCENARIOS if position == 0 else ["rate", "random"]
+        for scenario in scenarios:
+            log = build / f"run_{fitters}_{scenario}.log"
+            ok, line, latency = simulate(binary, vectors, scenario, count, args.seed, log)
+            record(f"{scenario} fitters={fitters}", ok, line)
+            if latency:
+                print(f"     {latency}")
+
+        # the bench must see a wrong word
+        if position == 0:
+            broken = build / "vectors_broken"
+            shutil.copytree(vectors, broken, dirs_exist_ok=True)
+            lines = (broken / "words.hex").read_text().splitlines()
+            target = 5 * (count // 2)
+            lines[target] = f"{int(lines[target], 16) ^ 1 << 200:064x}"
+            (broken / "words.hex").write_text("\n".join(lines) + "\n")
+            ok, line, _ = simulate(binary, broken, "rate", count, args.seed, build / "run_broken.log")
+            record("bench rejects a corrupted word", not ok, line)
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
