@@ -43,9 +43,7 @@ module mce_arm_spine (
 
   // the partition takes configuration and candidate with row 3
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      bus_data <= entry_data;
-    end
+    bus_data <= entry_data;
     if (last_row) begin
       bus_config     <= entry_config;
       bus_cand_plane <= cand_plane;

@@ -201,15 +201,16 @@ module mce_stage (
     end
   end
 
+  // the bus carries a row in most cycles at full rate, so its data loads freely
   always_ff @(posedge clk) begin
+    north_entry_data <= north_rows;
+    east_entry_data  <= east_rows;
     if (read_valid_1) begin
       north_entry_block  <= {read_pair_1, 1'b0};
       north_entry_row    <= read_row_1;
-      north_entry_data   <= north_rows;
       north_entry_config <= slot_config[8*read_slot_1 +: 8];
       east_entry_block   <= {read_pair_1, 1'b1};
       east_entry_row     <= read_row_1;
-      east_entry_data    <= east_rows;
       east_entry_config  <= slot_config[8*read_slot_1 +: 8];
     end
     if (raw_valid_1) begin
