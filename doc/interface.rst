@@ -94,7 +94,8 @@ Address Name           Access Reset        Fields
 
 ``cfg_pending`` is 1 while a copy of ``CONFIG`` to the core is in progress.
 ``core_reset`` is 1 while the core is in reset or waiting for its
-configuration. ``idle`` is 1 when no tile is resident. Counters are 16 bits,
+configuration. ``idle`` is 1 when no tile is resident. While ``core_reset``
+is 1, ``STATUS`` reads exactly 0x00000002. Counters are 16 bits,
 wrap, and read 0 in bits 31:16. The fields of ``STATUS`` other than
 ``cfg_pending`` and the counters live in the core and are read through the
 handshake.
@@ -178,8 +179,9 @@ is asserted                acknowledged without the core. A read of ``CONFIG`` r
                            fields and counters read 0.
 ``reg_rst_n`` asserted     ``reg_ack`` falls at once. ``CONFIG`` returns to its reset
                            value. The core keeps coding with the configuration it holds.
-``reg_rst_n`` released     After two edges of ``reg_clk`` the register block copies
-                           ``CONFIG`` to the core (``cfg_pending`` is 1 until done). A
+``reg_rst_n`` released     Within four edges of ``reg_clk`` the register block starts
+                           copying ``CONFIG`` to the core (``cfg_pending`` is 1 until
+                           done; software polls it after its first access). A
                            request held on ``reg_req`` through the reset, or raised in the
                            first cycle after it, is performed once the block is out of
                            reset. A write whose ``reg_ack`` was cut by the reset is
