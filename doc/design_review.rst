@@ -44,8 +44,9 @@ are named by their plusargs (``test=...``).
      - The banks are fully used at 32 cycles a tile, so one three-color pixel
        in an otherwise small tile forces a re-read that costs time.
      - blocks the rate rule
-     - The rate is stated as 32 cycles with no raw block and
-       ``max(32 + 2r, beats)`` with ``r`` raw blocks.
+     - The specification states the rate: 32 cycles with no raw block,
+       between ``max(32 + 2r, B)`` and ``max(32 + 4r, B)`` with ``r`` raw
+       blocks, 65 cycles all-raw.
      - ``test=rawmix`` (1, 2 and 4 raw blocks a tile against the rule)
    * - DR-5
      - With ``stream_ready`` low, a group can be asked for a block read and a

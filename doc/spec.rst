@@ -315,18 +315,22 @@ buses, so every block of a tile is coded under one configuration.
 Rates
 -----
 
-With ``stream_ready`` high and beats offered in every cycle, the steady-state
-period of a stream of like tiles is::
+With ``stream_ready`` high and beats offered in every cycle, a stream of like
+tiles, each with ``r`` raw blocks and ``B`` stream beats, runs at a
+steady-state period ``P`` (cycles a tile) of::
 
-    P = max(32 + 2r, B)
+    P = max(32, B)                       when r = 0
+    max(32 + 2r, B) <= P <= max(32 + 4r, B)   when r > 0
 
-cycles a tile, where ``r`` is the number of raw blocks of the tile and ``B``
-its number of stream beats. A tile with no raw block that fits 32 beats thus
-takes 32 cycles, and an all-raw tile (16 blocks of 2,050 bits, 65 beats) takes
-65. The term ``32 + 2r`` is the staging banks' limit: each group serves every
-other tile with 32 writes, 32 block reads and four re-read rows for each raw
-block. The term ``B`` is the stream's limit. The bench allows one cycle over
-``P`` for arbitration.
+and an all-raw tile (16 blocks of 2,050 bits, 65 beats) takes 65 cycles.
+
+The term 32 is the flush port. The staging banks give the bound ``32 + 2r``:
+each group serves every other tile with 32 writes, 32 block reads and four
+re-read rows for each raw block. A re-read takes its group at once, so when it
+falls in the group's write phase it holds the flush port for a cycle, and a
+raw block then costs up to four cycles instead of two. With many raw blocks
+the stream is the limit and the re-reads fill cycles in which the banks would
+otherwise wait. The bench allows one cycle over these bounds for arbitration.
 
 Clocks, resets and test
 -----------------------
