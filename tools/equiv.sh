@@ -30,6 +30,12 @@ text = re.sub(r"\boutput (\[\d+:\d+\] )?scan_out;", lambda match: f"wire {match.
 open(path, "w").write(text)
 PYTHON
 
+# x that the RTL leaves open (reads past an end) may take any value in the netlist
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -38,10 +44,12 @@ PYTHON
   echo "verilog_design2_top: '$DESIGN'"
   echo "liberty_files: [$(printf "'%s', " $SLOW_LIBS | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " $CLOCKS | sed 's/, $//')]"
   echo "constants: {scan_en: 0}"
+  echo "reset: {$(printf "%s: 0, " $RESETS | sed 's/, $//')}"
+  echo "reset_cycles: 3"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
   echo "budget_wall_s: 1800"
