@@ -1,0 +1,151 @@
+include tools/tools.mk
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# kit: ASAP7, slow corner, three threshold voltages
+export FLOW_HOME ?= /opt/orfs/flow
+kit := $(FLOW_HOME)/platforms/asap7
+thresholds := LVT RVT SLVT
+families := AO INVBUF OA SEQ SIMPLE
+corner_libs = $(foreach vt,$(thresholds),$(foreach family,$(families),$(firstword $(wildcard $(kit)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))))
+export SLOW_LIBS := $(call corner_libs,SS)
+export TECH_LEF := $(kit)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach tag,L R SL,$(kit)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export KIT_RC := $(kit)/setRC.tcl
+export KIT_TRACKS := $(kit)/openRoad/make_tracks.tcl
+export SDC_HELPER_DIR := /opt/signoff
+sram_libs := $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib
+
+# DFFHQx4 has no scan twin, and scan flip-flops come in after the floorplan
+synth_dont_use := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+flow_dont_use := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# levels
+DESIGNS ?= designs
+level = $(patsubst mce_%,%,$(1))
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json)
+mce_tile_libs := $(SLOW_LIBS)
+mce_tile_boxes :=
+mce_tile_resets := rst_n
+mce_tile_clocks := clk
+mce_top_libs := $(SLOW_LIBS) $(sram_libs)
+mce_top_boxes := mce_tile
+mce_top_resets := rst_n reg_rst_n
+mce_top_clocks := clk reg_clk
+
+flow_env = LEVEL=$(call level,$*) DESIGN=$* SDC_FILE=constraints/$*.func.sdc DONT_USE="$(flow_dont_use)"
+flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl $(wildcard flow/$(call level,$*)/*.tcl)
+
+.PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-equiv tile-early tile-check \
+	tile-check-fails top-synth top-early lock ci clean FORCE
+.PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
+	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
+	build/%/place.stamp build/%/equiv.stamp
+
+all: tile
+
+tile: tile-place
+tile-synth: build/mce_tile/synth.stamp
+tile-handoff: build/mce_tile/handoff.stamp
+tile-floorplan: build/mce_tile/floorplan.stamp
+tile-grid: build/mce_tile/grid.stamp
+tile-place: build/mce_tile/place.stamp
+tile-equiv: build/mce_tile/equiv.stamp
+top-synth: build/mce_top/synth.stamp
+
+# synthesis
+build/%/synth.digest: FORCE
+	@$(PYTHON) flow/common/digest.py $@ $(call design_files,$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk \
+		-- $($*_libs) $(synth_dont_use) $($*_boxes) $($*_resets)
+
+build/%/synth.stamp: build/%/synth.digest
+	@echo "synthesis of $*"
+	@rm -rf build/$*/synth && mkdir -p build/$*/synth
+	@DESIGN=$* SYNTH_DIR=build/$*/synth SDC_FILE=constraints/$*.func.sdc RTL_FILES="$(call design_files,$*)" \
+		SLOW_LIBS="$($*_libs)" DONT_USE="$(synth_dont_use)" BLACKBOXES="$($*_boxes)" RESETS="$($*_resets)" \
+		THREADS=$(SYNTH_THREADS) $(call synthesize,build/$*/synth)
+	@touch $@
+
+# layout stages, each from the database of the one before
+build/%/handoff.digest: FORCE | build/%/synth.stamp
+	@$(PYTHON) flow/common/digest.py $@ build/$*/synth/$*.v constraints/$*.func.sdc flow/common/handoff.tcl $(flow_scripts) \
+		-- $(flow_dont_use)
+
+build/%/handoff.stamp: build/%/handoff.digest
+	@echo "handoff of $*"
+	@rm -rf build/$*/handoff && mkdir -p build/$*/handoff
+	@$(flow_env) STAGE_INPUT=build/$*/synth/$*.v STAGE_DIR=build/$*/handoff \
+		$(call place_and_route,flow/common/handoff.tcl,build/$*/handoff/handoff.log)
+	@touch $@
+
+build/%/floorplan.digest: FORCE | build/%/handoff.stamp
+	@$(PYTHON) flow/common/digest.py $@ build/$*/handoff/$*.odb flow/common/floorplan.tcl $(flow_scripts)
+
+build/%/floorplan.stamp: build/%/floorplan.digest
+	@echo "floorplan of $*"
+	@rm -rf build/$*/floorplan && mkdir -p build/$*/floorplan
+	@$(flow_env) STAGE_INPUT=build/$*/handoff/$*.odb STAGE_DIR=build/$*/floorplan \
+		$(call place_and_route,flow/common/floorplan.tcl,build/$*/floorplan/floorplan.log)
+	@touch $@
+
+build/%/grid.digest: FORCE | build/%/floorplan.stamp
+	@$(PYTHON) flow/common/digest.py $@ build/$*/floorplan/$*.odb flow/common/grid.tcl $(flow_scripts)
+
+build/%/grid.stamp: build/%/grid.digest
+	@echo "grid of $*"
+	@rm -rf build/$*/grid && mkdir -p build/$*/grid
+	@$(flow_env) STAGE_INPUT=build/$*/floorplan/$*.odb STAGE_DIR=build/$*/grid \
+		$(call place_and_route,flow/common/grid.tcl,build/$*/grid/grid.log)
+	@touch $@
+
+build/%/place.digest: FORCE | build/%/grid.stamp
+	@$(PYTHON) flow/common/digest.py $@ build/$*/grid/$*.odb flow/common/place.tcl $(flow_scripts)
+
+build/%/place.stamp: build/%/place.digest
+	@echo "place of $*"
+	@rm -rf build/$*/place && mkdir -p build/$*/place
+	@$(flow_env) STAGE_INPUT=build/$*/grid/$*.odb STAGE_DIR=build/$*/place \
+		$(call place_and_route,flow/common/place.tcl,build/$*/place/place.log)
+	@touch $@
+
+# equivalence of the placed netlist with the RTL
+build/%/equiv.digest: FORCE | build/%/place.stamp
+	@$(PYTHON) flow/common/digest.py $@ build/$*/place/$*.v $(call design_files,$*) tools/equiv.sh -- $($*_libs) $($*_boxes)
+
+build/%/equiv.stamp: build/%/equiv.digest
+	@echo "equivalence of the placed $* with its RTL"
+	@rm -rf build/$*/equiv && mkdir -p build/$*/equiv
+	@DESIGN=$* RTL_FILES="$(call design_files,$*)" SLOW_LIBS="$($*_libs)" BLACKBOXES="$($*_boxes)" CLOCKS="$($*_clocks)" RESETS="$($*_resets)" \
+		THREADS=$(EQUIV_THREADS) $(call prove_equal,build/$*/place/$*.v,build/$*/synth/stages,build/$*/equiv)
+	@touch $@
+
+# checks of the constraints, and of the floorplan against its targets
+tile-early: build/mce_tile/place.stamp
+	$(SIGNOFF) run signoff/mce_tile.toml --early build/mce_tile/place/mce_tile.def
+
+top-early: build/mce_top/synth.stamp
+	$(SIGNOFF) run signoff/mce_top.toml --early build/mce_top/synth/mce_top.v
+
+floorplan_check = $(PYTHON) flow/check_floorplan.py build/mce_tile/place/mce_tile.def flow/tile/settings.tcl \
+	signoff/mce_tile.limits.toml --lef $(TECH_LEF) $(CELL_LEFS)
+
+tile-check: build/mce_tile/place.stamp
+	$(floorplan_check)
+
+# the same check must fail where a chain is held to fewer flip-flops than it has
+tile-check-fails: build/mce_tile/place.stamp
+	! $(floorplan_check) --set scan_chain_length=10
+
+lock:
+	$(SIGNOFF) run signoff/mce_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mce_tile.toml --only lock,design,bench
+
+ci: lock tile-place tile-equiv tile-early top-early tile-check tile-check-fails
+
+clean:
+	rm -rf build/mce_tile build/mce_top
+
+-include flow/top/top.mk
+
+FORCE:

@@ -1,0 +1,34 @@
+source flow/common/load.tcl
+source flow/common/scan.tcl
+
+# Scan enable is left free here, unlike in sign-off's modes, so that it gets a buffer
+# tree and the shift paths are timed and repaired with the rest.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk -max $scan_enable_delay [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, then chains by location
+global_placement -timing_driven -routability_driven -density $place_density
+scan_stitch $scan_chains $scan_chain_length
+
+# port buffers, then placement again with them
+buffer_ports -buffer_cell $port_buffer
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# electrical repair and legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+check_endpoints
+check_macros $macro_orientations
+check_supplies
+report_checks -path_delay max -group_path_count 20 -format end > $env(STAGE_DIR)/$env(DESIGN).paths.txt
+report_checks -path_delay max -fields {slew cap fanout} >> $env(STAGE_DIR)/$env(DESIGN).paths.txt
+report_stage place
+write_db $env(STAGE_DIR)/$env(DESIGN).odb
+write_def $env(STAGE_DIR)/$env(DESIGN).def
+write_verilog -remove_cells $tap_cell $env(STAGE_DIR)/$env(DESIGN).v
