@@ -513,7 +513,7 @@ module mce_tile #(
     .mode        (code_mode),
     .two_count   (two_count),
     .chosen      (chosen),
-    .widths      (code_widths),
+    .width       (width),
     .fragment    (code_view),
     .write       (code_write),
     .write_slots (code_slots),
@@ -598,7 +598,7 @@ module mce_tile #(
 
   // header of the oldest block not yet taken
   assign header_next  = header_ptr ^ take_q;
-  assign header_ok    = rst_n & (pack_state[header_next] == FULL);
+  assign header_ok    = pack_state[header_next] == FULL;
   assign header_data  = header_next ? pack_data[1][113:0] : pack_data[0][113:0];
   assign header_slots = header_next ? pack_slots[1] : pack_slots[0];
   assign header_raw   = header_data[1:0] == RAW;

@@ -12,8 +12,8 @@ module mce_tile_choose #(
   localparam int LANES = NUM_FITTERS + 1;
 
   logic [127:0] values;
-  logic [6:0]   magnitude [LANES];
-  logic         nonzero [LANES];
+  logic [6:0]   magnitude [LANES][2];
+  logic         nonzero [LANES][2];
   logic [47:0]  delayed [LANES];
   logic [7:0]   above [LANES];
   logic [7:0]   minimum;
@@ -29,8 +29,8 @@ module mce_tile_choose #(
   // evaluation: every lane on the 16 values of one channel
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [127:0] residuals;
-    logic [6:0]   magnitude_next;
-    logic         nonzero_next;
+    logic [6:0]   magnitude_next [2];
+    logic         nonzero_next [2];
 
     mce_tile_predict u_predict (
       .values    (values),
@@ -38,26 +38,31 @@ module mce_tile_choose #(
       .residuals (residuals)
     );
 
-    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1)
+    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1);
+    // the two halves of the block are joined in the next cycle to keep the adders' cycle short
     always_comb begin
-      magnitude_next = 7'd0;
-      nonzero_next   = 1'b0;
-      for (int i = 0; i < 16; i++) begin
-        magnitude_next = magnitude_next | (residuals[8 * i +: 7] ^ {7{residuals[8 * i + 7]}});
-        nonzero_next   = nonzero_next | (residuals[8 * i +: 8] != 8'd0);
+      for (int h = 0; h < 2; h++) begin
+        magnitude_next[h] = 7'd0;
+        nonzero_next[h]   = 1'b0;
+        for (int i = 8 * h; i < 8 * h + 8; i++) begin
+          magnitude_next[h] = magnitude_next[h] | (residuals[8 * i +: 7] ^ {7{residuals[8 * i + 7]}});
+          nonzero_next[h]   = nonzero_next[h] | (residuals[8 * i +: 8] != 8'd0);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      magnitude[k] <= magnitude_next;
-      nonzero[k]   <= nonzero_next;
-      delayed[k]   <= operands[k];
+      for (int h = 0; h < 2; h++) begin
+        magnitude[k][h] <= magnitude_next[h];
+        nonzero[k][h]   <= nonzero_next[h];
+      end
+      delayed[k] <= operands[k];
     end
 
     // thermometer of the width: bit j set when the width exceeds j
-    assign above[k][0] = nonzero[k];
+    assign above[k][0] = nonzero[k][0] | nonzero[k][1];
     for (genvar j = 1; j < 8; j++) begin : g_above
-      assign above[k][j] = |magnitude[k][6:j-1];
+      assign above[k][j] = |(magnitude[k][0][6:j-1] | magnitude[k][1][6:j-1]);
     end
   end
 

@@ -4,7 +4,7 @@ module mce_tile_code (
   input  logic [1:0]    mode,
   input  logic [4:0]    two_count,
   input  logic [47:0]   chosen,
-  input  logic [15:0]   widths,
+  input  logic [3:0]    width,
   input  logic [1087:0] fragment,
 
   output logic          write,
@@ -18,19 +18,19 @@ module mce_tile_code (
   logic [1:0]   residual_channel;
   logic [127:0] residual_next;
   logic [127:0] residual;
-  logic [1:0]   chunk_channel;
-  logic [3:0]   chunk_width;
   logic [127:0] chunk;
-  logic [5:0]   offset [5];
-  logic [1:0]   tail_chunk;
   logic [5:0]   tail_slots;
-  logic [5:0]   tail_left;
+  logic [1:0]   tail_chunk;
   logic [255:0] tail;
-  logic         chunk_write;
-  logic         tail_write;
   logic [6:0]   first_slot;
-  logic [6:0]   slot_count;
+  logic [4:0]   slot_count;
   logic [6:0]   end_slot;
+  logic [5:0]   tail_left;
+  logic [6:0]   next_first;
+  logic [4:0]   next_count;
+  logic [5:0]   next_left;
+  logic         chunk_phase;
+  logic         tail_phase;
   logic [255:0] data;
   logic [511:0] doubled;
 
@@ -47,30 +47,52 @@ module mce_tile_code (
     residual <= residual_next;
   end
 
-  // channel chunk of 16 residuals of W bits, written in phases 6 to 9
-  assign chunk_channel = 2'(phase - 4'd6);
-  assign chunk_width   = widths[4 * chunk_channel +: 4];
+  // the write window of each phase is set up one cycle ahead: channel chunks of W
+  // slots in phases 6 to 9, then masks and colors 1 in chunks of 16 slots
+  assign tail_slots = 6'd4 + {two_count, 1'b0};
 
+  always_comb begin
+    next_first = first_slot + 7'(slot_count);
+    next_count = 5'(width);
+    next_left  = tail_left;
+    if (phase == 4'd5) begin
+      next_first = 7'd0;
+    end else if (phase == 4'd9) begin
+      next_count = (tail_slots > 6'd16) ? 5'd16 : 5'(tail_slots);
+      next_left  = (tail_slots > 6'd16) ? tail_slots - 6'd16 : 6'd0;
+    end else if ((phase == 4'd10) | (phase == 4'd11)) begin
+      next_count = (tail_left > 6'd16) ? 5'd16 : 5'(tail_left);
+      next_left  = (tail_left > 6'd16) ? tail_left - 6'd16 : 6'd0;
+    end else if ((phase < 4'd5) | (phase > 4'd11)) begin
+      next_count = 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_slot <= next_first;
+    slot_count <= next_count;
+    end_slot   <= next_first + 7'(next_count);
+    tail_left  <= next_left;
+  end
+
+  assign chunk_phase = (phase >= 4'd6) & (phase <= 4'd9) & ((mode == PLANE) | (mode == EDGE));
+  assign tail_phase  = (phase >= 4'd10) & (phase <= 4'd12) & (mode == EDGE);
+  assign write       = (chunk_phase | tail_phase) & (slot_count != 5'd0);
+
+  // 16 residuals of W bits
   always_comb begin
     chunk = 128'd0;
     for (int q = 0; q < 128; q++) begin
       for (int w = 1; w <= 8; w++) begin
-        if ((chunk_width == 4'(w)) && (q < 16 * w)) begin
+        if ((slot_count == 5'(w)) && (q < 16 * w)) begin
           chunk[q] = residual[8 * (q / w) + (q % w)];
         end
       end
     end
   end
 
-  assign offset[0] = 6'd0;
-  for (genvar c = 0; c < 4; c++) begin : g_offset
-    assign offset[c + 1] = offset[c] + 6'(widths[4 * c +: 4]);
-  end
-
   // masks and colors 1 move down behind the residuals once every color 0 has been read
   assign tail_chunk = 2'(phase - 4'd10);
-  assign tail_slots = 6'd4 + {two_count, 1'b0};
-  assign tail_left  = tail_slots - {tail_chunk, 4'd0};
 
   always_comb begin
     case (tail_chunk)
@@ -80,23 +102,7 @@ module mce_tile_code (
     endcase
   end
 
-  assign chunk_write = (phase >= 4'd6) & (phase <= 4'd9) & ((mode == PLANE) | (mode == EDGE));
-  assign tail_write  = (phase >= 4'd10) & (phase <= 4'd12) & (mode == EDGE) & (tail_slots > {tail_chunk, 4'd0});
-
-  always_comb begin
-    if (tail_write) begin
-      first_slot = 7'(offset[4]) + {1'b0, tail_chunk, 4'd0};
-      slot_count = (tail_left > 6'd16) ? 7'd16 : 7'(tail_left);
-      data       = tail;
-    end else begin
-      first_slot = 7'(offset[3'(chunk_channel)]);
-      slot_count = 7'(chunk_width);
-      data       = {128'd0, chunk};
-    end
-  end
-
-  assign end_slot = first_slot + slot_count;
-  assign write    = chunk_write | tail_write;
+  assign data = tail_phase ? tail : {128'd0, chunk};
 
   // slot d takes 16 bits from position d mod 16 of the rotated data
   assign doubled    = {data, data};

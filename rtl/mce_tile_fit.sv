@@ -127,26 +127,21 @@ module mce_tile_fit #(
     if (k < 3) begin : g_origin_base
       assign base[k] = origin;
     end else if (k < 5) begin : g_mean_base
-      logic [10:0] sum_x3;
-      logic [10:0] sum_y3;
+      logic [10:0] wide_x;
+      logic [10:0] wide_y;
       logic [10:0] shifted;
 
-      assign sum_x3 = {out_x[k][9], out_x[k]} + {out_x[k], 1'b0};
-      assign sum_y3 = {out_y[k][9], out_y[k]} + {out_y[k], 1'b0};
+      assign wide_x = {out_x[k][9], out_x[k]};
+      assign wide_y = {out_y[k][9], out_y[k]};
 
-      // M - ((3(Gx + Gy) + 4) >>> 3) taken as (8M + 3 - 3Gx - 3Gy) >>> 3
-      assign shifted = {mean, 3'b011} - sum_x3 - sum_y3;
+      // M - ((3(Gx + Gy) + 4) >>> 3) taken as (8M + 3 - 3Gx - 3Gy) >>> 3, in one sum
+      assign shifted = {mean, 3'b011} - wide_x - {wide_x[9:0], 1'b0} - wide_y - {wide_y[9:0], 1'b0};
       assign base[k] = shifted[10:3];
     end else begin : g_corner_base
-      logic [9:0] sum_x3;
-      logic [9:0] sum_y3;
       logic [9:0] shifted;
 
-      assign sum_x3 = out_x[k] + {out_x[k][8:0], 1'b0};
-      assign sum_y3 = out_y[k] + {out_y[k][8:0], 1'b0};
-
-      // v(3,3) - ((3Gx + 3Gy + 2) >>> 2) taken as (4v(3,3) + 1 - 3Gx - 3Gy) >>> 2
-      assign shifted = {far_corner, 2'b01} - sum_x3 - sum_y3;
+      // v(3,3) - ((3Gx + 3Gy + 2) >>> 2) taken as (4v(3,3) + 1 - 3Gx - 3Gy) >>> 2, in one sum
+      assign shifted = {far_corner, 2'b01} - out_x[k] - {out_x[k][8:0], 1'b0} - out_y[k] - {out_y[k][8:0], 1'b0};
       assign base[k] = shifted[9:2];
     end
   end

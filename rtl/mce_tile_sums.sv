@@ -39,11 +39,7 @@ module mce_tile_sums #(
     // the rounding constant of the mean is added with row 0
     always_ff @(posedge clk) begin
       if (row_valid) begin
-        if (first_row) begin
-          total[c] <= 12'd8 + 12'(v0) + 12'(v1) + 12'(v2) + 12'(v3);
-        end else begin
-          total[c] <= total[c] + 12'(v0) + 12'(v1) + 12'(v2) + 12'(v3);
-        end
+        total[c] <= (first_row ? 12'd8 : total[c]) + 12'(v0) + 12'(v1) + 12'(v2) + 12'(v3);
       end
     end
 
@@ -64,19 +60,25 @@ module mce_tile_sums #(
 
     // edge sums
     if (NUM_FITTERS > 3) begin : g_edge
+      logic [10:0] y_base;
+      logic [10:0] y_term0;
+      logic [10:0] y_term1;
+      logic [10:0] y_term2;
+      logic [10:0] y_term3;
+
+      // row 0 is subtracted as complemented terms plus 4, row 3 added
+      assign y_base  = first_row ? 11'd4 : diff_y[c];
+      assign y_term0 = first_row ? ~11'(v0) : 11'(v0);
+      assign y_term1 = first_row ? ~11'(v1) : 11'(v1);
+      assign y_term2 = first_row ? ~11'(v2) : 11'(v2);
+      assign y_term3 = first_row ? ~11'(v3) : 11'(v3);
+
       always_ff @(posedge clk) begin
         if (row_valid) begin
-          if (first_row) begin
-            diff_x[c] <= 11'(v3) - 11'(v0);
-          end else begin
-            diff_x[c] <= diff_x[c] + 11'(v3) - 11'(v0);
-          end
+          diff_x[c] <= (first_row ? 11'd0 : diff_x[c]) + 11'(v3) - 11'(v0);
         end
-        if (row_valid & first_row) begin
-          diff_y[c] <= 11'd0 - 11'(v0) - 11'(v1) - 11'(v2) - 11'(v3);
-        end
-        if (row_valid & last_row) begin
-          diff_y[c] <= diff_y[c] + 11'(v0) + 11'(v1) + 11'(v2) + 11'(v3);
+        if (row_valid & (first_row | last_row)) begin
+          diff_y[c] <= y_base + y_term0 + y_term1 + y_term2 + y_term3;
         end
       end
     end else begin : g_no_edge

@@ -21,6 +21,18 @@ RTL = ["mce_tile.sv", "mce_tile_reduce.sv", "mce_tile_sums.sv", "mce_tile_fit.sv
        "mce_tile_choose.sv", "mce_tile_code.sv", "mce_tile_frag.sv", "mce_tile_pack.sv", "mce_clock_gate.sv"]
 KIT_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 SCENARIOS = ["rate", "stall", "random", "reset"]
+MISUSES = {
+    "take_without_header": ["take_needs_header"],
+    "request_without_block": ["request_needs_taken_header"],
+    "release_without_block": ["release_needs_taken_header"],
+    "request_before_take": ["request_needs_taken_header"],
+    "double_take": ["take_needs_header"],
+    "word_past_block": ["request_within_length", "request_within_block"],
+    "row_without_row_zero": ["rows_start_at_zero"],
+    "rows_apart": ["rows_follow"],
+    "block_without_buffer": ["row_zero_has_buffer"],
+    "blocks_too_close": ["coder_free_at_row_three"],
+}
 MAX_BLOCKS = 4096
 
 
@@ -263,6 +275,16 @@ def main():
             record(f"{scenario} fitters={fitters}", ok, line)
             if latency:
                 print(f"     {latency}")
+
+        # every protocol assertion fires on its own misuse
+        if position == 0:
+            for misuse, names in MISUSES.items():
+                log = build / f"misuse_{misuse}.log"
+                run([str(binary), f"+vectors={vectors}", f"+blocks={count}", f"+misuse={misuse}"], log)
+                text = log.read_text()
+                fired = re.findall(r"Assertion failed in \S+\.(\w+)", text)
+                record(f"assertion on {misuse}", bool(fired) and fired[0] in names,
+                       f"fired {fired[0] if fired else 'nothing'}")
 
         # the bench must see a wrong word
         if position == 0:

@@ -72,6 +72,7 @@ module tb_mce_tile;
 
   string vectors;
   string scenario;
+  string misuse;
   int    blocks;
   int    seed;
   int    verbose;
@@ -123,6 +124,8 @@ module tb_mce_tile;
   int latency_min;
   int latency_count [64];
   int reset_steps;
+  int full_steps;
+  int release_starts;
 
   task automatic fail(input string message);
     errors++;
@@ -310,6 +313,8 @@ module tb_mce_tile;
       end
     end else if ((next_block < blocks) && (edge_count + 1 - last_start >= min_gap)) begin
       if (outstanding < 4) begin
+        // a block that follows a release at the same edge reuses the buffer freed by it
+        if (pk_release === 1'b1) release_starts++;
         outstanding++;
         sending    = 1;
         send_row   = 0;
@@ -365,6 +370,91 @@ module tb_mce_tile;
     pk_req_valid = 1'b0;
     pk_release   = 1'b0;
     last_start   = -1000;
+  endtask
+
+  task automatic step();
+    @(posedge clk);
+    #1;
+    edge_count++;
+    idle_bus();
+    pk_hdr_take  = 1'b0;
+    pk_req_valid = 1'b0;
+    pk_release   = 1'b0;
+  endtask
+
+  task automatic send_block(input int b, input int gap);
+    for (int r = 0; r < 4; r++) begin
+      drive_row(b, r);
+      step();
+    end
+    repeat (gap) step();
+  endtask
+
+  task automatic wait_header();
+    while (pk_hdr_valid !== 1'b1) step();
+  endtask
+
+  // traffic that breaks the partition's protocol, for the assertions to catch
+  task automatic misuse_run();
+    noise = 0;
+    step();
+    case (misuse)
+      "take_without_header": begin
+        pk_hdr_take = 1'b1;
+      end
+      "request_without_block": begin
+        pk_req_valid = 1'b1;
+      end
+      "release_without_block": begin
+        pk_release = 1'b1;
+      end
+      "request_before_take": begin
+        send_block(0, 0);
+        wait_header();
+        pk_req_valid = 1'b1;
+        pk_req_word  = 3'd0;
+      end
+      "double_take": begin
+        send_block(0, 12);
+        send_block(1, 0);
+        wait_header();
+        pk_hdr_take = 1'b1;
+        step();
+        pk_hdr_take = 1'b1;
+      end
+      "word_past_block": begin
+        send_block(0, 0);
+        wait_header();
+        pk_hdr_take = 1'b1;
+        step();
+        step();
+        pk_req_valid = 1'b1;
+        pk_req_word  = 3'd5;
+      end
+      "row_without_row_zero": begin
+        drive_row(0, 1);
+      end
+      "rows_apart": begin
+        drive_row(0, 0);
+        step();
+        step();
+      end
+      "block_without_buffer": begin
+        for (int b = 0; b < 5; b++) begin
+          send_block(b, 12);
+        end
+      end
+      "blocks_too_close": begin
+        send_block(0, 0);
+        send_block(1, 0);
+      end
+      default: begin
+        $display("unknown misuse %s", misuse);
+      end
+    endcase
+    repeat (30) step();
+    $display("RESULT FAIL misuse=%s went unnoticed", misuse);
+    $finish;
   endtask
 
   initial begin
@@ -433,6 +523,8 @@ module tb_mce_tile;
     latency_max  = 0;
     latency_min  = 1000;
     reset_steps  = 0;
+    full_steps   = 0;
+    release_starts = 0;
 
     rst_n        = 1'b0;
     pk_hdr_take  = 1'b0;
@@ -443,6 +535,10 @@ module tb_mce_tile;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b1;
+
+    if ($value$plusargs("misuse=%s", misuse)) begin
+      misuse_run();
+    end
 
     while ((released + dropped < blocks) && (edge_count < STEP_LIMIT)) begin
       @(posedge clk);
@@ -455,6 +551,7 @@ module tb_mce_tile;
       end
       packer_step();
       sender_step();
+      if (outstanding == 4) full_steps++;
     end
 
     // the partition is empty at the end
@@ -477,9 +574,10 @@ module tb_mce_tile;
       if (latency_count[l] != 0) $write(" %0d:%0d", l, latency_count[l]);
     end
     $write("\n");
-    $display("RESULT %s scenario=%s fitters=%0d blocks=%0d released=%0d dropped=%0d headers=%0d words=%0d edges=%0d latency_min=%0d latency_max=%0d sender_waits=%0d errors=%0d",
+    $display("RESULT %s scenario=%s fitters=%0d blocks=%0d released=%0d dropped=%0d headers=%0d words=%0d edges=%0d latency_min=%0d latency_max=%0d sender_waits=%0d four_outstanding=%0d starts_on_release=%0d errors=%0d",
              (errors == 0) ? "PASS" : "FAIL", scenario, NUM_FITTERS, blocks, released, dropped,
-             headers_checked, words_checked, edge_count, latency_min, latency_max, send_waits, errors);
+             headers_checked, words_checked, edge_count, latency_min, latency_max, send_waits,
+             full_steps, release_starts, errors);
     $finish;
   end
 
