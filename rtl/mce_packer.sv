@@ -67,10 +67,18 @@ module mce_packer (
   logic [12:0]  next_position  [4];
   logic [12:0]  next_end       [4];
   logic [12:0]  next_block_end [4];
+  logic         shift          [4];
+  logic         kept           [4];
+  logic         held           [4];
+  logic         entry          [4];
+  logic [2:0]   moved_word     [4];
+  logic [2:0]   moved_left     [4];
+  logic [12:0]  moved_position [4];
+  logic [12:0]  moved_end      [4];
 
   // header pop and offset loop
   logic         pop;
-  logic [3:0]   pop_distance;
+  logic         pop_room;
   logic [12:0]  sum;
   logic [12:0]  rounded;
   logic         tile_end;
@@ -80,9 +88,13 @@ module mce_packer (
 
   // word requests
   logic         reserve;
-  logic [1:0]   budget;
+  logic         room_now  [4];
+  logic         room_sent [4];
+  logic         row_now   [3];
+  logic         row_sent  [3];
   logic         eligible [4];
   logic         issue    [4];
+  logic         second_arm [4];
   logic         lane     [4];
   logic [1:0]   writer   [4];
   logic [7:0]   req_valid;
@@ -107,38 +119,46 @@ module mce_packer (
   logic         row_fits;
 
   // placement frontiers, delayed to the cycle before their words land
+  logic [12:0]  first_position;
   logic [12:0]  coded_front       [4];
   logic         raw_front_valid   [3];
   logic [12:0]  raw_front         [3];
 
   // writer tags, delayed to the cycle in which the lane carries the word
-  logic         coded_tag_valid    [4][3];
-  logic         coded_tag_east     [4][3];
-  logic [11:0]  coded_tag_position [4][3];
+  logic         coded_tag_valid    [3][3];
+  logic [11:0]  coded_tag_position [3][3];
   logic         tag_valid          [3];
-  logic         tag_east           [3];
   logic [11:0]  tag_position       [3];
-  logic         raw_tag_valid      [3];
-  logic [11:0]  raw_tag_position   [3];
+  logic         raw_tag_valid      [2];
+  logic [11:0]  raw_tag_position   [2];
 
-  logic [2:0]   writer_load;
-  logic [255:0] writer_word     [3];
-  logic [11:0]  writer_position [3];
+  logic [2:0]   take;
+  logic [255:0] first_lane  [3];
+  logic [255:0] second_lane [3];
+  logic [11:0]  take_position [3];
+  logic         row_landing;
   logic [2:0]   write_valid;
-  logic [8:0]   even_index;
-  logic [8:0]   odd_index;
-  logic [767:0] even_data;
-  logic [767:0] odd_data;
+  logic [8:0]   write_even;
+  logic [8:0]   write_odd;
+  logic [23:0]  write_offset;
+  logic [23:0]  write_flip;
+  logic [767:0] write_word;
 
   // tiles on the stream
   logic         tile_end_valid [4];
   logic [3:0]   tile_end_beat  [4];
   logic [1:0]   out_slot;
 
-  function automatic logic fits(logic [12:0] word_end, logic [3:0] first_beat);
+  // A word fits when it ends within eight beats of the oldest unsent beat.
+  // The second bit is the same test after this edge's send, from the same
+  // distance, so the send only picks between the two.
+  function automatic logic [1:0] fits(logic [12:0] word_end, logic [3:0] first_beat);
     logic [3:0] distance;
+    logic       whole;
     distance = word_end[12:9] - first_beat;
-    return !distance[3] | ((distance == 4'd8) & (word_end[8:0] == 9'd0));
+    whole    = word_end[8:0] == 9'd0;
+    fits[0]  = !distance[3] | ((distance == 4'd8) & whole);
+    fits[1]  = ((distance != 4'd0) & ((distance <= 4'd8))) | ((distance == 4'd9) & whole);
   endfunction
 
   // beat send
@@ -152,8 +172,8 @@ module mce_packer (
   assign beat_tag   = slot_tag[16 * out_slot +: 16];
 
   // header pop and offset loop
-  assign pop_distance  = offset[12:9] - oldest_next;
-  assign pop           = head_valid & !ctx_valid[3] & ((head_mode != RAW) | !job_valid[1]) & (pop_distance < 4'd10);
+  assign pop_room      = (offset[12:9] - oldest) < 4'd10;
+  assign pop           = head_valid & !(ctx_valid[0] & ctx_valid[1] & ctx_valid[2] & ctx_valid[3]) & ((head_mode != RAW) | !job_valid[1]) & pop_room;
   assign head_pop      = pop;
   assign sum           = offset + 13'(head_length);
   assign rounded       = {sum[12:9] + 4'(|sum[8:0]), 9'd0};
@@ -162,44 +182,81 @@ module mce_packer (
   assign new_block_end = (head_mode == RAW) ? offset + 13'd2 : sum;
   assign new_end       = (head_words == 3'd1) ? new_block_end : offset + 13'd256;
 
+  // Whether a word or row fits is found for both outcomes of this edge's
+  // send, which then picks one, to keep the send off the longest paths.
+  always_comb begin
+    logic [1:0] room;
+    for (int i = 0; i < 4; i++) begin
+      room         = fits(ctx_end[i], oldest);
+      room_now[i]  = room[0];
+      room_sent[i] = room[1];
+    end
+    room        = fits({job_position[0][12:9] + 4'd1, job_position[0][8:0]}, oldest);
+    row_now[0]  = room[0];
+    row_sent[0] = room[1];
+    room        = fits({job_position[0][12:9] + 4'd2, job_position[0][8:0]}, oldest);
+    row_now[1]  = room[0];
+    row_sent[1] = room[1];
+    room        = fits({job_position[1][12:9] + 4'd1, job_position[1][8:0]}, oldest);
+    row_now[2]  = room[0];
+    row_sent[2] = room[1];
+  end
+
   // A raw row that may be granted at the next edge lands in the same cycle as
   // a word asked for at this one, and takes writers 0 and 1.
-  assign reserve = raw_req_valid | (job_valid[0] & (send ? fits(job_position[0] + 13'd512, oldest_plus) : fits(job_position[0] + 13'd512, oldest)));
-  assign budget  = reserve ? 2'd1 : 2'd3;
+  assign reserve = raw_req_valid | (job_valid[0] & (send ? row_sent[0] : row_now[0]));
 
   // word requests, oldest block first, at most two an arm and three in all
   always_comb begin
-    logic [1:0] count_all;
-    logic [1:0] count_arm [2];
-    logic       low_taken;
-    logic       blocked;
-    logic       room;
-    count_all    = 2'd0;
-    count_arm[0] = 2'd0;
-    count_arm[1] = 2'd0;
-    low_taken    = 1'b0;
+    logic blocked;
+    logic same [4][4];
+    logic mate [4];
     for (int i = 0; i < 4; i++) begin
       blocked = 1'b0;
       for (int j = 0; j < i; j++) begin
         blocked = blocked | (ctx_valid[j] & (ctx_partition[j] == ctx_partition[i]));
       end
-      room        = send ? fits(ctx_end[i], oldest_plus) : fits(ctx_end[i], oldest);
-      eligible[i] = ctx_valid[i] & !blocked & room;
-      issue[i]    = eligible[i] & (count_arm[ctx_partition[i][0]] != 2'd2) & (count_all < budget);
-      lane[i]     = count_arm[ctx_partition[i][0]][0];
-      if (reserve) begin
-        writer[i] = 2'd2;
-      end else if (lane[i]) begin
-        writer[i] = 2'd1;
-      end else if (low_taken) begin
+      eligible[i] = ctx_valid[i] & !blocked & (send ? room_sent[i] : room_now[i]);
+      for (int j = 0; j < 4; j++) begin
+        same[j][i] = ctx_partition[j][0] == ctx_partition[i][0];
+      end
+    end
+
+    issue[0] = eligible[0];
+    issue[1] = eligible[1] & !(reserve & eligible[0]);
+    if (reserve) begin
+      issue[2] = eligible[2] & !eligible[0] & !eligible[1];
+    end else begin
+      issue[2] = eligible[2] & !(eligible[0] & eligible[1] & same[0][2] & same[1][2]);
+    end
+    for (int j = 0; j < 3; j++) begin
+      mate[j] = issue[j] & same[j][3];
+    end
+    mate[3] = 1'b0;
+    if (reserve) begin
+      issue[3] = eligible[3] & !eligible[0] & !eligible[1] & !eligible[2];
+    end else begin
+      issue[3] = eligible[3] & !(issue[0] & issue[1] & issue[2]) & !(mate[0] & mate[1]) & !(mate[0] & mate[2]) & !(mate[1] & mate[2]);
+    end
+
+    // an arm's second word in this cycle
+    second_arm[0] = 1'b0;
+    second_arm[1] = issue[0] & same[0][1];
+    second_arm[2] = (issue[0] & same[0][2]) | (issue[1] & same[1][2]);
+    second_arm[3] = mate[0] | mate[1] | mate[2];
+  end
+
+  // Each arm's first word goes on its lane 0 and a second on lane 1. Writer 0
+  // takes north lane 0, writer 1 east lane 0 and writer 2 both lanes 1, which
+  // never carry words in the same cycle, so a writer only ORs its lanes.
+  // While raw rows hold writers 0 and 1, the one word goes on lane 1.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane[i] = reserve | second_arm[i];
+      if (lane[i]) begin
         writer[i] = 2'd2;
       end else begin
-        writer[i] = 2'd0;
-      end
-      if (issue[i]) begin
-        count_all                       = count_all + 2'd1;
-        count_arm[ctx_partition[i][0]]  = count_arm[ctx_partition[i][0]] + 2'd1;
-        low_taken                       = low_taken | !lane[i];
+        writer[i] = ctx_partition[i][0] ? 2'd1 : 2'd0;
       end
     end
   end
@@ -237,58 +294,67 @@ module mce_packer (
   always_comb begin
     for (int w = 0; w < 3; w++) begin
       tag_valid[w]    = 1'b0;
-      tag_east[w]     = 1'b0;
       tag_position[w] = 12'd0;
       for (int i = 0; i < 4; i++) begin
         if (issue[i] & (writer[i] == 2'(w))) begin
           tag_valid[w]    = 1'b1;
-          tag_east[w]     = ctx_partition[i][0];
           tag_position[w] = ctx_position[i][11:0];
         end
       end
     end
   end
 
-  // contexts advance, drop when their last word is asked for, and close up
+  // Contexts advance and drop out when their last word is asked for. A gap
+  // closes by one place a cycle, chosen from registers alone, and a new block
+  // goes in above the last context left after the move.
   always_comb begin
-    int k;
+    logic gap;
+    logic above;
+    gap = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      next_valid[i]     = 1'b0;
-      next_partition[i] = ctx_partition[i];
-      next_word[i]      = ctx_word[i];
-      next_left[i]      = ctx_left[i];
-      next_position[i]  = ctx_position[i];
-      next_end[i]       = ctx_end[i];
-      next_block_end[i] = ctx_block_end[i];
+      gap               = gap | !ctx_valid[i];
+      shift[i]          = gap;
+      kept[i]           = ctx_valid[i] & !(issue[i] & (ctx_left[i] == 3'd1));
+      moved_word[i]     = issue[i] ? ctx_word[i] + 3'd1 : ctx_word[i];
+      moved_left[i]     = issue[i] ? ctx_left[i] - 3'd1 : ctx_left[i];
+      moved_position[i] = issue[i] ? ctx_position[i] + 13'd256 : ctx_position[i];
+      moved_end[i]      = issue[i] ? ((ctx_left[i] == 3'd2) ? ctx_block_end[i] : ctx_end[i] + 13'd256) : ctx_end[i];
     end
-    k = 0;
-    for (int i = 0; i < 4; i++) begin
-      if (ctx_valid[i] & !(issue[i] & (ctx_left[i] == 3'd1))) begin
+    for (int k = 0; k < 3; k++) begin
+      held[k] = shift[k] ? ctx_valid[k + 1] : ctx_valid[k];
+    end
+    held[3] = !shift[3] & ctx_valid[3];
+    above   = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      entry[k] = !above & !held[k] & ((k == 0) || held[(k + 3) % 4]);
+      above    = above | held[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (pop & entry[k]) begin
         next_valid[k]     = 1'b1;
-        next_partition[k] = ctx_partition[i];
-        next_block_end[k] = ctx_block_end[i];
-        if (issue[i]) begin
-          next_word[k]     = ctx_word[i] + 3'd1;
-          next_left[k]     = ctx_left[i] - 3'd1;
-          next_position[k] = ctx_position[i] + 13'd256;
-          next_end[k]      = (ctx_left[i] == 3'd2) ? ctx_block_end[i] : ctx_end[i] + 13'd256;
-        end else begin
-          next_word[k]     = ctx_word[i];
-          next_left[k]     = ctx_left[i];
-          next_position[k] = ctx_position[i];
-          next_end[k]      = ctx_end[i];
-        end
-        k = k + 1;
+        next_partition[k] = head_block[2:0];
+        next_word[k]      = 3'd0;
+        next_left[k]      = head_words;
+        next_position[k]  = offset;
+        next_end[k]       = new_end;
+        next_block_end[k] = new_block_end;
+      end else if (shift[k]) begin
+        next_valid[k]     = (k < 3) & kept[(k + 1) % 4];
+        next_partition[k] = ctx_partition[(k + 1) % 4];
+        next_word[k]      = moved_word[(k + 1) % 4];
+        next_left[k]      = moved_left[(k + 1) % 4];
+        next_position[k]  = moved_position[(k + 1) % 4];
+        next_end[k]       = moved_end[(k + 1) % 4];
+        next_block_end[k] = ctx_block_end[(k + 1) % 4];
+      end else begin
+        next_valid[k]     = kept[k];
+        next_partition[k] = ctx_partition[k];
+        next_word[k]      = moved_word[k];
+        next_left[k]      = moved_left[k];
+        next_position[k]  = moved_position[k];
+        next_end[k]       = moved_end[k];
+        next_block_end[k] = ctx_block_end[k];
       end
-    end
-    if (pop) begin
-      next_valid[k]     = 1'b1;
-      next_partition[k] = head_block[2:0];
-      next_word[k]      = 3'd0;
-      next_left[k]      = head_words;
-      next_position[k]  = offset;
-      next_end[k]       = new_end;
-      next_block_end[k] = new_block_end;
     end
   end
 
@@ -339,7 +405,15 @@ module mce_packer (
     front_next_valid = (grant & (job_row[0] == 2'd3)) ? 1'b0 : job_valid[1];
   end
 
-  assign row_fits = send ? fits(front_position + 13'd512, oldest_plus) : fits(front_position + 13'd512, oldest);
+  always_comb begin
+    if (!grant) begin
+      row_fits = send ? row_sent[0] : row_now[0];
+    end else if (job_row[0] == 2'd3) begin
+      row_fits = send ? row_sent[2] : row_now[2];
+    end else begin
+      row_fits = send ? row_sent[1] : row_now[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -381,6 +455,15 @@ module mce_packer (
   end
 
   // frontiers: every bit before them has been asked for
+  always_comb begin
+    first_position = offset;
+    for (int i = 3; i >= 0; i--) begin
+      if (ctx_valid[i]) begin
+        first_position = ctx_position[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       for (int d = 0; d < 4; d++) begin
@@ -390,7 +473,7 @@ module mce_packer (
         raw_front_valid[d] <= 1'b0;
       end
     end else begin
-      coded_front[0]     <= ctx_valid[0] ? ctx_position[0] : offset;
+      coded_front[0]     <= first_position;
       raw_front_valid[0] <= job_valid[0];
       for (int d = 1; d < 4; d++) begin
         coded_front[d] <= coded_front[d - 1];
@@ -411,84 +494,82 @@ module mce_packer (
   // writer tags
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      for (int d = 0; d < 4; d++) begin
+      for (int d = 0; d < 3; d++) begin
         for (int w = 0; w < 3; w++) begin
           coded_tag_valid[d][w] <= 1'b0;
         end
       end
-      for (int d = 0; d < 3; d++) begin
-        raw_tag_valid[d] <= 1'b0;
-      end
+      raw_tag_valid[0] <= 1'b0;
+      raw_tag_valid[1] <= 1'b0;
+      row_landing      <= 1'b0;
     end else begin
       for (int w = 0; w < 3; w++) begin
         coded_tag_valid[0][w] <= tag_valid[w];
+        coded_tag_valid[1][w] <= coded_tag_valid[0][w];
+        coded_tag_valid[2][w] <= coded_tag_valid[1][w];
       end
       raw_tag_valid[0] <= grant;
-      for (int d = 1; d < 4; d++) begin
-        for (int w = 0; w < 3; w++) begin
-          coded_tag_valid[d][w] <= coded_tag_valid[d - 1][w];
-        end
-      end
-      for (int d = 1; d < 3; d++) begin
-        raw_tag_valid[d] <= raw_tag_valid[d - 1];
-      end
+      raw_tag_valid[1] <= raw_tag_valid[0];
+      row_landing      <= raw_tag_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 3; w++) begin
-      coded_tag_east[0][w]     <= tag_east[w];
       coded_tag_position[0][w] <= tag_position[w];
-    end
-    raw_tag_position[0] <= job_position[0][11:0];
-    for (int d = 1; d < 4; d++) begin
-      for (int w = 0; w < 3; w++) begin
-        coded_tag_east[d][w]     <= coded_tag_east[d - 1][w];
+      for (int d = 1; d < 3; d++) begin
         coded_tag_position[d][w] <= coded_tag_position[d - 1][w];
       end
     end
-    for (int d = 1; d < 3; d++) begin
-      raw_tag_position[d] <= raw_tag_position[d - 1];
-    end
+    raw_tag_position[0] <= job_position[0][11:0];
+    raw_tag_position[1] <= raw_tag_position[0];
   end
 
-  // writers: a raw row takes writers 0 and 1, a coded word any writer
-  assign writer_load[0]     = coded_tag_valid[3][0] | raw_tag_valid[2];
-  assign writer_load[1]     = coded_tag_valid[3][1] | raw_tag_valid[2];
-  assign writer_load[2]     = coded_tag_valid[3][2];
-  assign writer_word[0]     = raw_tag_valid[2] ? raw_row_data[255:0] : (coded_tag_east[3][0] ? east_lane_data[255:0] : north_lane_data[255:0]);
-  assign writer_word[1]     = raw_tag_valid[2] ? raw_row_data[511:256] : (coded_tag_east[3][1] ? east_lane_data[511:256] : north_lane_data[511:256]);
-  assign writer_word[2]     = coded_tag_east[3][2] ? east_lane_data[255:0] : north_lane_data[255:0];
-  assign writer_position[0] = raw_tag_valid[2] ? raw_tag_position[2] : coded_tag_position[3][0];
-  assign writer_position[1] = raw_tag_valid[2] ? raw_tag_position[2] + 12'd256 : coded_tag_position[3][1];
-  assign writer_position[2] = coded_tag_position[3][2];
+  // writers: a raw row takes writers 0 and 1, a coded word the writer of its lane
+  assign first_lane[0]    = north_lane_data[255:0];
+  assign second_lane[0]   = '0;
+  assign first_lane[1]    = east_lane_data[255:0];
+  assign second_lane[1]   = '0;
+  assign first_lane[2]    = north_lane_data[511:256];
+  assign second_lane[2]   = east_lane_data[511:256];
+  assign take[0]          = coded_tag_valid[2][0] | raw_tag_valid[1];
+  assign take[1]          = coded_tag_valid[2][1] | raw_tag_valid[1];
+  assign take[2]          = coded_tag_valid[2][2];
+  assign take_position[0] = raw_tag_valid[1] ? raw_tag_position[1] : coded_tag_position[2][0];
+  assign take_position[1] = raw_tag_valid[1] ? raw_tag_position[1] + 12'd256 : coded_tag_position[2][1];
+  assign take_position[2] = coded_tag_position[2][2];
 
   for (genvar w = 0; w < 3; w++) begin : g_writer
-    mce_packer_writer u_writer (
-      .clk         (clk),
-      .core_rst_n  (core_rst_n),
-      .load        (writer_load[w]),
-      .word        (writer_word[w]),
-      .position    (writer_position[w]),
-      .write_valid (write_valid[w]),
-      .even_index  (even_index[3 * w +: 3]),
-      .odd_index   (odd_index[3 * w +: 3]),
-      .even_data   (even_data[256 * w +: 256]),
-      .odd_data    (odd_data[256 * w +: 256])
+    mce_packer_writer #(.RAW_SOURCE(w < 2)) u_writer (
+      .clk           (clk),
+      .core_rst_n    (core_rst_n),
+      .take          (take[w]),
+      .take_raw      ((w < 2) & raw_tag_valid[1]),
+      .take_position (take_position[w]),
+      .first_word    (first_lane[w]),
+      .second_word   (second_lane[w]),
+      .raw_word      (raw_row_data[256 * (w % 2) +: 256]),
+      .write_valid    (write_valid[w]),
+      .write_even     (write_even[3 * w +: 3]),
+      .write_odd      (write_odd[3 * w +: 3]),
+      .write_offset   (write_offset[8 * w +: 8]),
+      .write_flip     (write_flip[8 * w +: 8]),
+      .write_word     (write_word[256 * w +: 256])
     );
   end
 
   mce_packer_window u_window (
-    .clk         (clk),
-    .core_rst_n  (core_rst_n),
-    .write_valid (write_valid),
-    .even_index  (even_index),
-    .odd_index   (odd_index),
-    .even_data   (even_data),
-    .odd_data    (odd_data),
-    .send        (send),
-    .send_slot   (oldest[2:0]),
-    .beat_data   (beat_data)
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .write_valid    (write_valid),
+    .write_even     (write_even),
+    .write_odd      (write_odd),
+    .write_offset   (write_offset),
+    .write_flip     (write_flip),
+    .write_word     (write_word),
+    .send           (send),
+    .send_slot      (oldest[2:0]),
+    .beat_data      (beat_data)
   );
 
   // tiles on the stream and credits back to the staging
@@ -521,10 +602,11 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(raw_tag_valid[2] & (coded_tag_valid[3][0] | coded_tag_valid[3][1])));
-      assert (raw_tag_valid[2] == raw_row_valid);
+      assert (!(raw_tag_valid[1] & (coded_tag_valid[2][0] | coded_tag_valid[2][1])));
+      assert (row_landing == raw_row_valid);
       assert (!raw_req_valid | (job_valid[0] & (raw_req_row == job_row[0]) & (raw_req_block == job_block[0])));
       assert (!(pop & tile_end & tile_end_valid[head_slot]));
+      assert (!pop | $onehot({entry[3], entry[2], entry[1], entry[0]}));
     end
   end
 

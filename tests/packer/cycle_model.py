@@ -34,6 +34,8 @@ class Latency:
     early_free: int = 1
     # a block is given to a writer once its start is this close to the oldest unsent bit
     pop_reach: int = 5120
+    # 1 when a block may be taken from the queue into the space of the beat sent at the same edge
+    pop_after_send: int = 0
     # 1 when the spine steers any partition of an arm onto either data lane
     steered_lanes: int = 1
     # 1 when raw re-reads take no staging cycles (a bound for the packer alone)
@@ -258,7 +260,8 @@ class Model:
             return
         if block.mode == RAW and len(self.raw_jobs) >= 2:
             return
-        if self.offset - self.oldest >= self.lat.pop_reach:
+        oldest = self.oldest_before if not self.lat.pop_after_send else self.oldest
+        if self.offset - oldest >= self.lat.pop_reach:
             return
         start = self.offset
         self.age += 1
@@ -350,6 +353,7 @@ class Model:
         raw_held = self.raw_request is not None
         granted = self.staging(t)
         self.collect(t)
+        self.oldest_before = self.oldest
         if self.lat.early_free:
             self.output(t)
         self.pop(t)
@@ -400,8 +404,8 @@ VARIANTS = {
     "as first planned": Latency(**BRIEF),
     "request into spine": Latency(**dict(BRIEF, request_register=0)),
     "+ output from window input": Latency(**dict(BRIEF, request_register=0, output_stage=0)),
-    "+ send frees space at once": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1)),
-    "+ pop within 5,120 bits": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120)),
+    "+ send frees space at once": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_after_send=1)),
+    "+ blocks taken within 5,120 bits": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120)),
     "+ four blocks held": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120, contexts=4)),
     "+ steered lanes (chosen)": Latency(),
     "chosen, lane register at elbow": Latency(lane_register=1),

@@ -14,7 +14,7 @@ rtl="rtl/mce_pk_spine.sv rtl/mce_hdr_collect.sv rtl/mce_packer.sv rtl/mce_packer
 
 # lint
 for top in mce_pk_spine mce_hdr_collect mce_packer mce_stream_out; do
-  verilator --lint-only -Wall $rtl --top-module $top 2>&1 | { grep -v "^- V" || true; }
+  verilator --lint-only -Wall tests/packer/lint.vlt $rtl --top-module $top 2>&1 | { grep -v "^- V" || true; }
 done
 
 # vectors
