@@ -663,6 +663,15 @@ module mce_tile #(
     (hit & (row != 2'd3)) |=> (hit & (row == $past(row) + 2'd1)));
   rows_start_at_zero : assert property (@(posedge clk) disable iff (!rst_n)
     (hit & (row != 2'd0)) |-> $past(hit));
+  // a core reset in between lets the next block come at once
+  blocks_sixteen_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    (row_first & $past(rst_n, 1) & $past(rst_n, 2) & $past(rst_n, 3) & $past(rst_n, 4) & $past(rst_n, 5)
+     & $past(rst_n, 6) & $past(rst_n, 7) & $past(rst_n, 8) & $past(rst_n, 9) & $past(rst_n, 10)
+     & $past(rst_n, 11) & $past(rst_n, 12) & $past(rst_n, 13) & $past(rst_n, 14))
+    |-> !($past(row_first, 1) | $past(row_first, 2) | $past(row_first, 3) | $past(row_first, 4)
+          | $past(row_first, 5) | $past(row_first, 6) | $past(row_first, 7) | $past(row_first, 8)
+          | $past(row_first, 9) | $past(row_first, 10) | $past(row_first, 11) | $past(row_first, 12)
+          | $past(row_first, 13) | $past(row_first, 14) | $past(row_first, 15)));
   coder_free_at_row_three : assert property (@(posedge clk) disable iff (!rst_n)
     row_last |-> ((phase == 4'd0) | code_done));
   writes_apart : assert property (@(posedge clk) disable iff (!rst_n)

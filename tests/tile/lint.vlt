@@ -27,3 +27,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_predict.sv" -match "*'sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_sums.sv" -match "*'row'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_sums.sv" -match "*'last_row'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_fit.sv" -match "*'gradient_channel'*"
+
+// the block spacing assertion looks back over 15 edges
+lint_off -rule TICKCOUNT -file "*rtl/mce_tile.sv"

@@ -31,7 +31,7 @@ MISUSES = {
     "row_without_row_zero": ["rows_start_at_zero"],
     "rows_apart": ["rows_follow"],
     "block_without_buffer": ["row_zero_has_buffer"],
-    "blocks_too_close": ["coder_free_at_row_three"],
+    "blocks_too_close": ["blocks_sixteen_apart"],
 }
 MAX_BLOCKS = 4096
 

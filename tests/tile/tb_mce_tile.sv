@@ -445,6 +445,7 @@ module tb_mce_tile;
         end
       end
       "blocks_too_close": begin
+        repeat (16) step();
         send_block(0, 0);
         send_block(1, 0);
       end
