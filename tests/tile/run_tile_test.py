@@ -229,7 +229,9 @@ def simulate(binary, vectors, scenario, count, seed, log):
     text = pathlib.Path(log).read_text()
     result = re.search(r"^RESULT (\w+) .*$", text, re.M)
     latency = re.search(r"^LATENCY.*$", text, re.M)
-    failed = result is None or result.group(1) != "PASS" or "Assertion failed" in text or "%Error" in text
+    last = text.strip().splitlines()[-1] if text.strip() else ""
+    failed = result is None or result.group(1) != "PASS" or "Assertion failed" in text or "%Error" in text \
+        or not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text or last.startswith("BENCH FAIL")
     return not failed, (result.group(0) if result else "no RESULT line"), (latency.group(0) if latency else "")
 
 

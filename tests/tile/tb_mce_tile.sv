@@ -5,7 +5,6 @@ module tb_mce_tile;
   parameter int NUM_FITTERS = 4;
 
   localparam int MAX_BLOCKS = 4096;
-  localparam int HALF_PERIOD = 444;
   localparam logic [2:0] INDEX = 3'd5;
   localparam int LATENCY_LIMIT = 16;
   localparam int STEP_LIMIT = 400000;
@@ -60,8 +59,15 @@ module tb_mce_tile;
     .pk_release     (pk_release)
   );
 
-  initial clk = 1'b0;
-  always #(HALF_PERIOD) clk = ~clk;
+  real period_ns;
+  int  half_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
+    half_period = int'(period_ns * 500.0);
+    clk = 1'b0;
+    forever #(half_period) clk = ~clk;
+  end
 
   // vectors from the reference model: 4 rows, {stored valid, stored plane, config},
   // {mode, length, words, plane} and 5 words a block
@@ -455,11 +461,12 @@ module tb_mce_tile;
     endcase
     repeat (30) step();
     $display("RESULT FAIL misuse=%s went unnoticed", misuse);
+    $display("BENCH FAIL");
     $finish;
   endtask
 
   initial begin
-    if (!$value$plusargs("vectors=%s", vectors)) vectors = "vectors";
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/tile";
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "rate";
     if (!$value$plusargs("blocks=%d", blocks)) blocks = 64;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -579,6 +586,7 @@ module tb_mce_tile;
              (errors == 0) ? "PASS" : "FAIL", scenario, NUM_FITTERS, blocks, released, dropped,
              headers_checked, words_checked, edge_count, latency_min, latency_max, send_waits,
              full_steps, release_starts, errors);
+    $display("BENCH %s", (errors == 0) ? "PASS" : "FAIL");
     $finish;
   end
 
