@@ -38,7 +38,7 @@ flow_env = LEVEL=$(call level,$*) DESIGN=$* SDC_FILE=constraints/$*.func.sdc DON
 flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl $(wildcard flow/$(call level,$*)/*.tcl)
 
 .PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-equiv tile-early tile-check \
-	tile-check-fails top-synth top-early lock ci clean FORCE
+	tile-check-fails top-synth top-early top-lock tile-lock ci clean FORCE
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
 	build/%/place.stamp build/%/equiv.stamp
@@ -137,11 +137,21 @@ tile-check: build/mce_tile/place.stamp
 tile-check-fails: build/mce_tile/place.stamp
 	! $(floorplan_check) --set scan_chain_length=10
 
-lock:
+top-lock:
 	$(SIGNOFF) run signoff/mce_top.toml --only lock,design,bench
+
+tile-lock:
 	$(SIGNOFF) run signoff/mce_tile.toml --only lock,design,bench
 
-ci: lock tile-place tile-equiv tile-early top-early tile-check tile-check-fails
+# every check runs, and the count of those that failed decides
+ci_checks := top-lock tile-lock tile-place tile-equiv tile-early top-early tile-check tile-check-fails
+ci:
+	@passed=0; failed=0; \
+	for check in $(ci_checks); do \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/mce_tile build/mce_top
