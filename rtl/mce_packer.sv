@@ -208,15 +208,10 @@ module mce_packer (
 
   // word requests, oldest block first, at most two an arm and three in all
   always_comb begin
-    logic blocked;
     logic same [4][4];
     logic mate [4];
     for (int i = 0; i < 4; i++) begin
-      blocked = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        blocked = blocked | (ctx_valid[j] & (ctx_partition[j] == ctx_partition[i]));
-      end
-      eligible[i] = ctx_valid[i] & !blocked & (send ? room_sent[i] : room_now[i]);
+      eligible[i] = ctx_valid[i] & (send ? room_sent[i] : room_now[i]);
       for (int j = 0; j < 4; j++) begin
         same[j][i] = ctx_partition[j][0] == ctx_partition[i][0];
       end
@@ -607,6 +602,16 @@ module mce_packer (
       assert (!raw_req_valid | (job_valid[0] & (raw_req_row == job_row[0]) & (raw_req_block == job_block[0])));
       assert (!(pop & tile_end & tile_end_valid[head_slot]));
       assert (!pop | $onehot({entry[3], entry[2], entry[1], entry[0]}));
+      // A block enters eight places after the last block of its partition,
+      // and with four contexts at least five blocks in between have asked for
+      // their last words by then. Those words end past the older block, which
+      // has had priority for all of its own, so it has finished, and a request
+      // always names the partition's oldest unreleased block.
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < i; j++) begin
+          assert (!(ctx_valid[i] & ctx_valid[j] & (ctx_partition[i] == ctx_partition[j])));
+        end
+      end
     end
   end
 

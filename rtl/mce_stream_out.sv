@@ -31,20 +31,23 @@ module mce_stream_out (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ready_q   <= 1'b0;
-      beat_held <= 1'b0;
-      tile_sent <= 1'b0;
+      ready_q     <= 1'b0;
+      beat_held   <= 1'b0;
+      tile_sent   <= 1'b0;
+      stream_last <= 1'b0;
     end else begin
       ready_q   <= stream_ready;
       beat_held <= beat_valid | (beat_held & !ready_q);
       tile_sent <= beat_held & ready_q & stream_last;
+      if (beat_valid) begin
+        stream_last <= beat_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       stream_data <= beat_data;
-      stream_last <= beat_last;
       stream_tag  <= beat_tag;
     end
   end

@@ -292,8 +292,8 @@ class Model:
             lane = (block.partition % 2, (block.partition // 2) % 2)
             if self.lat.steered_lanes:
                 lane = (block.partition % 2, sum(1 for l in lanes if l[0] == block.partition % 2))
-            if block.partition in partitions:
-                continue
+            # two contexts never hold one partition, as the RTL asserts
+            assert block.partition not in partitions
             partitions.add(block.partition)
             if context.popped_at == t:
                 continue

@@ -47,6 +47,7 @@ run boundary_stall  +vectors="$build/vectors/boundary" +stall +seed=3
 run random_1        +vectors="$build/vectors/random" +stall +seed=1
 run random_2        +vectors="$build/vectors/random" +stall +seed=2 +header_delay=40
 run random_fast     +vectors="$build/vectors/random" +header_delay=10
+run random_hold     +vectors="$build/vectors/random" +stall +long_hold +seed=5
 run reset           +vectors="$build/vectors/random" +stall +seed=4 +reset_at=700
 run rate_edge       +vectors="$build/vectors/rate_edge" +group=12
 run rate_raw        +vectors="$build/vectors/rate_raw" +group=12

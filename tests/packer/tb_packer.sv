@@ -1,7 +1,8 @@
 // Unit testbench of the packer: two spines, the header collector, the packer
 // and the stream output, with behavioural partitions, staging and sinks.
 // Plusargs: +vectors=DIR (from gen_vectors.py), +stall (random back-pressure
-// and gaps), +seed=N, +header_delay=N, +reset_at=N (core reset at that cycle,
+// and gaps), +long_hold (stream_ready low for 20 to 200 cycles now and then),
+// +seed=N, +header_delay=N, +reset_at=N (core reset at that cycle,
 // then the whole case again from its first tile), +group=N (print the tile
 // period of each group of N like tiles).
 module tb_packer;
@@ -25,6 +26,7 @@ module tb_packer;
   int           tile_count;
   int           beat_count;
   bit           stall;
+  bit           long_hold;
   int           seed;
   int           header_delay;
   int           reset_at;
@@ -359,8 +361,18 @@ module tb_packer;
   end
 
   // stream sink with a ready latency of one
+  int hold_left = 0;
+
   always @(posedge clk) begin
-    stream_ready   <= !stall || $urandom_range(0, 3) != 0;
+    if (hold_left > 0) begin
+      hold_left    <= hold_left - 1;
+      stream_ready <= 1'b0;
+    end else if (long_hold && $urandom_range(0, 99) == 0) begin
+      hold_left    <= $urandom_range(20, 200);
+      stream_ready <= 1'b0;
+    end else begin
+      stream_ready <= !stall || $urandom_range(0, 3) != 0;
+    end
     stream_ready_q <= stream_ready;
     cycle          <= cycle + 1;
     if (core_rst_n) begin
@@ -412,7 +424,8 @@ module tb_packer;
     if (!$value$plusargs("vectors=%s", directory)) begin
       $fatal(1, "no +vectors");
     end
-    stall = $test$plusargs("stall");
+    stall     = $test$plusargs("stall");
+    long_hold = $test$plusargs("long_hold");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -444,7 +457,7 @@ module tb_packer;
       restart();
     end
 
-    limit = cycle + 200 * longint'(tile_count) + 2000;
+    limit = cycle + 400 * longint'(tile_count) + 2000;
     while (beats_seen < beat_count && cycle < limit) begin
       @(posedge clk);
     end
