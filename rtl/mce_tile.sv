@@ -112,6 +112,7 @@ module mce_tile #(
   logic          hit;
   logic          row_first;
   logic          row_last;
+  logic          rx_open;
   logic [1:0]    row;
   logic          free0;
   logic          free1;
@@ -199,8 +200,17 @@ module mce_tile #(
   // reception of the rows of this partition's blocks
   assign hit       = bus_valid_q & (bus_block_q == index_q);
   assign row       = bus_row_q;
-  assign row_first = hit & (row == 2'd0);
+  assign row_first = hit & !rx_open;
   assign row_last  = hit & (row == 2'd3);
+
+  // rows come in order, so a row is row 0 when no block is open, known a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_open <= 1'b0;
+    end else if (hit) begin
+      rx_open <= row != 2'd3;
+    end
+  end
 
   // a buffer that is copied out at this edge can take row 0 at the same edge
   assign free0     = (frag_state[0] == FREE) | (copy & !copy_from);
@@ -242,6 +252,8 @@ module mce_tile #(
   ) u_sums (
     .clk       (clk),
     .row_valid (hit),
+    .first_row (!rx_open),
+    .last_row  (row == 2'd3),
     .row_index (row),
     .row       (bus_data_q),
     .origin    (rx_origin),
@@ -469,8 +481,16 @@ module mce_tile #(
   assign code_view   = code_buf ? frag_data[1] : frag_data[0];
   assign code_widths = code_buf ? frag_widths[1] : frag_widths[0];
 
-  assign gradient_channel = 2'(phase - 4'd1);
-  assign base_channel     = 2'(phase - 4'd2);
+  // channel of the gradient stage (phase - 1) and of the base stage (phase - 2), modulo 4
+  always_ff @(posedge clk) begin
+    if (row_last) begin
+      gradient_channel <= 2'd0;
+      base_channel     <= 2'd3;
+    end else begin
+      gradient_channel <= gradient_channel + 2'd1;
+      base_channel     <= base_channel + 2'd1;
+    end
+  end
 
   mce_tile_fit #(
     .NUM_FITTERS (NUM_FITTERS)
@@ -510,6 +530,8 @@ module mce_tile #(
   mce_tile_code u_code (
     .clk         (clk),
     .phase       (phase),
+    .channel     (gradient_channel),
+    .tail_chunk  (base_channel),
     .mode        (code_mode),
     .two_count   (two_count),
     .chosen      (chosen),

@@ -38,15 +38,16 @@ module mce_tile_choose #(
       .residuals (residuals)
     );
 
-    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1);
-    // the two halves of the block are joined in the next cycle to keep the adders' cycle short
+    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1),
+    // and is not zero when it is negative or those bits are not zero; the two halves of
+    // the block are joined in the next cycle to keep the adders' cycle short
     always_comb begin
       for (int h = 0; h < 2; h++) begin
         magnitude_next[h] = 7'd0;
         nonzero_next[h]   = 1'b0;
         for (int i = 8 * h; i < 8 * h + 8; i++) begin
           magnitude_next[h] = magnitude_next[h] | (residuals[8 * i +: 7] ^ {7{residuals[8 * i + 7]}});
-          nonzero_next[h]   = nonzero_next[h] | (residuals[8 * i +: 8] != 8'd0);
+          nonzero_next[h]   = nonzero_next[h] | residuals[8 * i + 7];
         end
       end
     end
@@ -60,7 +61,7 @@ module mce_tile_choose #(
     end
 
     // thermometer of the width: bit j set when the width exceeds j
-    assign above[k][0] = nonzero[k][0] | nonzero[k][1];
+    assign above[k][0] = nonzero[k][0] | nonzero[k][1] | (|magnitude[k][0]) | (|magnitude[k][1]);
     for (genvar j = 1; j < 8; j++) begin : g_above
       assign above[k][j] = |(magnitude[k][0][6:j-1] | magnitude[k][1][6:j-1]);
     end

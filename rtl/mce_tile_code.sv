@@ -1,6 +1,8 @@
 module mce_tile_code (
   input  logic          clk,
   input  logic [3:0]    phase,
+  input  logic [1:0]    channel,
+  input  logic [1:0]    tail_chunk,
   input  logic [1:0]    mode,
   input  logic [4:0]    two_count,
   input  logic [47:0]   chosen,
@@ -15,12 +17,10 @@ module mce_tile_code (
   localparam logic [1:0] PLANE = 2'd1;
   localparam logic [1:0] EDGE  = 2'd2;
 
-  logic [1:0]   residual_channel;
   logic [127:0] residual_next;
   logic [127:0] residual;
   logic [127:0] chunk;
   logic [5:0]   tail_slots;
-  logic [1:0]   tail_chunk;
   logic [255:0] tail;
   logic [6:0]   first_slot;
   logic [4:0]   slot_count;
@@ -35,10 +35,8 @@ module mce_tile_code (
   logic [511:0] doubled;
 
   // residuals of the chosen plane, one channel a cycle in phases 5 to 8
-  assign residual_channel = 2'(phase - 4'd5);
-
   mce_tile_predict u_predict (
-    .values    (fragment[128 * residual_channel +: 128]),
+    .values    (fragment[128 * channel +: 128]),
     .operands  (chosen),
     .residuals (residual_next)
   );
@@ -92,8 +90,6 @@ module mce_tile_code (
   end
 
   // masks and colors 1 move down behind the residuals once every color 0 has been read
-  assign tail_chunk = 2'(phase - 4'd10);
-
   always_comb begin
     case (tail_chunk)
       2'd0:    tail = fragment[512 +: 256];

@@ -3,6 +3,8 @@ module mce_tile_sums #(
 ) (
   input  logic             clk,
   input  logic             row_valid,
+  input  logic             first_row,
+  input  logic             last_row,
   input  logic [1:0]       row_index,
   input  logic [511:0]     row,
   input  logic [31:0]      origin,
@@ -18,12 +20,6 @@ module mce_tile_sums #(
   output logic [3:0][8:0]  corner_x,
   output logic [3:0][8:0]  corner_y
 );
-
-  logic first_row;
-  logic last_row;
-
-  assign first_row = row_index == 2'd0;
-  assign last_row  = row_index == 2'd3;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic [7:0] v0;
@@ -58,27 +54,15 @@ module mce_tile_sums #(
       assign span_y[c] = 9'd0;
     end
 
-    // edge sums
+    // edge sums; Dy holds the sum of row 0 until row 3 comes, so that only the
+    // registered sum is complemented
     if (NUM_FITTERS > 3) begin : g_edge
-      logic [10:0] y_base;
-      logic [10:0] y_term0;
-      logic [10:0] y_term1;
-      logic [10:0] y_term2;
-      logic [10:0] y_term3;
-
-      // row 0 is subtracted as complemented terms plus 4, row 3 added
-      assign y_base  = first_row ? 11'd4 : diff_y[c];
-      assign y_term0 = first_row ? ~11'(v0) : 11'(v0);
-      assign y_term1 = first_row ? ~11'(v1) : 11'(v1);
-      assign y_term2 = first_row ? ~11'(v2) : 11'(v2);
-      assign y_term3 = first_row ? ~11'(v3) : 11'(v3);
-
       always_ff @(posedge clk) begin
         if (row_valid) begin
           diff_x[c] <= (first_row ? 11'd0 : diff_x[c]) + 11'(v3) - 11'(v0);
         end
         if (row_valid & (first_row | last_row)) begin
-          diff_y[c] <= y_base + y_term0 + y_term1 + y_term2 + y_term3;
+          diff_y[c] <= (first_row ? 11'd0 : ~diff_y[c]) + 11'(!first_row) + 11'(v0) + 11'(v1) + 11'(v2) + 11'(v3);
         end
       end
     end else begin : g_no_edge
@@ -86,45 +70,29 @@ module mce_tile_sums #(
       assign diff_y[c] = 11'd0;
     end
 
-    // moments, each row added as one sum of complemented terms to keep a single carry chain
+    // moments; rows 0 and 1 are added and then the sum is complemented with row 2, so that
+    // no row's values need complementing
     if (NUM_FITTERS > 4) begin : g_moment
-      logic        negative_row;
       logic        outer_row;
-      logic [12:0] moment_x_base;
-      logic [12:0] moment_y_base;
-      logic [12:0] y_term0;
-      logic [12:0] y_term1;
-      logic [12:0] y_term2;
-      logic [12:0] y_term3;
+      logic [12:0] y_base;
       logic [12:0] y_double0;
       logic [12:0] y_double1;
       logic [12:0] y_double2;
       logic [12:0] y_double3;
-      logic [12:0] y_correction;
 
-      assign negative_row  = !row_index[1];
-      assign outer_row     = row_index[0] == row_index[1];
-      assign moment_x_base = first_row ? 13'd0 : moment_x[c];
-      assign moment_y_base = first_row ? 13'd0 : moment_y[c];
-
-      assign y_term0 = negative_row ? ~13'(v0) : 13'(v0);
-      assign y_term1 = negative_row ? ~13'(v1) : 13'(v1);
-      assign y_term2 = negative_row ? ~13'(v2) : 13'(v2);
-      assign y_term3 = negative_row ? ~13'(v3) : 13'(v3);
-
-      assign y_double0 = !outer_row ? 13'd0 : negative_row ? ~{4'd0, v0, 1'b0} : {4'd0, v0, 1'b0};
-      assign y_double1 = !outer_row ? 13'd0 : negative_row ? ~{4'd0, v1, 1'b0} : {4'd0, v1, 1'b0};
-      assign y_double2 = !outer_row ? 13'd0 : negative_row ? ~{4'd0, v2, 1'b0} : {4'd0, v2, 1'b0};
-      assign y_double3 = !outer_row ? 13'd0 : negative_row ? ~{4'd0, v3, 1'b0} : {4'd0, v3, 1'b0};
-
-      assign y_correction = !negative_row ? 13'd0 : outer_row ? 13'd8 : 13'd4;
+      assign outer_row = row_index[0] == row_index[1];
+      assign y_base    = first_row ? 13'd0 : (row_index == 2'd2) ? ~moment_y[c] : moment_y[c];
+      assign y_double0 = outer_row ? {4'd0, v0, 1'b0} : 13'd0;
+      assign y_double1 = outer_row ? {4'd0, v1, 1'b0} : 13'd0;
+      assign y_double2 = outer_row ? {4'd0, v2, 1'b0} : 13'd0;
+      assign y_double3 = outer_row ? {4'd0, v3, 1'b0} : 13'd0;
 
       always_ff @(posedge clk) begin
         if (row_valid) begin
-          moment_x[c] <= moment_x_base + 13'(v3) + {4'd0, v3, 1'b0} + 13'(v2) + ~13'(v1) + ~13'(v0)
-                       + ~{4'd0, v0, 1'b0} + 13'd3;
-          moment_y[c] <= moment_y_base + y_term0 + y_term1 + y_term2 + y_term3
-                       + y_double0 + y_double1 + y_double2 + y_double3 + y_correction;
+          moment_x[c] <= (first_row ? 13'd0 : moment_x[c]) + 13'(v3) + {4'd0, v3, 1'b0} + 13'(v2)
+                       + ~13'(v1) + ~13'(v0) + ~{4'd0, v0, 1'b0} + 13'd3;
+          moment_y[c] <= y_base + 13'(row_index == 2'd2) + 13'(v0) + 13'(v1) + 13'(v2) + 13'(v3)
+                       + y_double0 + y_double1 + y_double2 + y_double3;
         end
       end
     end else begin : g_no_moment

@@ -21,11 +21,12 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_sums.sv" -match "*'origin'*"
 // low bits below an arithmetic shift and high bits past the gradient range
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_fit.sv" -match "*'product_*'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_fit.sv" -match "*'shifted'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_predict.sv" -match "*'sum'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_predict.sv" -match "*'low'*"
 
 // only colors 0 of the first and last pixel of row 0 and each channel are read by the sums
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_sums.sv" -match "*'row'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_sums.sv" -match "*'last_row'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_sums.sv" -match "*'row_index'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mce_tile_fit.sv" -match "*'gradient_channel'*"
 
 // the block spacing assertion looks back over 15 edges
