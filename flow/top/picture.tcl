@@ -4,25 +4,24 @@ set picture $::env(TOP_PICTURE)
 set stage [dict get {floorplan pins placement place congestion groute} $picture]
 read_def $::env(TOP_BUILD)/$stage.def
 
-# macros, pins and the upper straps; rows, rails and fill stay out
+# macros, their names and the pins; the grid and the taps stay out
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Rows" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
 
 switch $picture {
   placement {
     gui::set_display_controls "Instances/StdCells/*" visible true
   }
   congestion {
-    foreach layer {M7 M8 M9} {
-      gui::set_display_controls "Layers/$layer" visible false
-    }
+    gui::set_display_controls "Nets/Signal" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   }
 }
 
-save_image -resolution 0.4 $::env(TOP_BUILD)/$picture.png
+set die [[ord::get_db_block] getDieArea]
+set area [list -4 -4 [expr {[microns [$die xMax]] + 4}] [expr {[microns [$die yMax]] + 4}]]
+save_image -area $area -width 1200 [file normalize $::env(TOP_BUILD)/$picture.png]
 exit
