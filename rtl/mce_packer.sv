@@ -88,17 +88,17 @@ module mce_packer (
 
   // word requests
   logic         reserve;
-  logic         room_now  [4];
-  logic         room_sent [4];
-  logic         row_now   [3];
-  logic         row_sent  [3];
-  logic         eligible [4];
-  logic         issue    [4];
+  logic         room_now   [4];
+  logic         room_sent  [4];
+  logic         row_now    [3];
+  logic         row_sent   [3];
+  logic         eligible   [4];
+  logic         issue      [4];
   logic         second_arm [4];
-  logic         lane     [4];
-  logic [1:0]   writer   [4];
+  logic         lane       [4];
+  logic [1:0]   writer     [4];
   logic [7:0]   req_valid;
-  logic [2:0]   req_word [8];
+  logic [2:0]   req_word   [8];
   logic [7:0]   req_lane;
   logic [7:0]   req_release;
 
@@ -120,9 +120,9 @@ module mce_packer (
 
   // placement frontiers, delayed to the cycle before their words land
   logic [12:0]  first_position;
-  logic [12:0]  coded_front       [4];
-  logic         raw_front_valid   [3];
-  logic [12:0]  raw_front         [3];
+  logic [12:0]  coded_front     [4];
+  logic         raw_front_valid [3];
+  logic [12:0]  raw_front       [3];
 
   // writer tags, delayed to the cycle in which the lane carries the word
   logic         coded_tag_valid    [3][3];
@@ -133,9 +133,9 @@ module mce_packer (
   logic [11:0]  raw_tag_position   [2];
 
   logic [2:0]   take;
-  logic [255:0] first_lane  [3];
-  logic [255:0] second_lane [3];
   logic [11:0]  take_position [3];
+  logic [255:0] first_lane    [3];
+  logic [255:0] second_lane   [3];
   logic         row_landing;
   logic [2:0]   write_valid;
   logic [8:0]   write_even;
@@ -209,7 +209,7 @@ module mce_packer (
   // word requests, oldest block first, at most two an arm and three in all
   always_comb begin
     logic same [4][4];
-    logic mate [4];
+    logic mate [3];
     for (int i = 0; i < 4; i++) begin
       eligible[i] = ctx_valid[i] & (send ? room_sent[i] : room_now[i]);
       for (int j = 0; j < 4; j++) begin
@@ -227,7 +227,6 @@ module mce_packer (
     for (int j = 0; j < 3; j++) begin
       mate[j] = issue[j] & same[j][3];
     end
-    mate[3] = 1'b0;
     if (reserve) begin
       issue[3] = eligible[3] & !eligible[0] & !eligible[1] & !eligible[2];
     end else begin
@@ -430,7 +429,7 @@ module mce_packer (
       job_block[0]    <= front_block;
       job_row[0]      <= front_row;
       job_position[0] <= front_position;
-    end else begin
+    end else if (pop & (head_mode == RAW)) begin
       job_slot[0]     <= head_slot;
       job_block[0]    <= head_block;
       job_row[0]      <= 2'd0;
@@ -536,14 +535,14 @@ module mce_packer (
 
   for (genvar w = 0; w < 3; w++) begin : g_writer
     mce_packer_writer #(.RAW_SOURCE(w < 2)) u_writer (
-      .clk           (clk),
-      .core_rst_n    (core_rst_n),
-      .take          (take[w]),
-      .take_raw      ((w < 2) & raw_tag_valid[1]),
-      .take_position (take_position[w]),
-      .first_word    (first_lane[w]),
-      .second_word   (second_lane[w]),
-      .raw_word      (raw_row_data[256 * (w % 2) +: 256]),
+      .clk            (clk),
+      .core_rst_n     (core_rst_n),
+      .take           (take[w]),
+      .take_raw       ((w < 2) & raw_tag_valid[1]),
+      .take_position  (take_position[w]),
+      .first_word     (first_lane[w]),
+      .second_word    (second_lane[w]),
+      .raw_word       (raw_row_data[256 * (w % 2) +: 256]),
       .write_valid    (write_valid[w]),
       .write_even     (write_even[3 * w +: 3]),
       .write_odd      (write_odd[3 * w +: 3]),

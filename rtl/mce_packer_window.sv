@@ -43,9 +43,9 @@ module mce_packer_window (
         from_low[a]   = 4'(a) >= offset[3:0];
       end
       for (int i = 0; i < 256; i++) begin
-        even_part          = (above_high[i / 16] | (equal_high[i / 16] & from_low[i % 16])) ^ write_flip[8 * w + i / 32];
-        even_data[w][i]    = write_word[256 * w + i] & even_part;
-        odd_data[w][i]     = write_word[256 * w + i] & !even_part;
+        even_part       = (above_high[i / 16] | (equal_high[i / 16] & from_low[i % 16])) ^ write_flip[8 * w + i / 32];
+        even_data[w][i] = write_word[256 * w + i] & even_part;
+        odd_data[w][i]  = write_word[256 * w + i] & !even_part;
       end
       even_index[w] = write_even[3 * w +: 3];
       odd_index[w]  = write_odd[3 * w +: 3];
