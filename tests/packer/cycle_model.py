@@ -38,6 +38,8 @@ class Latency:
     pop_after_send: int = 0
     # 1 when the spine steers any partition of an arm onto either data lane
     steered_lanes: int = 1
+    # blocks a partition may hold before it is sent no more
+    credits: int = 4
     # 1 when raw re-reads take no staging cycles (a bound for the packer alone)
     free_raw: int = 0
 
@@ -184,7 +186,7 @@ class Model:
                 even, odd = tile.blocks[2 * pair], tile.blocks[2 * pair + 1]
                 credits = [self.outstanding[b.partition] - sum(1 for r, p in self.releases if p == b.partition and r <= t - 1)
                            for b in (even, odd)]
-                if all(c < 4 for c in credits):
+                if all(c < self.lat.credits for c in credits):
                     for b in (even, odd):
                         self.outstanding[b.partition] += 1
                         self.partition_blocks[b.partition].append((b, t + 3 + 4 + self.lat.header_delay))
