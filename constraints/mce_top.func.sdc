@@ -72,21 +72,17 @@ set_output_delay {*}$registers -max 2000 [get_ports {scan_out[80]}]
 set_output_delay {*}$registers -min 0 [get_ports {scan_out[80]}]
 
 # clock crossing
-# The configuration and status handshakes cross through two-flop synchronizers, and their
-# data is held until the far side acknowledges. One core period bounds request and data
-# alike, so the data always settles before its synchronized request is seen.
+# The configuration and status handshakes cross through two-flop synchronizers, with their
+# data held until acknowledged. A bound of one core period keeps the data ahead of its request.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # resets
-# A reset is asserted within 200 ps after a rising edge of its clock and reaches the
-# logic through the synchronizer's clear. It must be seen by every register at the next
-# edge, so the bound is the period less 200 ps and the setup uncertainty. The timer
-# subtracts the output delay at flush_ready, stream_valid and reg_ack, which then fall
-# in time for the neighbour's setup. There is no hold check, because release goes
-# through the synchronizer.
+# A reset asserted up to 200 ps after an edge must reach every register through the
+# synchronizer's clear by the next edge, and the timer takes the output delays of flush_ready,
+# stream_valid and reg_ack off that bound. Release goes through the synchronizer, so hold is cut.
 set_max_delay 661 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4773 -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -52,16 +52,16 @@ set_output_delay {*}$registers -max 4000 $register_outputs
 set_output_delay {*}$registers -min 0 $register_outputs
 
 # clock crossing
-# The two shift clocks come from separate tester channels. The functional handshake
-# paths keep the bound of the functional mode for the same reason as there.
+# The shift clocks come from separate tester channels, so the handshake paths keep the
+# functional bound of one core period.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # resets
-# As in the functional mode, a reset asserted 200 ps after an edge reaches every register
-# by the next edge, less the setup uncertainty.
+# As in the functional mode, a reset asserted up to 200 ps after an edge reaches every
+# register by the next edge. Release goes through the synchronizer, so hold is cut.
 set_max_delay 9773 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 9773 -ignore_clock_latency -from [get_ports reg_rst_n]
