@@ -27,7 +27,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set rail_width 0.018
 set grid_pin_layer M6
 set straps {
-  M5 {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+  M5 {width 0.216 spacing 0.072 pitch 2.70 offset 0.300}
   M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.000}
 }
 
