@@ -38,7 +38,7 @@ flow_env = LEVEL=$(call level,$*) DESIGN=$* SDC_FILE=constraints/$*.func.sdc DON
 flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl $(wildcard flow/$(call level,$*)/*.tcl)
 
 .PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-equiv tile-early tile-check \
-	tile-check-fails top-synth top-early top-lock tile-lock ci clean FORCE
+	tile-check-fails top-synth top-early top-bench tile-bench ci clean FORCE
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
 	build/%/place.stamp build/%/equiv.stamp
@@ -137,14 +137,14 @@ tile-check: build/mce_tile/place.stamp
 tile-check-fails: build/mce_tile/place.stamp
 	! $(floorplan_check) --set scan_chain_length=10
 
-top-lock:
+top-bench:
 	$(SIGNOFF) run signoff/mce_top.toml --only lock,design,bench
 
-tile-lock:
+tile-bench:
 	$(SIGNOFF) run signoff/mce_tile.toml --only lock,design,bench
 
 # every check runs, and the count of those that failed decides
-ci_checks := top-lock tile-lock tile-place tile-equiv tile-early top-early tile-check tile-check-fails
+ci_checks := top-bench tile-bench tile-place tile-equiv tile-early top-early tile-check tile-check-fails
 ci:
 	@passed=0; failed=0; \
 	for check in $(ci_checks); do \
