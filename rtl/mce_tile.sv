@@ -165,6 +165,8 @@ module mce_tile #(
   logic [15:0]   code_widths;
   logic [1:0]    gradient_channel;
   logic [1:0]    base_channel;
+  logic [1:0]    residual_channel;
+  logic [1:0]    tail_chunk;
   logic [6:0]    width_sum;
   logic [6:0]    block_slots;
   logic [NUM_FITTERS:0][47:0] operands;
@@ -481,14 +483,19 @@ module mce_tile #(
   assign code_view   = code_buf ? frag_data[1] : frag_data[0];
   assign code_widths = code_buf ? frag_widths[1] : frag_widths[0];
 
-  // channel of the gradient stage (phase - 1) and of the base stage (phase - 2), modulo 4
+  // channel of the gradient stage (phase - 1) and of the base stage (phase - 2), modulo 4;
+  // the coder keeps its own copies because each select drives a few hundred mux inputs
   always_ff @(posedge clk) begin
     if (row_last) begin
       gradient_channel <= 2'd0;
       base_channel     <= 2'd3;
+      residual_channel <= 2'd0;
+      tail_chunk       <= 2'd3;
     end else begin
       gradient_channel <= gradient_channel + 2'd1;
       base_channel     <= base_channel + 2'd1;
+      residual_channel <= residual_channel + 2'd1;
+      tail_chunk       <= tail_chunk + 2'd1;
     end
   end
 
@@ -530,8 +537,8 @@ module mce_tile #(
   mce_tile_code u_code (
     .clk         (clk),
     .phase       (phase),
-    .channel     (gradient_channel),
-    .tail_chunk  (base_channel),
+    .channel     (residual_channel),
+    .tail_chunk  (tail_chunk),
     .mode        (code_mode),
     .two_count   (two_count),
     .chosen      (chosen),
