@@ -431,7 +431,7 @@ module mce_tile #(
     end
   end
 
-  // coding pipeline: phase p is the cycle that ends at edge E + p + 1, E capturing row 3
+  // coding pipeline, phase p being the cycle that ends at edge E + p + 1 when edge E takes row 3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 4'd0;
@@ -483,7 +483,7 @@ module mce_tile #(
   assign code_view   = code_buf ? frag_data[1] : frag_data[0];
   assign code_widths = code_buf ? frag_widths[1] : frag_widths[0];
 
-  // channel of the gradient stage (phase - 1) and of the base stage (phase - 2), modulo 4;
+  // channels of the gradient stage (phase - 1) and of the base stage (phase - 2), modulo 4
   // the coder keeps its own copies because each select drives a few hundred mux inputs
   always_ff @(posedge clk) begin
     if (row_last) begin

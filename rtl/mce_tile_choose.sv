@@ -26,7 +26,7 @@ module mce_tile_choose #(
     values <= values_next;
   end
 
-  // evaluation: every lane on the 16 values of one channel
+  // every lane evaluated on the 16 values of one channel
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [127:0] residuals;
     logic [6:0]   magnitude_next [2];
@@ -38,9 +38,9 @@ module mce_tile_choose #(
       .residuals (residuals)
     );
 
-    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1),
-    // and is not zero when it is negative or those bits are not zero; the two halves of
-    // the block are joined in the next cycle to keep the adders' cycle short
+    // a residual needs w bits when its bits 6:0, inverted if negative, are below 2^(w-1), and it
+    // is not zero when it is negative or those bits are not zero. The two halves of the block are
+    // joined in the next cycle to keep the adders' cycle short.
     always_comb begin
       for (int h = 0; h < 2; h++) begin
         magnitude_next[h] = 7'd0;

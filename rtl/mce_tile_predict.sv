@@ -21,8 +21,8 @@ module mce_tile_predict (
   assign step_y[3] = operands[47:38];
 
   // v - (B + ((Gx x + Gy y + 2) >>> 2)) is bits 9:2 of 4v + 1 - 4B - Gx x - Gy y, modulo 1024.
-  // With the steps complemented, the two low bits add up to 7 + ~sx[1:0] + ~sy[1:0], whose
-  // carry joins an 8-bit sum, so the carry chain does not run through them.
+  // with the steps complemented, the two low bits add up to 7 + ~sx[1:0] + ~sy[1:0], whose carry
+  // joins an 8-bit sum, so the carry chain does not run through them.
   for (genvar i = 0; i < 16; i++) begin : g_pixel
     logic [9:0] inverse_x;
     logic [9:0] inverse_y;

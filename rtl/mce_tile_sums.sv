@@ -54,8 +54,8 @@ module mce_tile_sums #(
       assign span_y[c] = 9'd0;
     end
 
-    // edge sums; Dy holds the sum of row 0 until row 3 comes, so that only the
-    // registered sum is complemented
+    // edge sums
+    // Dy holds the sum of row 0 until row 3 comes, so that only the registered sum is complemented
     if (NUM_FITTERS > 3) begin : g_edge
       always_ff @(posedge clk) begin
         if (row_valid) begin
@@ -70,8 +70,8 @@ module mce_tile_sums #(
       assign diff_y[c] = 11'd0;
     end
 
-    // moments; rows 0 and 1 are added and then the sum is complemented with row 2, so that
-    // no row's values need complementing
+    // moments
+    // rows 0 and 1 are added and the sum is complemented with row 2, so that no row's values need complementing
     if (NUM_FITTERS > 4) begin : g_moment
       logic        outer_row;
       logic [12:0] y_base;
