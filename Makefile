@@ -38,7 +38,7 @@ flow_env = LEVEL=$(call level,$*) DESIGN=$* SDC_FILE=constraints/$*.func.sdc DON
 flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl $(wildcard flow/$(call level,$*)/*.tcl)
 
 .PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-equiv tile-early tile-check \
-	tile-check-fails top-synth top-early top-bench tile-bench ci clean FORCE
+	tile-check-fails top-synth top-early top-bench tile-bench cases model-test check-reset-x check-scan-tile ci clean FORCE
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
 	build/%/place.stamp build/%/equiv.stamp
@@ -138,13 +138,27 @@ tile-check-fails: build/mce_tile/place.stamp
 	! $(floorplan_check) --set scan_chain_length=10
 
 top-bench:
-	$(SIGNOFF) run signoff/mce_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mce_top.toml --only lock,design,bench --out build/signoff/ci/mce_top
 
 tile-bench:
-	$(SIGNOFF) run signoff/mce_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mce_tile.toml --only lock,design,bench --out build/signoff/ci/mce_tile
+
+# reference model and the cases it writes
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# own checks: control outputs after reset, and the scan shift through every chain
+check-reset-x:
+	$(PYTHON) checks/reset_x/run.py --build build/checks/reset_x
+
+check-scan-tile: build/mce_tile/place.stamp
+	$(PYTHON) checks/scan/run.py build/mce_tile/place/mce_tile.v --chains 8 --build build/checks/scan/mce_tile
 
 # every check runs, and the count of those that failed decides
-ci_checks := top-bench tile-bench tile-place tile-equiv tile-early top-early tile-check tile-check-fails
+ci_checks := model-test top-bench tile-bench tile-place tile-equiv tile-early top-early tile-check tile-check-fails
 ci:
 	@passed=0; failed=0; \
 	for check in $(ci_checks); do \

@@ -25,7 +25,50 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "mce_tb",
+    "files": [
+      "rtl/mce_arm_spine.sv",
+      "rtl/mce_core_cfg.sv",
+      "rtl/mce_feeder.sv",
+      "rtl/mce_flush_in.sv",
+      "rtl/mce_hdr_collect.sv",
+      "rtl/mce_packer.sv",
+      "rtl/mce_packer_window.sv",
+      "rtl/mce_packer_writer.sv",
+      "rtl/mce_pk_spine.sv",
+      "rtl/mce_plane_store.sv",
+      "rtl/mce_read_seq.sv",
+      "rtl/mce_regs.sv",
+      "rtl/mce_sram_plane.sv",
+      "rtl/mce_sram_stage.sv",
+      "rtl/mce_stage.sv",
+      "rtl/mce_stage_arbiter.sv",
+      "rtl/mce_stream_out.sv",
+      "rtl/mce_sync.sv",
+      "rtl/mce_top.sv",
+      "tb/mce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=raw",
+      "+test=rawmix",
+      "+test=boundary",
+      "+test=random1 +seed=1",
+      "+test=random2 +seed=2",
+      "+test=stall",
+      "+test=config",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=framing"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/mce_model.py",
   "macros": [],

@@ -56,7 +56,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mce_tb",
+    "files": [
+      "tb/mce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=raw",
+      "+test=rawmix",
+      "+test=boundary",
+      "+test=random1 +seed=1",
+      "+test=random2 +seed=2",
+      "+test=stall",
+      "+test=config",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=framing"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/mce_model.py",
   "macros": [
