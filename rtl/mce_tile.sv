@@ -632,8 +632,9 @@ module mce_tile #(
   assign header_slots = header_next ? pack_slots[1] : pack_slots[0];
   assign header_raw   = header_data[1:0] == RAW;
 
+  // the reset reaches the valid bit alone, because it arrives late in the cycle
   always_ff @(posedge clk) begin
-    pk_hdr_valid <= header_ok;
+    pk_hdr_valid <= header_ok & rst_n;
     if (!header_ok) begin
       pk_hdr_mode   <= 2'd0;
       pk_hdr_length <= 12'd0;
