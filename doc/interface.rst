@@ -142,9 +142,15 @@ value that the partition's input register takes at that edge.
 - Bus. A partition takes the rows with ``bus_valid`` high and
   ``bus_block[2:0]`` equal to ``tile_index``. The four rows of a block come at
   four consecutive edges, rows 0 to 3 in order. ``bus_config``,
-  ``bus_cand_plane`` and ``bus_cand_valid`` are taken with row 3. The top sends
-  a block only while fewer than four blocks of that partition are outstanding
-  (sent, and not yet released by ``pk_release``).
+  ``bus_cand_plane`` and ``bus_cand_valid`` are taken with row 3. Row 0 of a
+  block comes at least 16 edges after row 0 of the partition's previous block,
+  which the read order gives. The top sends a block only while fewer than four
+  blocks of that partition are outstanding (sent, and not yet released by
+  ``pk_release``).
+- Latency. ``pk_hdr_valid`` rises 12 to 15 edges after the edge that takes
+  row 3 of the block (12 for uniform, plane and raw blocks, up to 15 for an
+  edge block with 15 or 16 two-color pixels), when a packed-block buffer is
+  free.
 - Headers. Headers are offered in the order the blocks arrived.
   ``pk_hdr_take`` at edge e moves the header outputs to the next block, or
   drops ``pk_hdr_valid``, from edge e + 1. The top takes a header only while
