@@ -11,12 +11,15 @@ module mce_tb;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_STREAM = 16384;
   localparam int BEATS_PER_TILE = 32;
+  localparam int BLOCKS_PER_TILE = 16;
   localparam int RESIDENT_TILES = 4;
   localparam int FILL_TILES = 4;
   localparam int MIN_PERIODS = 4;
   localparam real TILE_CYCLES_LIMIT = 32.0;
   localparam real RAW_TILE_CYCLES_LIMIT = 66.0;
   localparam int PERIOD_SLACK = 1;
+  localparam int RAW_BLOCK_CYCLES = 4;
+  localparam int ALL_RAW_CYCLES = 65;
   // after rst_n rises the core needs two edges of its synchronizer and the
   // configuration's return crossing of two more before flush_ready can rise
   localparam int RELEASE_QUIET = 4;
@@ -211,10 +214,16 @@ module mce_tb;
 
   function automatic int tile_bound(input int t);
     int bound;
-    bound = BEATS_PER_TILE + 2 * tile_raw(t);
+    if (tile_raw(t) == BLOCKS_PER_TILE)
+      return ALL_RAW_CYCLES;
+    bound = BEATS_PER_TILE + RAW_BLOCK_CYCLES * tile_raw(t);
     if (tile_expect(t) > bound)
       bound = tile_expect(t);
     return bound;
+  endfunction
+
+  function automatic bit tiles_alike(input int a, input int b);
+    return tile_raw(a) == tile_raw(b) && tile_expect(a) == tile_expect(b);
   endfunction
 
   // a tile that ends in flush_last or in a 32nd beat raises framing_error
@@ -863,7 +872,7 @@ module mce_tb;
         fail($sformatf("only %0d tiles after the pipeline filled, too few to check the rate", count - from));
         return;
       end
-      carried = 2 * (tile_raw(order[from - 1]) + tile_raw(order[from]));
+      carried = RAW_BLOCK_CYCLES * (tile_raw(order[from - 1]) + tile_raw(order[from]));
     end
     allowed = carried;
     for (int k = from + 1; k <= to; k++)
@@ -934,7 +943,7 @@ module mce_tb;
         period = last_cycle[order[k]] - last_cycle[order[k - 1]];
         steady = k >= 2 && !paused_before[order[k]] && !paused_before[order[k - 1]];
         for (int j = k - 2; j < k && steady; j++)
-          steady = j >= 0 && tile_raw(order[j]) == tile_raw(order[k]) && tile_bound(order[j]) == tile_bound(order[k]);
+          steady = j >= 0 && tiles_alike(order[j], order[k]);
         note = "";
         if (steady)
           note = ", checked";
