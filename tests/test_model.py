@@ -10,7 +10,7 @@ from mce_model import (  # noqa: E402
     EDGE, PLANE, RAW, UNIFORM, Config, Encoder, block_pixels, block_rows, channel_width, code_block,
     fit, pack_plane, period_bound, predict, reduce_pixel, residual_width, tile_beats, tile_figures,
 )
-from gen_cases import random_block  # noqa: E402
+from gen_cases import period_limits, random_block  # noqa: E402
 
 DEFAULT = Config.from_byte(0xFF)
 
@@ -308,6 +308,20 @@ def test_period_bound():
     one_raw = Encoder().code_tile(tile_beats([three_color_block()] + [uniform_block(1)] * 15), 0xFF)
     assert tile_figures(one_raw) == (2050 + 15 * 34, 5, 1, 34)
     assert period_bound(0, 5) == 32
+
+
+@pytest.mark.parametrize("raw_blocks, beats, limits", [
+    (0, 5, (32, 32)),
+    (0, 40, (40, 40)),
+    (1, 13, (34, 36)),
+    (2, 38, (38, 40)),
+    (4, 23, (40, 48)),
+    (4, 45, (45, 48)),
+    (15, 62, (62, 92)),
+    (16, 65, (65, 65)),
+])
+def test_period_limits(raw_blocks, beats, limits):
+    assert period_limits(raw_blocks, beats) == limits
 
 
 def test_candidates_follow_tiles_and_clear_on_reset():
