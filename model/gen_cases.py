@@ -253,13 +253,26 @@ def case_raw(case):
 
 
 def case_rawmix(case):
-    for count in (1, 2, 4) * 4:
+    for count in (1, 2, 4):
         raw_positions = set(case.rng.sample(range(16), count))
-        blocks = []
-        for block in range(16):
+
+        def layout(block):
             pixels = small_plane_block(case.rng)
-            blocks.append(with_three_color(pixels, case.rng) if block in raw_positions else pixels)
-        assert case.tile(blocks).raw_blocks == count
+            return with_three_color(pixels, case.rng) if block in raw_positions else pixels
+
+        beats = None
+        for _ in range(4):
+            tile = beats_tile(case, layout, beats)
+            assert tile.raw_blocks == count
+            beats = len(tile.beats)
+
+
+def beats_tile(case, layout, beats):
+    for _ in range(50):
+        blocks = [layout(block) for block in range(16)]
+        if beats is None or len(case.trial(blocks).beats) == beats:
+            return case.tile(blocks)
+    raise RuntimeError(f"{case.name}: no tile of {beats} beats")
 
 
 def sized_tile(case, layout, lengths):
@@ -294,11 +307,14 @@ def case_boundary(case):
         blocks = [with_three_color(small_plane_block(case.rng), case.rng) for _ in range(16)]
         assert case.tile(blocks).raw_blocks == 16
 
-    assert len(edge_pattern_tile(case, range(1, 16, 2), 12).beats) == 18
+    for _ in range(3):
+        assert len(edge_pattern_tile(case, range(1, 16, 2), 12).beats) == 18
     for uniform_blocks in ((3, 9, 15), (0, 6, 12)):
-        for two_color_count, beats in zip(range(12, 17), range(28, 33)):
-            assert len(edge_pattern_tile(case, uniform_blocks, two_color_count).beats) == beats
-    assert len(edge_pattern_tile(case, (13, 14, 15), 16).beats) == 32
+        for two_color_count, beats, repeats in zip(range(12, 17), range(28, 33), (3, 1, 1, 1, 3)):
+            for _ in range(repeats):
+                assert len(edge_pattern_tile(case, uniform_blocks, two_color_count).beats) == beats
+    for _ in range(3):
+        assert len(edge_pattern_tile(case, (13, 14, 15), 16).beats) == 32
 
 
 def case_random(case):

@@ -397,14 +397,9 @@ def read_hex(path):
     return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
 
 
-@pytest.mark.parametrize("case", sorted(path.name for path in CASES.iterdir() if path.is_dir()))
-def test_case_files_replay_through_the_model(case):
+def replay(case):
     flush = read_hex(CASES / case / "flush.hex")
     tiles = read_hex(CASES / case / "tiles.hex")
-    stream = read_hex(CASES / case / "stream.hex")
-    assert sum(word >> 24 & 0xFF for word in tiles) == len(flush)
-    assert sum(word >> 32 & 0xFF for word in tiles) == len(stream)
-
     encoder = Encoder()
     outcomes = []
     position = 0
@@ -419,6 +414,15 @@ def test_case_files_replay_through_the_model(case):
             if tile is not None:
                 outcomes.append(tile)
         position += word >> 24 & 0xFF
+    return tiles, outcomes
+
+
+@pytest.mark.parametrize("case", sorted(path.name for path in CASES.iterdir() if path.is_dir()))
+def test_case_files_replay_through_the_model(case):
+    tiles, outcomes = replay(case)
+    stream = read_hex(CASES / case / "stream.hex")
+    assert sum(word >> 24 & 0xFF for word in tiles) == len(read_hex(CASES / case / "flush.hex"))
+    assert sum(word >> 32 & 0xFF for word in tiles) == len(stream)
     assert len(outcomes) == len(tiles)
 
     expected = []
@@ -429,3 +433,34 @@ def test_case_files_replay_through_the_model(case):
         assert (figures.beats, figures.raw_blocks) == (word >> 32 & 0xFF, word >> 40 & 0xFF)
         expected.extend(tile.beats)
     assert expected == stream
+
+
+def like_runs(case):
+    runs = []
+    for tile in replay(case)[1]:
+        layout = (tuple(block.mode for block in tile.blocks), len(tile.beats))
+        if runs and runs[-1][0] == layout:
+            runs[-1][1] += 1
+        else:
+            runs.append([layout, 1])
+    return runs
+
+
+def test_rawmix_groups_like_tiles():
+    runs = like_runs("rawmix")
+    assert [(modes.count(RAW), length) for (modes, _), length in runs] == [(1, 4), (2, 4), (4, 4)]
+
+
+def test_boundary_runs_like_tiles():
+    runs = like_runs("boundary")
+    (modes, _), length = runs[0]
+    assert modes[:2] == (RAW, UNIFORM) and length == 1
+    assert runs[1] == [((RAW,) * 16, 65), 3]
+    patterns = [(tuple(i for i, mode in enumerate(modes) if mode == UNIFORM), beats)
+                for (modes, beats), length in runs[2:] if length >= 3]
+    assert patterns == [
+        (tuple(range(1, 16, 2)), 18),
+        ((3, 9, 15), 28), ((3, 9, 15), 32),
+        ((0, 6, 12), 28), ((0, 6, 12), 32),
+        ((13, 14, 15), 32),
+    ]
