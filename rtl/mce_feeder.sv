@@ -1,6 +1,7 @@
 module mce_feeder (
   input  logic          clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   input  logic          flush_valid,
   input  logic [1023:0] flush_data,
@@ -54,6 +55,7 @@ module mce_feeder (
   logic          write_group;
   logic [5:0]    write_addr;
   logic [1023:0] write_data;
+  logic          write_load;
   logic          write_grant;
   logic [2:0]    tiles_staged;
   logic [2:0]    tiles_read;
@@ -92,6 +94,7 @@ module mce_feeder (
   mce_flush_in u_flush_in (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .flush_valid        (flush_valid),
     .flush_data         (flush_data),
     .flush_last         (flush_last),
@@ -103,6 +106,7 @@ module mce_feeder (
     .write_group        (write_group),
     .write_addr         (write_addr),
     .write_data         (write_data),
+    .write_load         (write_load),
     .write_grant        (write_grant),
     .tiles_read         (tiles_read),
     .slot_free          (slot_free),
@@ -139,6 +143,7 @@ module mce_feeder (
   mce_stage u_stage (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .raw_req_valid      (raw_req_valid),
     .raw_req_slot       (raw_req_slot),
     .raw_req_block      (raw_req_block),
@@ -159,6 +164,7 @@ module mce_feeder (
     .write_group        (write_group),
     .write_addr         (write_addr),
     .write_data         (write_data),
+    .write_load         (write_load),
     .write_grant        (write_grant),
     .slot_config        (slot_config),
     .north_entry_valid  (north_entry_valid),

@@ -1,6 +1,7 @@
 module mce_flush_in (
   input  logic          clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   input  logic          flush_valid,
   input  logic [1023:0] flush_data,
@@ -15,6 +16,7 @@ module mce_flush_in (
   output logic          write_group,
   output logic [5:0]    write_addr,
   output logic [1023:0] write_data,
+  output logic          write_load,
   input  logic          write_grant,
 
   input  logic [2:0]    tiles_read,
@@ -35,9 +37,10 @@ module mce_flush_in (
   logic [15:0]   in_tag;
   logic [7:0]    in_config;
 
-  // skid entry
+  logic          in_clk;
+
+  // parked beat, its data held in the write data registers
   logic          skid_full;
-  logic [1023:0] skid_data;
   logic [4:0]    skid_beat;
 
   // framing and tile counts
@@ -70,13 +73,14 @@ module mce_flush_in (
 
   logic [15:0]   tag_copy    [4];
   logic [7:0]    config_copy [4];
+  logic [3:0]    copy_load;
 
   // framing of the beat in the port register
   assign in_error    = in_last ^ (in_beat == 5'd31);
   assign in_complete = in_last & (in_beat == 5'd31);
   assign in_good     = in_full & !in_error;
 
-  // head of the queue, the skid entry being older
+  // head of the queue, the parked beat being older
   assign head_valid = skid_full | in_good;
   assign head_beat  = skid_full ? skid_beat : in_beat;
 
@@ -87,12 +91,15 @@ module mce_flush_in (
   assign write_req    = head_valid & head_first_ok;
   assign write_group  = write_tile[0];
   assign write_addr   = {write_tile[1], head_beat};
-  assign write_data   = skid_full ? skid_data : in_data;
+  assign write_data   = in_data;
   assign tile_written = write_grant & (head_beat == 5'd31);
 
-  // queue movement
-  assign in_leave  = in_full & (in_error | !skid_full | write_grant);
-  assign skid_load = in_good & (skid_full ? write_grant : !write_grant);
+  // A beat leaves the port register for the write data registers whether
+  // granted or not. Refused, it stays there parked, and a granted parked beat
+  // keeps them for one more edge, until the bank has taken it.
+  assign write_load = in_good & !skid_full;
+  assign in_leave   = in_full & (in_error | !skid_full);
+  assign skid_load  = write_load & !write_grant;
 
   // ready for the beat two edges ahead: room in the queue
   assign held       = {1'b0, skid_full} + {1'b0, in_good};
@@ -108,13 +115,18 @@ module mce_flush_in (
   assign slot_ok    = slots_used <= 3'd3;
 
   // port register, loaded whenever the port is ready
-  always_ff @(posedge clk) begin
-    if (flush_ready_q) begin
-      in_data   <= flush_data;
-      in_last   <= flush_last;
-      in_tag    <= flush_tag;
-      in_config <= core_config;
-    end
+  mce_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (flush_ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data   <= flush_data;
+    in_last   <= flush_last;
+    in_tag    <= flush_tag;
+    in_config <= core_config;
   end
 
   always_ff @(posedge clk) begin
@@ -127,10 +139,9 @@ module mce_flush_in (
     end
   end
 
-  // skid entry
+  // parked beat
   always_ff @(posedge clk) begin
     if (skid_load) begin
-      skid_data <= in_data;
       skid_beat <= in_beat;
     end
   end
@@ -173,10 +184,21 @@ module mce_flush_in (
   end
 
   // tag and configuration copies, taken with the first beat
-  always_ff @(posedge clk) begin
-    if (in_leave & (in_beat == 5'd0)) begin
-      tag_copy[in_tile[1:0]]    <= in_tag;
-      config_copy[in_tile[1:0]] <= in_config;
+  for (genvar s = 0; s < 4; s++) begin : g_copy
+    logic copy_clk;
+
+    assign copy_load[s] = in_leave & (in_beat == 5'd0) & (in_tile[1:0] == 2'(s));
+
+    mce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (copy_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      tag_copy[s]    <= in_tag;
+      config_copy[s] <= in_config;
     end
   end
 

@@ -1,6 +1,7 @@
 module mce_stage (
   input  logic          clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   input  logic          raw_req_valid,
   input  logic [1:0]    raw_req_slot,
@@ -24,6 +25,7 @@ module mce_stage (
   input  logic          write_group,
   input  logic [5:0]    write_addr,
   input  logic [1023:0] write_data,
+  input  logic          write_load,
   output logic          write_grant,
 
   input  logic [31:0]   slot_config,
@@ -46,11 +48,11 @@ module mce_stage (
   logic [1:0]   group_read;
   logic [5:0]   raw_addr;
 
-  // cycle-0 registers beside each bank
+  // cycle-0 registers beside each bank, write data shared by banks w and 4+w
   logic         bank_ce    [8];
   logic         bank_we    [8];
   logic [5:0]   bank_addr  [8];
-  logic [255:0] bank_wdata [8];
+  logic [255:0] bank_wdata [4];
   logic [255:0] rd_out     [8];
 
   // read tags, cycle 0 and cycle 1
@@ -120,9 +122,23 @@ module mce_stage (
       end else if (group_read[b / 4]) begin
         bank_addr[b] <= read_addr;
       end
-      if (group_write_grant[b / 4]) begin
-        bank_wdata[b] <= write_data[256*(b % 4) +: 256];
-      end
+    end
+  end
+
+  // The write data registers also hold a beat that was refused, so they load
+  // from the port register only, and never while a parked beat waits.
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    logic word_clk;
+
+    mce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      bank_wdata[w] <= write_data[256*w +: 256];
     end
   end
 
@@ -132,7 +148,7 @@ module mce_stage (
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
-      .wdata (bank_wdata[b]),
+      .wdata (bank_wdata[b % 4]),
       .rdata (rd_out[b])
     );
   end

@@ -18,6 +18,8 @@ verilator --binary --timing --assert -j 4 --threads 1 \
   "$root/rtl/mce_arm_spine.sv" \
   "$root/rtl/mce_sram_stage.sv" \
   "$root/rtl/mce_sram_plane.sv" \
+  "$root/rtl/mce_clock_gate.sv" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$root/models/fakeram7_64x256.sv" \
   "$root/models/fakeram7_64x28.sv" > "$out/build.log" 2>&1
 "$out/obj_tb/tb_feeder" | tee "$out/run.log"

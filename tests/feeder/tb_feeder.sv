@@ -4,6 +4,7 @@ module tb_feeder;
 
   logic          clk = 1'b0;
   logic          core_rst_n;
+  logic          scan_en = 1'b0;
   logic          flush_valid;
   logic [1023:0] flush_data;
   logic          flush_last;
