@@ -1,6 +1,7 @@
 module mce_arm_spine (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         entry_valid,
   input  logic [3:0]   entry_block,
@@ -20,6 +21,7 @@ module mce_arm_spine (
 );
 
   logic last_row;
+  logic last_clk;
 
   assign last_row = entry_valid & (entry_row == 2'd3);
 
@@ -41,13 +43,21 @@ module mce_arm_spine (
     end
   end
 
-  // the partition takes configuration and candidate with row 3
   always_ff @(posedge clk) begin
     bus_data <= entry_data;
-    if (last_row) begin
-      bus_config     <= entry_config;
-      bus_cand_plane <= cand_plane;
-    end
+  end
+
+  // the partition takes configuration and candidate with row 3
+  mce_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_row),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    bus_config     <= entry_config;
+    bus_cand_plane <= cand_plane;
   end
 
 endmodule

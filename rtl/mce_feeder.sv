@@ -182,6 +182,7 @@ module mce_feeder (
   mce_plane_store u_plane_store (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .plane_wr_valid   (plane_wr_valid),
     .plane_wr_ready   (plane_wr_ready),
     .plane_wr_slot    (plane_wr_slot),
@@ -201,6 +202,7 @@ module mce_feeder (
   mce_arm_spine u_north_spine (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .entry_valid    (north_entry_valid),
     .entry_block    (north_entry_block),
     .entry_row      (north_entry_row),
@@ -220,6 +222,7 @@ module mce_feeder (
   mce_arm_spine u_east_spine (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .entry_valid    (east_entry_valid),
     .entry_block    (east_entry_block),
     .entry_row      (east_entry_row),

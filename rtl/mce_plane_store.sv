@@ -1,6 +1,7 @@
 module mce_plane_store (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         plane_wr_valid,
   output logic         plane_wr_ready,
@@ -32,12 +33,16 @@ module mce_plane_store (
   logic         pop;
   logic [5:0]   pop_entry;
 
-  // cycle-0 registers beside each plane SRAM
-  logic         plane_ce    [4];
-  logic         plane_we    [4];
-  logic [5:0]   plane_addr  [4];
-  logic [27:0]  plane_wdata [4];
-  logic [27:0]  rd_out      [4];
+  // cycle-0 registers beside the plane SRAMs, which stand together and take
+  // every request at once
+  logic         plane_ce;
+  logic         plane_we;
+  logic [5:0]   plane_addr;
+  logic [111:0] plane_wdata;
+  logic [27:0]  rd_out [4];
+  logic         wdata_clk;
+  logic         north_clk;
+  logic         east_clk;
 
   logic [63:0]  entry_valid;
   logic         cand_tag_valid_0;
@@ -78,48 +83,61 @@ module mce_plane_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (push & (push_index == 1'(e))) begin
-        buffer_slot[e]  <= plane_wr_slot;
-        buffer_block[e] <= plane_wr_block;
-        buffer_plane[e] <= plane_wr_plane;
-        buffer_coded[e] <= plane_wr_coded;
-      end
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    mce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (push_index == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_slot[e]  <= plane_wr_slot;
+      buffer_block[e] <= plane_wr_block;
+      buffer_plane[e] <= plane_wr_plane;
+      buffer_coded[e] <= plane_wr_coded;
     end
   end
 
   // a raw block only clears its valid bit
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (!core_rst_n) begin
-        plane_ce[c] <= 1'b0;
-        plane_we[c] <= 1'b0;
-      end else begin
-        plane_ce[c] <= cand_read | (pop & buffer_coded[pop_index]);
-        plane_we[c] <= !cand_read;
-      end
+    if (!core_rst_n) begin
+      plane_ce <= 1'b0;
+      plane_we <= 1'b0;
+    end else begin
+      plane_ce <= cand_read | (pop & buffer_coded[pop_index]);
+      plane_we <= !cand_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (cand_read) begin
-        plane_addr[c] <= {cand_slot, cand_block};
-      end else if (pop) begin
-        plane_addr[c]  <= pop_entry;
-        plane_wdata[c] <= buffer_plane[pop_index][28*c +: 28];
-      end
+    if (cand_read) begin
+      plane_addr <= {cand_slot, cand_block};
+    end else begin
+      plane_addr <= pop_entry;
     end
+  end
+
+  mce_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    plane_wdata <= buffer_plane[pop_index];
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     mce_sram_plane u_sram (
       .clk   (clk),
-      .ce    (plane_ce[c]),
-      .we    (plane_we[c]),
-      .addr  (plane_addr[c]),
-      .wdata (plane_wdata[c]),
+      .ce    (plane_ce),
+      .we    (plane_we),
+      .addr  (plane_addr),
+      .wdata (plane_wdata[28*c +: 28]),
       .rdata (rd_out[c])
     );
   end
@@ -147,14 +165,10 @@ module mce_plane_store (
   end
 
   always_ff @(posedge clk) begin
-    if (cand_read) begin
-      cand_tag_odd_0   <= cand_block[0];
-      cand_tag_plane_0 <= entry_valid[{cand_slot, cand_block}];
-    end
-    if (cand_tag_valid_0) begin
-      cand_tag_odd_1   <= cand_tag_odd_0;
-      cand_tag_plane_1 <= cand_tag_plane_0;
-    end
+    cand_tag_odd_0   <= cand_block[0];
+    cand_tag_plane_0 <= entry_valid[{cand_slot, cand_block}];
+    cand_tag_odd_1   <= cand_tag_odd_0;
+    cand_tag_plane_1 <= cand_tag_plane_0;
   end
 
   always_comb begin
@@ -177,13 +191,26 @@ module mce_plane_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cand_tag_valid_1 & !cand_tag_odd_1) begin
-      north_cand_plane <= cand_rows;
-    end
-    if (cand_tag_valid_1 & cand_tag_odd_1) begin
-      east_cand_plane <= cand_rows;
-    end
+  mce_clock_gate u_north_gate (
+    .clk         (clk),
+    .enable      (cand_tag_valid_1 & !cand_tag_odd_1),
+    .test_enable (scan_en),
+    .gated_clk   (north_clk)
+  );
+
+  mce_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (cand_tag_valid_1 & cand_tag_odd_1),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge north_clk) begin
+    north_cand_plane <= cand_rows;
+  end
+
+  always_ff @(posedge east_clk) begin
+    east_cand_plane <= cand_rows;
   end
 
 endmodule

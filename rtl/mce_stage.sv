@@ -48,10 +48,10 @@ module mce_stage (
   logic [1:0]   group_read;
   logic [5:0]   raw_addr;
 
-  // cycle-0 registers beside each bank, write data shared by banks w and 4+w
-  logic         bank_ce    [8];
-  logic         bank_we    [8];
-  logic [5:0]   bank_addr  [8];
+  // cycle-0 registers beside each bank pair, write data shared by banks w and 4+w
+  logic         bank_ce    [4];
+  logic         bank_we    [4];
+  logic [5:0]   bank_addr  [4];
   logic [255:0] bank_wdata [4];
   logic [255:0] rd_out     [8];
 
@@ -76,6 +76,7 @@ module mce_stage (
   logic [511:0] north_rows;
   logic [511:0] east_rows;
   logic [511:0] raw_rows;
+  logic         raw_clk;
 
   // group arbiters
   for (genvar g = 0; g < 2; g++) begin : g_group
@@ -100,27 +101,30 @@ module mce_stage (
   // row r of block i is beat 4(i/4)+r at half (i mod 4)/2
   assign raw_addr = {raw_req_slot[1], raw_req_block[3:2], raw_req_row, raw_req_block[1]};
 
-  // bank word w of group g is bank 4g+w; a raw row needs two of the four
+  // Bank word w of group g is bank 4g+w, and banks 2k and 2k+1 stand together
+  // and always take the same request, so they share their cycle-0 registers.
+  // A raw row needs one of the two pairs of its group.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
+    for (int k = 0; k < 4; k++) begin
       if (!core_rst_n) begin
-        bank_ce[b] <= 1'b0;
-        bank_we[b] <= 1'b0;
+        bank_ce[k] <= 1'b0;
+        bank_we[k] <= 1'b0;
       end else begin
-        bank_ce[b] <= (raw_grant[b / 4] & (raw_req_block[0] == 1'((b % 4) / 2))) | group_read[b / 4] | group_write_grant[b / 4];
-        bank_we[b] <= group_write_grant[b / 4];
+        bank_ce[k] <= (raw_grant[k / 2] & (raw_req_block[0] == 1'(k % 2))) | group_read[k / 2] | group_write_grant[k / 2];
+        bank_we[k] <= group_write_grant[k / 2];
       end
     end
   end
 
+  // the address matters only with the enable, so it loads freely
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (raw_grant[b / 4]) begin
-        bank_addr[b] <= raw_addr;
-      end else if (group_write_grant[b / 4]) begin
-        bank_addr[b] <= write_addr;
-      end else if (group_read[b / 4]) begin
-        bank_addr[b] <= read_addr;
+    for (int k = 0; k < 4; k++) begin
+      if (raw_grant[k / 2]) begin
+        bank_addr[k] <= raw_addr;
+      end else if (group_write_grant[k / 2]) begin
+        bank_addr[k] <= write_addr;
+      end else begin
+        bank_addr[k] <= read_addr;
       end
     end
   end
@@ -145,9 +149,9 @@ module mce_stage (
   for (genvar b = 0; b < 8; b++) begin : g_bank
     mce_sram_stage u_sram (
       .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
+      .ce    (bank_ce[b / 2]),
+      .we    (bank_we[b / 2]),
+      .addr  (bank_addr[b / 2]),
       .wdata (bank_wdata[b % 4]),
       .rdata (rd_out[b])
     );
@@ -168,27 +172,20 @@ module mce_stage (
     end
   end
 
+  // the tags are used only with their valid bits
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_group_0 <= read_group;
-      read_pair_0  <= read_pair;
-      read_row_0   <= read_row;
-      read_slot_0  <= read_slot;
-    end
-    if (read_valid_0) begin
-      read_group_1 <= read_group_0;
-      read_pair_1  <= read_pair_0;
-      read_row_1   <= read_row_0;
-      read_slot_1  <= read_slot_0;
-    end
-    if (raw_req_ready) begin
-      raw_group_0 <= raw_req_slot[0];
-      raw_odd_0   <= raw_req_block[0];
-    end
-    if (raw_valid_0) begin
-      raw_group_1 <= raw_group_0;
-      raw_odd_1   <= raw_odd_0;
-    end
+    read_group_0 <= read_group;
+    read_pair_0  <= read_pair;
+    read_row_0   <= read_row;
+    read_slot_0  <= read_slot;
+    read_group_1 <= read_group_0;
+    read_pair_1  <= read_pair_0;
+    read_row_1   <= read_row_0;
+    read_slot_1  <= read_slot_0;
+    raw_group_0  <= raw_req_slot[0];
+    raw_odd_0    <= raw_req_block[0];
+    raw_group_1  <= raw_group_0;
+    raw_odd_1    <= raw_odd_0;
   end
 
   // read mux, words 0-1 to the north bus and 2-3 to the east bus
@@ -217,21 +214,28 @@ module mce_stage (
     end
   end
 
-  // the bus carries a row in most cycles at full rate, so its data loads freely
+  // the bus carries a row in most cycles at full rate, so it loads freely
   always_ff @(posedge clk) begin
-    north_entry_data <= north_rows;
-    east_entry_data  <= east_rows;
-    if (read_valid_1) begin
-      north_entry_block  <= {read_pair_1, 1'b0};
-      north_entry_row    <= read_row_1;
-      north_entry_config <= slot_config[8*read_slot_1 +: 8];
-      east_entry_block   <= {read_pair_1, 1'b1};
-      east_entry_row     <= read_row_1;
-      east_entry_config  <= slot_config[8*read_slot_1 +: 8];
-    end
-    if (raw_valid_1) begin
-      raw_row_data <= raw_rows;
-    end
+    north_entry_data   <= north_rows;
+    east_entry_data    <= east_rows;
+    north_entry_block  <= {read_pair_1, 1'b0};
+    north_entry_row    <= read_row_1;
+    north_entry_config <= slot_config[8*read_slot_1 +: 8];
+    east_entry_block   <= {read_pair_1, 1'b1};
+    east_entry_row     <= read_row_1;
+    east_entry_config  <= slot_config[8*read_slot_1 +: 8];
+  end
+
+  // raw row register
+  mce_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (raw_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_row_data <= raw_rows;
   end
 
   // a raw re-read and a block read never meet in one group
