@@ -20,8 +20,11 @@ module mce_arm_spine (
   output logic         bus_cand_valid
 );
 
-  logic last_row;
-  logic last_clk;
+  logic         last_row;
+  logic         last_clk;
+  logic [511:0] bus_data_n;
+  logic [7:0]   bus_config_n;
+  logic [111:0] bus_cand_plane_n;
 
   assign last_row = entry_valid & (entry_row == 2'd3);
 
@@ -43,9 +46,16 @@ module mce_arm_spine (
     end
   end
 
+  // Data, configuration and candidate are held inverted here. The flip-flops
+  // have an inverted output only, so a stage that inverts between two others
+  // needs no inverter before or after it.
   always_ff @(posedge clk) begin
-    bus_data <= entry_data;
+    bus_data_n <= ~entry_data;
   end
+
+  assign bus_data       = ~bus_data_n;
+  assign bus_config     = ~bus_config_n;
+  assign bus_cand_plane = ~bus_cand_plane_n;
 
   // the partition takes configuration and candidate with row 3
   mce_clock_gate u_last_gate (
@@ -56,8 +66,8 @@ module mce_arm_spine (
   );
 
   always_ff @(posedge last_clk) begin
-    bus_config     <= entry_config;
-    bus_cand_plane <= cand_plane;
+    bus_config_n     <= ~entry_config;
+    bus_cand_plane_n <= ~cand_plane;
   end
 
 endmodule

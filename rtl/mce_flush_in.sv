@@ -71,8 +71,8 @@ module mce_flush_in (
   logic [2:0]    slots_used;
   logic          slot_ok;
 
-  logic [15:0]   tag_copy    [4];
-  logic [7:0]    config_copy [4];
+  logic [15:0]   tag_copy_n    [4];
+  logic [7:0]    config_copy_n [4];
   logic [3:0]    copy_load;
 
   // framing of the beat in the port register
@@ -183,7 +183,8 @@ module mce_flush_in (
     end
   end
 
-  // tag and configuration copies, taken with the first beat
+  // tag and configuration copies, taken with the first beat and held
+  // inverted to spare the inverters of the flip-flops on both sides
   for (genvar s = 0; s < 4; s++) begin : g_copy
     logic copy_clk;
 
@@ -197,15 +198,15 @@ module mce_flush_in (
     );
 
     always_ff @(posedge copy_clk) begin
-      tag_copy[s]    <= in_tag;
-      config_copy[s] <= in_config;
+      tag_copy_n[s]    <= ~in_tag;
+      config_copy_n[s] <= ~in_config;
     end
   end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_tag[16*s +: 16]  = tag_copy[s];
-      slot_config[8*s +: 8] = config_copy[s];
+      slot_tag[16*s +: 16]  = ~tag_copy_n[s];
+      slot_config[8*s +: 8] = ~config_copy_n[s];
     end
   end
 

@@ -38,7 +38,7 @@ module mce_plane_store (
   logic         plane_ce;
   logic         plane_we;
   logic [5:0]   plane_addr;
-  logic [111:0] plane_wdata;
+  logic [111:0] plane_wdata_n;
   logic [27:0]  rd_out [4];
   logic         wdata_clk;
   logic         north_clk;
@@ -127,8 +127,9 @@ module mce_plane_store (
     .gated_clk   (wdata_clk)
   );
 
+  // held inverted, so that the buffer's flip-flops drive it without inverters
   always_ff @(posedge wdata_clk) begin
-    plane_wdata <= buffer_plane[pop_index];
+    plane_wdata_n <= ~buffer_plane[pop_index];
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
@@ -137,7 +138,7 @@ module mce_plane_store (
       .ce    (plane_ce),
       .we    (plane_we),
       .addr  (plane_addr),
-      .wdata (plane_wdata[28*c +: 28]),
+      .wdata (~plane_wdata_n[28*c +: 28]),
       .rdata (rd_out[c])
     );
   end

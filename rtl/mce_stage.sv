@@ -52,7 +52,7 @@ module mce_stage (
   logic         bank_ce    [4];
   logic         bank_we    [4];
   logic [5:0]   bank_addr  [4];
-  logic [255:0] bank_wdata [4];
+  logic [255:0] bank_wdata_n [4];
   logic [255:0] rd_out     [8];
 
   // read tags, cycle 0 and cycle 1
@@ -130,7 +130,9 @@ module mce_stage (
   end
 
   // The write data registers also hold a beat that was refused, so they load
-  // from the port register only, and never while a parked beat waits.
+  // from the port register only, and never while a parked beat waits. They
+  // hold the beat inverted, so that neither they nor the port register need an
+  // inverter behind their inverted-output flip-flops.
   for (genvar w = 0; w < 4; w++) begin : g_word
     logic word_clk;
 
@@ -142,7 +144,7 @@ module mce_stage (
     );
 
     always_ff @(posedge word_clk) begin
-      bank_wdata[w] <= write_data[256*w +: 256];
+      bank_wdata_n[w] <= ~write_data[256*w +: 256];
     end
   end
 
@@ -152,7 +154,7 @@ module mce_stage (
       .ce    (bank_ce[b / 2]),
       .we    (bank_we[b / 2]),
       .addr  (bank_addr[b / 2]),
-      .wdata (bank_wdata[b % 4]),
+      .wdata (~bank_wdata_n[b % 4]),
       .rdata (rd_out[b])
     );
   end
