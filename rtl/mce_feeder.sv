@@ -62,7 +62,7 @@ module mce_feeder (
   logic [31:0]   slot_config;
 
   logic          pair_req;
-  logic          pair_hold;
+  logic [1:0]    pair_hold;
   logic          pair_grant;
   logic          read_group;
   logic          read_issue;

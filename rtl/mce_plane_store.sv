@@ -40,7 +40,6 @@ module mce_plane_store (
   logic [5:0]   plane_addr;
   logic [111:0] plane_wdata_n;
   logic [27:0]  rd_out [4];
-  logic         wdata_clk;
   logic         north_clk;
   logic         east_clk;
 
@@ -120,15 +119,9 @@ module mce_plane_store (
     end
   end
 
-  mce_clock_gate u_wdata_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_en),
-    .gated_clk   (wdata_clk)
-  );
-
-  // held inverted, so that the buffer's flip-flops drive it without inverters
-  always_ff @(posedge wdata_clk) begin
+  // Loaded freely, since it matters only with a write, and held inverted, so
+  // that the buffer's flip-flops drive it without inverters.
+  always_ff @(posedge clk) begin
     plane_wdata_n <= ~buffer_plane[pop_index];
   end
 
@@ -143,13 +136,23 @@ module mce_plane_store (
     );
   end
 
-  // valid bits and the count of written tiles per block, kept as its parity
+  // The valid bit is set or cleared as the plane enters the buffer, which
+  // keeps it off the late pop. No read of the entry can fall between push and
+  // pop: the previous tile of its slot was read long before, and the next read
+  // waits for the pop below.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      entry_valid   <= 64'd0;
+      entry_valid <= 64'd0;
+    end else if (push) begin
+      entry_valid[{plane_wr_slot, plane_wr_block}] <= plane_wr_coded;
+    end
+  end
+
+  // count of written tiles per block, kept as its parity
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       plane_written <= 16'd0;
     end else if (pop) begin
-      entry_valid[pop_entry]                <= buffer_coded[pop_index];
       plane_written[buffer_block[pop_index]] <= !plane_written[buffer_block[pop_index]];
     end
   end

@@ -8,7 +8,7 @@ module mce_read_seq (
   input  logic [15:0] plane_written,
 
   output logic        pair_req,
-  output logic        pair_hold,
+  output logic [1:0]  pair_hold,
   output logic        read_group,
   input  logic        pair_grant,
 
@@ -50,7 +50,6 @@ module mce_read_seq (
   assign cand_ok = (plane_written[{pair, 1'b0}] == read_tile[0]) & (plane_written[{pair, 1'b1}] == read_tile[0]);
 
   assign pair_req   = !active & tile_ready & credit_ok & cand_ok;
-  assign pair_hold  = active;
   assign read_group = read_tile[0];
 
   // cycle-0 read of the row
@@ -91,6 +90,19 @@ module mce_read_seq (
     end
   end
 
+  // Rows 1 to 3 of a pair hold their group against a raw re-read. The hold is
+  // kept apart from active, split by group, because the raw grant is a late
+  // combinational answer to the packer.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pair_hold <= 2'b00;
+    end else if (pair_grant) begin
+      pair_hold <= {read_group, !read_group};
+    end else if (pair_done) begin
+      pair_hold <= 2'b00;
+    end
+  end
+
   // blocks sent and not yet released, per partition
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -115,6 +127,7 @@ module mce_read_seq (
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(pair_grant & !pair_req));
+      assert (pair_hold == {active & read_group, active & !read_group});
       for (int p = 0; p < 8; p++) begin
         assert (!(tile_release[p] & (outstanding[p] == 3'd0)));
       end

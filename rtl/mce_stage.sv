@@ -12,7 +12,7 @@ module mce_stage (
   output logic [511:0]  raw_row_data,
 
   input  logic          pair_req,
-  input  logic          pair_hold,
+  input  logic [1:0]    pair_hold,
   input  logic          read_group,
   output logic          pair_grant,
   input  logic          read_issue,
@@ -85,7 +85,7 @@ module mce_stage (
       .core_rst_n  (core_rst_n),
       .raw_req     (raw_req_valid & (raw_req_slot[0] == 1'(g))),
       .pair_req    (pair_req & (read_group == 1'(g))),
-      .pair_hold   (pair_hold & (read_group == 1'(g))),
+      .pair_hold   (pair_hold[g]),
       .write_req   (write_req & (write_group == 1'(g))),
       .raw_grant   (raw_grant[g]),
       .pair_grant  (group_pair_grant[g]),
