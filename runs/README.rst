@@ -1,0 +1,71 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty; before the clock
+tree it uses ideal clocks. Area is standard-cell area without fill. A dash is a
+figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Utilization
+   * - `tile-fitters <tile-fitters.rst>`_
+     - fcf6620
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,608
+     - 4,135.7
+     - -
+   * - `top-first-synthesis <top-first-synthesis.rst>`_
+     - 0e92683
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 71,386
+     - 22,630.7
+     - -
+   * - `tile-first-place <tile-first-place.rst>`_
+     - 771ea76
+     - tile
+     - placement
+     - -8.8
+     - -12.3
+     - -
+     - -
+     - -
+     - 27,734
+     - 4,972.4
+     - 55.3%
+   * - tile-place-2
+     - fcf6620
+     - tile
+     - placement
+     - -7.5
+     - -14.6
+     - -
+     - -
+     - -
+     - 26,744
+     - 4,922.0
+     - 54.7%
