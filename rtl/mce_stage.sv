@@ -93,7 +93,7 @@ module mce_stage (
     );
   end
 
-  assign raw_req_ready = raw_grant[raw_req_slot[0]];
+  assign raw_req_ready = |raw_grant;
   assign pair_grant    = |group_pair_grant;
   assign write_grant   = |group_write_grant;
   assign group_read    = {read_issue & read_group, read_issue & !read_group};
