@@ -242,7 +242,7 @@ cycles. An assertion in the RTL checks it.
 ===== ============================================= ==============================
 Cycle Register                                      Place
 ===== ============================================= ==============================
-0     bank address and enable                       beside each bank
+0     bank address and enable                       beside each bank pair
 1     SRAM output (``rd_out``)                      inside the macro
 2     bus entry register, north and east            elbow edge toward each arm
 3     spine register                                middle of each arm's spine
@@ -250,7 +250,10 @@ Cycle Register                                      Place
 ===== ============================================= ==============================
 
 The read mux between ``rd_out`` and the bus entry register selects the bank
-group.
+group. Banks ``2k`` and ``2k + 1`` share their address and enable registers,
+and the write data register of word ``w`` serves banks ``w`` and ``w + 4``,
+which face each other across a channel. A beat refused by the arbiter waits in
+the write data registers, so the flush port needs no skid register.
 
 Candidate planes
 ~~~~~~~~~~~~~~~~
@@ -264,7 +267,8 @@ The candidate for block ``i`` of tile ``n + 1`` is read from slot ``n mod 4``
 and travels on the bus with its block. A read waits until the plane of the
 same block of tile ``n`` has been written, so the coding never depends on
 timing. Reads keep a fixed phase beside the block reads (cycles 0 and 1 of
-each pair), and writes take cycles 2 and 3 through a two-entry write buffer.
+each pair), and writes take every other cycle through a two-entry write
+buffer.
 A counter of candidate waits is kept for test (register ``CAND_WAITS``), and
 stays at zero at full rate.
 

@@ -208,6 +208,7 @@ module mce_top (
   mce_feeder u_feeder (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .flush_valid          (flush_valid),
     .flush_data           (flush_data),
     .flush_last           (flush_last),
