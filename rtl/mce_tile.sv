@@ -298,7 +298,13 @@ module mce_tile #(
     position   = c1_base[1:0];
     for (int x = 0; x < 4; x++) begin
       if (c1_two[x]) begin
-        c1_rotated[32 * position +: 32] = c1_color[32 * x +: 32];
+        // compare the slots instead of indexing by position, because a variable
+        // part-select here turns into a negative shift that the simulator drops
+        for (int k = 0; k < 4; k++) begin
+          if (position == 2'(k)) begin
+            c1_rotated[32 * k +: 32] = c1_color[32 * x +: 32];
+          end
+        end
         position = position + 2'd1;
       end
     end
