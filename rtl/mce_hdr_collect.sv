@@ -39,8 +39,7 @@ module mce_hdr_collect (
   // per arm: 0 north (even blocks), 1 east (odd blocks)
   logic         lane_valid  [2];
   logic [1:0]   lane_mode   [2];
-  logic [11:0]  lane_length [2];
-  logic [2:0]   lane_words  [2];
+  logic [11:4]  lane_length [2];
   logic [111:0] lane_plane  [2];
 
   logic [3:0]   next_block [2];
@@ -48,37 +47,31 @@ module mce_hdr_collect (
   logic         settle_1   [2];
   logic         settle_2   [2];
   logic [3:0]   take_q     [2];
+  logic         offer      [2];
+  logic [5:0]   apart;
+  logic         chosen;
+  logic         take_any;
   logic         take       [2];
 
-  logic         hold_valid [2];
-  logic [3:0]   hold_block [2];
-  logic [1:0]   hold_slot  [2];
-  logic [111:0] hold_plane [2];
-  logic         hold_coded [2];
-  logic         plane_turn;
-  logic         plane_pick;
-
-  // header queue, one entry a block of the tile
+  // header queue, one entry a block of the tile; the low length bits are
+  // always 2 and the word count follows from the length
   logic [15:0]  entry_valid;
   logic [1:0]   entry_mode   [16];
-  logic [11:0]  entry_length [16];
-  logic [2:0]   entry_words  [16];
+  logic [11:4]  entry_length [16];
 
   logic [3:0]   head_next;
   logic         head_next_valid;
   logic [1:0]   head_next_mode;
-  logic [11:0]  head_next_length;
-  logic [2:0]   head_next_words;
+  logic [11:4]  head_next_length;
+  logic [11:4]  head_length_high;
 
   assign lane_valid[0]  = north_hdr_valid;
   assign lane_mode[0]   = north_hdr_mode;
-  assign lane_length[0] = north_hdr_length;
-  assign lane_words[0]  = north_hdr_words;
+  assign lane_length[0] = north_hdr_length[11:4];
   assign lane_plane[0]  = north_hdr_plane;
   assign lane_valid[1]  = east_hdr_valid;
   assign lane_mode[1]   = east_hdr_mode;
-  assign lane_length[1] = east_hdr_length;
-  assign lane_words[1]  = east_hdr_words;
+  assign lane_length[1] = east_hdr_length[11:4];
   assign lane_plane[1]  = east_hdr_plane;
 
   assign north_hdr_take   = take_q[0];
@@ -87,11 +80,17 @@ module mce_hdr_collect (
   assign east_hdr_select  = next_block[1][2:1];
 
   // The lane shows the newly selected partition two edges after a take, so
-  // the arm ignores it until then.
+  // the arm ignores it until then. One header is taken a cycle, the older
+  // one first, and only when the plane store takes its plane at once.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      take[a] = lane_valid[a] & !settle_1[a] & !settle_2[a] & !entry_valid[next_block[a]] & !hold_valid[a];
+      offer[a] = lane_valid[a] & !settle_1[a] & !settle_2[a] & !entry_valid[next_block[a]];
     end
+    apart    = {next_slot[1], next_block[1]} - {next_slot[0], next_block[0]};
+    chosen   = offer[1] & (!offer[0] | apart[5]);
+    take_any = (offer[0] | offer[1]) & plane_wr_ready;
+    take[0]  = take_any & !chosen;
+    take[1]  = take_any & chosen;
   end
 
   // header takes
@@ -119,13 +118,20 @@ module mce_hdr_collect (
     end
   end
 
+  // plane write-back, straight from the arm's header register
+  assign plane_wr_valid = offer[0] | offer[1];
+  assign plane_wr_slot  = next_slot[chosen];
+  assign plane_wr_block = next_block[chosen];
+  assign plane_wr_plane = lane_plane[chosen];
+  assign plane_wr_coded = lane_mode[chosen] != RAW;
+
   // queue entries
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       entry_valid <= 16'b0;
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if ((take[0] & (next_block[0] == 4'(e))) | (take[1] & (next_block[1] == 4'(e)))) begin
+        if (take_any & (next_block[chosen] == 4'(e))) begin
           entry_valid[e] <= 1'b1;
         end else if (head_pop & (head_block == 4'(e))) begin
           entry_valid[e] <= 1'b0;
@@ -135,12 +141,9 @@ module mce_hdr_collect (
   end
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (take[a]) begin
-        entry_mode[next_block[a]]   <= lane_mode[a];
-        entry_length[next_block[a]] <= lane_length[a];
-        entry_words[next_block[a]]  <= lane_words[a];
-      end
+    if (take_any) begin
+      entry_mode[next_block[chosen]]   <= lane_mode[chosen];
+      entry_length[next_block[chosen]] <= lane_length[chosen];
     end
   end
 
@@ -148,17 +151,14 @@ module mce_hdr_collect (
   assign head_next = head_pop ? head_block + 4'd1 : head_block;
 
   always_comb begin
-    head_next_valid  = entry_valid[head_next];
-    head_next_mode   = entry_mode[head_next];
-    head_next_length = entry_length[head_next];
-    head_next_words  = entry_words[head_next];
-    for (int a = 0; a < 2; a++) begin
-      if (take[a] & (next_block[a] == head_next)) begin
-        head_next_valid  = 1'b1;
-        head_next_mode   = lane_mode[a];
-        head_next_length = lane_length[a];
-        head_next_words  = lane_words[a];
-      end
+    if (take_any & (next_block[chosen] == head_next)) begin
+      head_next_valid  = 1'b1;
+      head_next_mode   = lane_mode[chosen];
+      head_next_length = lane_length[chosen];
+    end else begin
+      head_next_valid  = entry_valid[head_next];
+      head_next_mode   = entry_mode[head_next];
+      head_next_length = entry_length[head_next];
     end
   end
 
@@ -177,47 +177,11 @@ module mce_hdr_collect (
   end
 
   always_ff @(posedge clk) begin
-    head_mode   <= head_next_mode;
-    head_length <= head_next_length;
-    head_words  <= head_next_words;
+    head_mode        <= head_next_mode;
+    head_length_high <= head_next_length;
   end
 
-  // plane write-back, one holding register an arm
-  assign plane_pick     = hold_valid[1] & (!hold_valid[0] | plane_turn);
-  assign plane_wr_valid = hold_valid[0] | hold_valid[1];
-  assign plane_wr_slot  = hold_slot[plane_pick];
-  assign plane_wr_block = hold_block[plane_pick];
-  assign plane_wr_plane = hold_plane[plane_pick];
-  assign plane_wr_coded = hold_coded[plane_pick];
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      hold_valid[0] <= 1'b0;
-      hold_valid[1] <= 1'b0;
-      plane_turn    <= 1'b0;
-    end else begin
-      for (int a = 0; a < 2; a++) begin
-        if (take[a]) begin
-          hold_valid[a] <= 1'b1;
-        end else if (plane_wr_valid & plane_wr_ready & (plane_pick == 1'(a))) begin
-          hold_valid[a] <= 1'b0;
-        end
-      end
-      if (plane_wr_valid & plane_wr_ready) begin
-        plane_turn <= !plane_pick;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (take[a]) begin
-        hold_block[a] <= next_block[a];
-        hold_slot[a]  <= next_slot[a];
-        hold_plane[a] <= lane_plane[a];
-        hold_coded[a] <= lane_mode[a] != RAW;
-      end
-    end
-  end
+  assign head_length = {head_length_high, 4'd2};
+  assign head_words  = 3'd0;
 
 endmodule

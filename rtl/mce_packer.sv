@@ -43,7 +43,10 @@ module mce_packer (
 
   // Positions are stream bits modulo 8,192. The window holds bits modulo
   // 4,096, and a word is asked for only when it ends within 4,096 bits of
-  // the oldest unsent beat.
+  // the oldest unsent beat. Every block length is 2 modulo 16, so the next
+  // block starts 2(i mod 8) bits past a multiple of 16, i being its index,
+  // and the offset loop keeps only the bits above those four.
+  logic [12:4]  offset_high;
   logic [12:0]  offset;
   logic [3:0]   oldest;
   logic [3:0]   oldest_plus;
@@ -79,10 +82,12 @@ module mce_packer (
   // header pop and offset loop
   logic         pop;
   logic         pop_room;
+  logic [2:0]   words;
+  logic [12:4]  sum_high;
   logic [12:0]  sum;
-  logic [12:0]  rounded;
+  logic [12:4]  rounded_high;
+  logic [12:4]  offset_next;
   logic         tile_end;
-  logic [12:0]  offset_next;
   logic [12:0]  new_block_end;
   logic [12:0]  new_end;
 
@@ -95,6 +100,7 @@ module mce_packer (
   logic         eligible   [4];
   logic         issue      [4];
   logic         second_arm [4];
+  logic         second     [4];
   logic         lane       [4];
   logic [1:0]   writer     [4];
   logic [7:0]   req_valid;
@@ -120,29 +126,28 @@ module mce_packer (
 
   // placement frontiers, delayed to the cycle before their words land
   logic [12:0]  first_position;
-  logic [12:0]  coded_front     [4];
-  logic         raw_front_valid [3];
-  logic [12:0]  raw_front       [3];
+  logic [12:0]  coded_front     [3];
+  logic         raw_front_valid [2];
+  logic [12:0]  raw_front       [2];
 
   // writer tags, delayed to the cycle in which the lane carries the word
   logic         coded_tag_valid    [3][3];
-  logic [11:0]  coded_tag_position [3][3];
+  logic [1:0]   coded_tag_lane     [3][3];
+  logic [11:1]  coded_tag_position [3][3];
   logic         tag_valid          [3];
-  logic [11:0]  tag_position       [3];
+  logic [1:0]   tag_lane           [3];
+  logic [11:1]  tag_position       [3];
   logic         raw_tag_valid      [2];
-  logic [11:0]  raw_tag_position   [2];
+  logic [11:1]  raw_tag_position   [2];
 
-  logic [2:0]   take;
-  logic [11:0]  take_position [3];
-  logic [255:0] first_lane    [3];
-  logic [255:0] second_lane   [3];
-  logic         row_landing;
-  logic [2:0]   write_valid;
-  logic [8:0]   write_even;
-  logic [8:0]   write_odd;
-  logic [23:0]  write_offset;
-  logic [23:0]  write_flip;
-  logic [767:0] write_word;
+  logic [2:0]    take;
+  logic [3:0]    take_lane     [3];
+  logic [11:1]   take_position [3];
+  logic [1023:0] lane_data;
+  logic          row_landing;
+  logic [2:0]    write_valid;
+  logic [32:0]   write_position;
+  logic [767:0]  write_word;
 
   // tiles on the stream
   logic         tile_end_valid [4];
@@ -163,7 +168,6 @@ module mce_packer (
 
   // beat send
   assign oldest_plus = oldest + 4'd1;
-  assign complete    = (coded_front[3][12:9] != oldest) & (!raw_front_valid[2] | (raw_front[2][12:9] != oldest));
   assign send        = complete & beat_free;
   assign oldest_next = send ? oldest_plus : oldest;
 
@@ -172,15 +176,17 @@ module mce_packer (
   assign beat_tag   = slot_tag[16 * out_slot +: 16];
 
   // header pop and offset loop
-  assign pop_room      = (offset[12:9] - oldest) < 4'd10;
+  assign offset        = {offset_high, head_block[2:0], 1'b0};
   assign pop           = head_valid & !(ctx_valid[0] & ctx_valid[1] & ctx_valid[2] & ctx_valid[3]) & ((head_mode != RAW) | !job_valid[1]) & pop_room;
   assign head_pop      = pop;
-  assign sum           = offset + 13'(head_length);
-  assign rounded       = {sum[12:9] + 4'(|sum[8:0]), 9'd0};
+  assign words         = (head_mode == RAW) ? 3'd1 : 3'(head_length[11:8]) + 3'd1;
+  assign sum_high      = offset_high + 9'(head_length[11:4]) + 9'(head_block[2:0] == 3'd7);
+  assign sum           = {sum_high, head_block[2:0] + 3'd1, 1'b0};
+  assign rounded_high  = {sum_high[12:9] + 4'(|sum_high[8:4]), 5'd0};
   assign tile_end      = head_block == 4'd15;
-  assign offset_next   = tile_end ? rounded : sum;
   assign new_block_end = (head_mode == RAW) ? offset + 13'd2 : sum;
-  assign new_end       = (head_words == 3'd1) ? new_block_end : offset + 13'd256;
+  assign new_end       = (words == 3'd1) ? new_block_end : offset + 13'd256;
+  assign offset_next   = pop ? (tile_end ? rounded_high : sum_high) : offset_high;
 
   // Whether a word or row fits is found for both outcomes of this edge's
   // send, which then picks one, to keep the send off the longest paths.
@@ -240,18 +246,33 @@ module mce_packer (
     second_arm[3] = mate[0] | mate[1] | mate[2];
   end
 
-  // Each arm's first word goes on its lane 0 and a second on lane 1. Writer 0
-  // takes north lane 0, writer 1 east lane 0 and writer 2 both lanes 1, which
-  // never carry words in the same cycle, so a writer only ORs its lanes.
-  // While raw rows hold writers 0 and 1, the one word goes on lane 1.
+  // Each arm's first word goes to its own writer (0 north, 1 east) and a
+  // second to writer 2, which takes words of both arms. While raw rows hold
+  // writers 0 and 1, the one word goes to writer 2.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane[i] = reserve | second_arm[i];
-      if (lane[i]) begin
+      second[i] = reserve | second_arm[i];
+      if (second[i]) begin
         writer[i] = 2'd2;
       end else begin
         writer[i] = ctx_partition[i][0] ? 2'd1 : 2'd0;
       end
+    end
+  end
+
+  // Partition 2k + a drives spine lane k mod 2 of arm a, but when partitions
+  // four apart send at once, partition 2 + a (k = 1) moves to lane 0 beside
+  // partition 6 + a, or partition 4 + a (k = 2) to lane 1 beside partition a.
+  always_comb begin
+    logic moved;
+    for (int i = 0; i < 4; i++) begin
+      moved = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if ((j != i) & issue[j] & (ctx_partition[j] == (ctx_partition[i] ^ 3'd4))) begin
+          moved = (ctx_partition[i][2:1] == 2'd1) | (ctx_partition[i][2:1] == 2'd2);
+        end
+      end
+      lane[i] = ctx_partition[i][1] ^ moved;
     end
   end
 
@@ -288,11 +309,13 @@ module mce_packer (
   always_comb begin
     for (int w = 0; w < 3; w++) begin
       tag_valid[w]    = 1'b0;
-      tag_position[w] = 12'd0;
+      tag_lane[w]     = 2'd0;
+      tag_position[w] = 11'd0;
       for (int i = 0; i < 4; i++) begin
         if (issue[i] & (writer[i] == 2'(w))) begin
           tag_valid[w]    = 1'b1;
-          tag_position[w] = ctx_position[i][11:0];
+          tag_lane[w]     = {ctx_partition[i][0], lane[i]};
+          tag_position[w] = ctx_position[i][11:1];
         end
       end
     end
@@ -328,7 +351,7 @@ module mce_packer (
         next_valid[k]     = 1'b1;
         next_partition[k] = head_block[2:0];
         next_word[k]      = 3'd0;
-        next_left[k]      = head_words;
+        next_left[k]      = words;
         next_position[k]  = offset;
         next_end[k]       = new_end;
         next_block_end[k] = new_block_end;
@@ -357,14 +380,16 @@ module mce_packer (
       for (int i = 0; i < 4; i++) begin
         ctx_valid[i] <= 1'b0;
       end
-      offset <= 13'd0;
+      offset_high <= 9'd0;
+      pop_room    <= 1'b1;
     end else begin
       for (int i = 0; i < 4; i++) begin
         ctx_valid[i] <= next_valid[i];
       end
-      if (pop) begin
-        offset <= offset_next;
-      end
+      offset_high <= offset_next;
+      // a block is taken only while it starts within ten beats of the
+      // oldest unsent beat, tested a cycle ahead
+      pop_room <= (offset_next[12:9] - oldest_next) < 4'd10;
     end
   end
 
@@ -458,31 +483,32 @@ module mce_packer (
     end
   end
 
+  // The oldest beat is complete once both frontiers, four cycles late for
+  // coded words and three for raw rows, have passed it. The test is made a
+  // cycle ahead and registered, to keep it off the path of the send.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      for (int d = 0; d < 4; d++) begin
+      for (int d = 0; d < 3; d++) begin
         coded_front[d] <= 13'd0;
       end
-      for (int d = 0; d < 3; d++) begin
+      for (int d = 0; d < 2; d++) begin
         raw_front_valid[d] <= 1'b0;
       end
+      complete <= 1'b0;
     end else begin
       coded_front[0]     <= first_position;
       raw_front_valid[0] <= job_valid[0];
-      for (int d = 1; d < 4; d++) begin
+      for (int d = 1; d < 3; d++) begin
         coded_front[d] <= coded_front[d - 1];
       end
-      for (int d = 1; d < 3; d++) begin
-        raw_front_valid[d] <= raw_front_valid[d - 1];
-      end
+      raw_front_valid[1] <= raw_front_valid[0];
+      complete           <= (coded_front[2][12:9] != oldest_next) & (!raw_front_valid[1] | (raw_front[1][12:9] != oldest_next));
     end
   end
 
   always_ff @(posedge clk) begin
     raw_front[0] <= job_position[0];
-    for (int d = 1; d < 3; d++) begin
-      raw_front[d] <= raw_front[d - 1];
-    end
+    raw_front[1] <= raw_front[0];
   end
 
   // writer tags
@@ -510,44 +536,48 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 3; w++) begin
+      coded_tag_lane[0][w]     <= tag_lane[w];
       coded_tag_position[0][w] <= tag_position[w];
       for (int d = 1; d < 3; d++) begin
+        coded_tag_lane[d][w]     <= coded_tag_lane[d - 1][w];
         coded_tag_position[d][w] <= coded_tag_position[d - 1][w];
       end
     end
-    raw_tag_position[0] <= job_position[0][11:0];
+    raw_tag_position[0] <= job_position[0][11:1];
     raw_tag_position[1] <= raw_tag_position[0];
   end
 
-  // writers: a raw row takes writers 0 and 1, a coded word the writer of its lane
-  assign first_lane[0]    = north_lane_data[255:0];
-  assign second_lane[0]   = '0;
-  assign first_lane[1]    = east_lane_data[255:0];
-  assign second_lane[1]   = '0;
-  assign first_lane[2]    = north_lane_data[511:256];
-  assign second_lane[2]   = east_lane_data[511:256];
-  assign take[0]          = coded_tag_valid[2][0] | raw_tag_valid[1];
-  assign take[1]          = coded_tag_valid[2][1] | raw_tag_valid[1];
-  assign take[2]          = coded_tag_valid[2][2];
+  // writers: a raw row takes writers 0 and 1, a coded word the writer it was
+  // given, from the lane of its partition
+  assign lane_data = {east_lane_data, north_lane_data};
+
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      take[w]      = coded_tag_valid[2][w];
+      take_lane[w] = coded_tag_valid[2][w] ? 4'b1 << coded_tag_lane[2][w] : 4'b0;
+    end
+    take[0] = take[0] | raw_tag_valid[1];
+    take[1] = take[1] | raw_tag_valid[1];
+  end
+
   assign take_position[0] = raw_tag_valid[1] ? raw_tag_position[1] : coded_tag_position[2][0];
-  assign take_position[1] = raw_tag_valid[1] ? raw_tag_position[1] + 12'd256 : coded_tag_position[2][1];
+  assign take_position[1] = raw_tag_valid[1] ? raw_tag_position[1] + 11'd128 : coded_tag_position[2][1];
   assign take_position[2] = coded_tag_position[2][2];
 
   for (genvar w = 0; w < 3; w++) begin : g_writer
-    mce_packer_writer #(.RAW_SOURCE(w < 2)) u_writer (
+    localparam logic [3:0] LANES = (w == 0) ? 4'b0011 : (w == 1) ? 4'b1100 : 4'b1111;
+
+    mce_packer_writer #(.LANES(LANES), .RAW_SOURCE(w < 2)) u_writer (
       .clk            (clk),
       .core_rst_n     (core_rst_n),
       .take           (take[w]),
+      .take_lane      (take_lane[w]),
       .take_raw       ((w < 2) & raw_tag_valid[1]),
       .take_position  (take_position[w]),
-      .first_word     (first_lane[w]),
-      .second_word    (second_lane[w]),
+      .lane_data      (lane_data),
       .raw_word       (raw_row_data[256 * (w % 2) +: 256]),
       .write_valid    (write_valid[w]),
-      .write_even     (write_even[3 * w +: 3]),
-      .write_odd      (write_odd[3 * w +: 3]),
-      .write_offset   (write_offset[8 * w +: 8]),
-      .write_flip     (write_flip[8 * w +: 8]),
+      .write_position (write_position[11 * w +: 11]),
       .write_word     (write_word[256 * w +: 256])
     );
   end
@@ -556,10 +586,7 @@ module mce_packer (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .write_valid    (write_valid),
-    .write_even     (write_even),
-    .write_odd      (write_odd),
-    .write_offset   (write_offset),
-    .write_flip     (write_flip),
+    .write_position (write_position),
     .write_word     (write_word),
     .send           (send),
     .send_slot      (oldest[2:0]),
@@ -590,7 +617,7 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     if (pop & tile_end) begin
-      tile_end_beat[head_slot] <= rounded[12:9];
+      tile_end_beat[head_slot] <= rounded_high[12:9];
     end
   end
 
@@ -601,6 +628,7 @@ module mce_packer (
       assert (!raw_req_valid | (job_valid[0] & (raw_req_row == job_row[0]) & (raw_req_block == job_block[0])));
       assert (!(pop & tile_end & tile_end_valid[head_slot]));
       assert (!pop | $onehot({entry[3], entry[2], entry[1], entry[0]}));
+      assert (!pop | (head_length[3:0] == 4'd2));
       // A block enters eight places after the last block of its partition,
       // and with four contexts at least five blocks in between have asked for
       // their last words by then. Those words end past the older block, which

@@ -1,38 +1,36 @@
 module mce_packer_writer #(
-  parameter bit RAW_SOURCE = 1'b1
+  parameter logic [3:0] LANES      = 4'b1111,
+  parameter bit         RAW_SOURCE = 1'b1
 ) (
-  input  logic         clk,
-  input  logic         core_rst_n,
+  input  logic          clk,
+  input  logic          core_rst_n,
 
-  input  logic         take,
-  input  logic         take_raw,
-  input  logic [11:0]  take_position,
+  input  logic          take,
+  input  logic [3:0]    take_lane,
+  input  logic          take_raw,
+  input  logic [11:1]   take_position,
 
-  input  logic [255:0] first_word,
-  input  logic [255:0] second_word,
-  input  logic [255:0] raw_word,
+  input  logic [1023:0] lane_data,
+  input  logic [255:0]  raw_word,
 
-  output logic         write_valid,
-  output logic [2:0]   write_even,
-  output logic [2:0]   write_odd,
-  output logic [7:0]   write_offset,
-  output logic [7:0]   write_flip,
-  output logic [255:0] write_word
+  output logic          write_valid,
+  output logic [11:1]   write_position,
+  output logic [255:0]  write_word
 );
 
   logic         load;
-  logic [11:0]  position;
+  logic [3:0]   from_lane;
+  logic [11:1]  position;
   logic [255:0] word;
-  logic [255:0] stage [9];
+  logic [255:0] stage [5];
 
-  // A lane is zero unless a word was asked for on it, so the lanes are ORed.
-  // Staging holds its row register, so the raw row is gated, by one copy of
-  // the choice for each 32 bits to keep its fanout off the rotate path.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      load <= 1'b0;
+      load      <= 1'b0;
+      from_lane <= 4'b0;
     end else begin
-      load <= take;
+      load      <= take;
+      from_lane <= take_lane & LANES;
     end
   end
 
@@ -40,29 +38,50 @@ module mce_packer_writer #(
     position <= take_position;
   end
 
+  // The lanes come turned by the word's offset within 16 bits. A raw row is
+  // turned here by that offset, and gated, because staging holds its row
+  // register.
   if (RAW_SOURCE) begin : g_raw
-    logic [7:0] from_raw;
+    logic         from_raw;
+    logic [255:0] fine [4];
 
     always_ff @(posedge clk) begin
-      from_raw <= {8{take_raw}};
+      if (!core_rst_n) begin
+        from_raw <= 1'b0;
+      end else begin
+        from_raw <= take_raw;
+      end
+    end
+
+    assign fine[0] = raw_word;
+
+    for (genvar s = 0; s < 3; s++) begin : g_fine
+      assign fine[s + 1] = position[s + 1] ? {fine[s][255 - 2 ** (s + 1):0], fine[s][255:256 - 2 ** (s + 1)]} : fine[s];
     end
 
     always_comb begin
-      for (int g = 0; g < 8; g++) begin
-        word[32 * g +: 32] = first_word[32 * g +: 32] | second_word[32 * g +: 32] | (raw_word[32 * g +: 32] & {32{from_raw[g]}});
+      word = fine[3] & {256{from_raw}};
+      for (int l = 0; l < 4; l++) begin
+        word = word | (lane_data[256 * l +: 256] & {256{from_lane[l]}});
       end
     end
   end else begin : g_lanes
-    assign word = first_word | second_word;
+    always_comb begin
+      word = '0;
+      for (int l = 0; l < 4; l++) begin
+        word = word | (lane_data[256 * l +: 256] & {256{from_lane[l]}});
+      end
+    end
   end
 
-  // rotate left by the bit offset within the window word
+  // rotate left by the rest of the bit offset, in steps of 16
   assign stage[0] = word;
 
-  for (genvar s = 0; s < 8; s++) begin : g_rotate
-    assign stage[s + 1] = position[s] ? {stage[s][255 - 2 ** s:0], stage[s][255:256 - 2 ** s]} : stage[s];
+  for (genvar s = 0; s < 4; s++) begin : g_rotate
+    assign stage[s + 1] = position[s + 4] ? {stage[s][255 - 16 * 2 ** s:0], stage[s][255:256 - 16 * 2 ** s]} : stage[s];
   end
 
+  // The word is loaded in every cycle, and is zero when no word came.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       write_valid <= 1'b0;
@@ -71,17 +90,9 @@ module mce_packer_writer #(
     end
   end
 
-  // The word goes to window word position[11:8] and the one after it, one
-  // of them even and one odd. The flip (position[8]) has a copy for each 32
-  // bits of the split in the window.
   always_ff @(posedge clk) begin
-    if (load) begin
-      write_even   <= position[11:9] + 3'(position[8]);
-      write_odd    <= position[11:9];
-      write_offset <= position[7:0];
-      write_flip   <= {8{position[8]}};
-      write_word   <= stage[8];
-    end
+    write_position <= position;
+    write_word     <= stage[4];
   end
 
 endmodule

@@ -1,4 +1,6 @@
-module mce_pk_spine (
+module mce_pk_spine #(
+  parameter bit EAST = 1'b0
+) (
   input  logic          clk,
   input  logic          core_rst_n,
 
@@ -28,14 +30,15 @@ module mce_pk_spine (
   input  logic [1023:0] pk_data
 );
 
-  logic [3:0]   lane_q;
-  logic [3:0]   wait_valid;
-  logic [3:0]   wait_lane;
-  logic [3:0]   low_enable;
-  logic [3:0]   high_enable;
   logic [1:0]   select_q;
-  logic [255:0] low_merge;
-  logic [255:0] high_merge;
+  logic [2:1]   lane_q;
+  logic [2:1]   wait_lane;
+  logic [2:1]   moved;
+  logic [255:0] aligned [4];
+  logic [511:0] lane_n;
+  logic [1:0]   mode_n;
+  logic [7:0]   length_n;
+  logic [111:0] plane_n;
 
   // requests toward the partitions
   always_ff @(posedge clk) begin
@@ -50,43 +53,41 @@ module mce_pk_spine (
     end
   end
 
+  // Partition k takes lane k mod 2, but partition 1 may move to lane 0 and
+  // partition 2 to lane 1, so that any two can send at once. The choice is
+  // delayed to the cycle in which the partition drives the word.
   always_ff @(posedge clk) begin
     pk_req_word <= req_word;
-    lane_q      <= req_lane;
+    lane_q      <= req_lane[2:1];
+    wait_lane   <= lane_q;
+    moved       <= {wait_lane[2], !wait_lane[1]};
   end
 
-  // lane choice, delayed to the cycle in which the partition drives the word
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      wait_valid  <= 4'b0;
-      low_enable  <= 4'b0;
-      high_enable <= 4'b0;
-    end else begin
-      wait_valid  <= pk_req_valid;
-      low_enable  <= wait_valid & ~wait_lane;
-      high_enable <= wait_valid & wait_lane;
+  // Every block length is 2 modulo 16, so block i of a tile starts 2(i mod 8)
+  // bits past a multiple of 16. The words of partition p are turned by that
+  // much here, in wiring, and the packer turns them only by multiples of 16.
+  for (genvar k = 0; k < 4; k++) begin : g_align
+    localparam int TURN = (4 * k + 2 * int'(EAST)) % 16;
+
+    if (TURN == 0) begin : g_plain
+      assign aligned[k] = pk_data[256 * k +: 256];
+    end else begin : g_turn
+      assign aligned[k] = {pk_data[256 * k +: 256 - TURN], pk_data[256 * k + 256 - TURN +: TURN]};
     end
   end
 
+  // A partition drives zero unless asked, so partitions 0 and 3, which keep
+  // their lanes, need no gate. The lanes are held inverted, so that the
+  // inverting outputs of the flip-flops drive them.
   always_ff @(posedge clk) begin
-    wait_lane <= lane_q;
+    lane_n[255:0]   <= ~(aligned[0] | (aligned[1] & {256{moved[1]}}) | (aligned[2] & {256{!moved[2]}}));
+    lane_n[511:256] <= ~(aligned[3] | (aligned[1] & {256{!moved[1]}}) | (aligned[2] & {256{moved[2]}}));
   end
 
-  // data lanes
-  always_comb begin
-    low_merge  = '0;
-    high_merge = '0;
-    for (int i = 0; i < 4; i++) begin
-      low_merge  = low_merge | (pk_data[256 * i +: 256] & {256{low_enable[i]}});
-      high_merge = high_merge | (pk_data[256 * i +: 256] & {256{high_enable[i]}});
-    end
-  end
+  assign lane_data = ~lane_n;
 
-  always_ff @(posedge clk) begin
-    lane_data <= {high_merge, low_merge};
-  end
-
-  // header lane
+  // header lane, without the low length bits and the word count, which
+  // follow from the length
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       select_q  <= 2'd0;
@@ -98,10 +99,23 @@ module mce_pk_spine (
   end
 
   always_ff @(posedge clk) begin
-    hdr_mode   <= pk_hdr_mode[2 * select_q +: 2];
-    hdr_length <= pk_hdr_length[12 * select_q +: 12];
-    hdr_words  <= pk_hdr_words[3 * select_q +: 3];
-    hdr_plane  <= pk_hdr_plane[112 * select_q +: 112];
+    mode_n   <= ~pk_hdr_mode[2 * select_q +: 2];
+    length_n <= ~pk_hdr_length[12 * select_q + 4 +: 8];
+    plane_n  <= ~pk_hdr_plane[112 * select_q +: 112];
+  end
+
+  assign hdr_mode   = ~mode_n;
+  assign hdr_length = {~length_n, 4'd2};
+  assign hdr_plane  = ~plane_n;
+  assign hdr_words  = 3'd0;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] words;
+    words = (pk_hdr_mode[2 * select_q +: 2] == 2'd3) ? 3'd1 : 3'(pk_hdr_length[12 * select_q + 8 +: 4]) + 3'd1;
+    if (core_rst_n & pk_hdr_valid[select_q]) begin
+      assert (pk_hdr_length[12 * select_q +: 4] == 4'd2);
+      assert (pk_hdr_words[3 * select_q +: 3] == words);
+    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module mce_stream_out (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
@@ -18,9 +19,12 @@ module mce_stream_out (
   output logic         ev_tile_out
 );
 
-  logic ready_q;
-  logic beat_held;
-  logic tile_sent;
+  logic         ready_q;
+  logic         beat_held;
+  logic         tile_sent;
+  logic         beat_clk;
+  logic [511:0] data_n;
+  logic [15:0]  tag_n;
 
   // The held beat goes out only in a cycle whose opening edge sampled
   // stream_ready high, which gives the port its ready latency of one.
@@ -45,12 +49,22 @@ module mce_stream_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      stream_data <= beat_data;
-      stream_tag  <= beat_tag;
-    end
+  // beat register, clocked only when a beat enters; held inverted, so that
+  // the inverting outputs of its flip-flops drive the port
+  mce_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    data_n <= ~beat_data;
+    tag_n  <= ~beat_tag;
   end
+
+  assign stream_data = ~data_n;
+  assign stream_tag  = ~tag_n;
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin

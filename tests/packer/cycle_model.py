@@ -231,7 +231,9 @@ class Model:
         return None
 
     def collect(self, t):
+        # one header a cycle, the older of the two arms first
         total = 16 * len(self.tiles)
+        offers = []
         for arm in range(2):
             sequence = self.collect_next[arm]
             if sequence >= total:
@@ -244,6 +246,9 @@ class Model:
             seen = self.visible(block)
             if seen is None or seen > t - 2:
                 continue
+            offers.append((sequence, arm))
+        if offers:
+            sequence, arm = min(offers)
             self.queue[sequence] = t
             self.take_input[sequence] = t + 2
             self.collect_next[arm] += 2

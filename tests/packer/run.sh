@@ -10,11 +10,12 @@ mkdir -p "$build"
 cd "$root"
 
 rtl="rtl/mce_pk_spine.sv rtl/mce_hdr_collect.sv rtl/mce_packer.sv rtl/mce_packer_writer.sv rtl/mce_packer_window.sv
-  rtl/mce_stream_out.sv"
+  rtl/mce_stream_out.sv rtl/mce_clock_gate.sv"
+kit_cells=${KIT_CELLS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 
 # lint
 for top in mce_pk_spine mce_hdr_collect mce_packer mce_stream_out; do
-  verilator --lint-only -Wall tests/packer/lint.vlt $rtl --top-module $top 2>&1 | { grep -v "^- V" || true; }
+  verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD tests/packer/lint.vlt $rtl "$kit_cells" --top-module $top 2>&1 | { grep -v "^- V" || true; }
 done
 
 # vectors
@@ -24,7 +25,7 @@ done
 
 # bench
 verilator --binary --timing --assert -j "$threads" -Wno-fatal --top-module tb_packer -Mdir "$build/obj" \
-  tests/packer/tb_packer.sv tests/packer/tb_partition.sv $rtl > "$build/build.log" 2>&1 \
+  tests/packer/tb_packer.sv tests/packer/tb_partition.sv $rtl "$kit_cells" > "$build/build.log" 2>&1 \
   || { tail -40 "$build/build.log"; exit 1; }
 
 passed=0

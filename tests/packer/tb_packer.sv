@@ -147,7 +147,7 @@ module tb_packer;
       assign spine_pk_data[a][256 * i +: 256]       = pk_data[256 * (2 * i + a) +: 256];
     end
 
-    mce_pk_spine u_spine (
+    mce_pk_spine #(.EAST(a == 1)) u_spine (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
       .req_valid     (req_valid[a]),
@@ -247,6 +247,7 @@ module tb_packer;
   mce_stream_out u_stream_out (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_last      (beat_last),
@@ -386,6 +387,7 @@ module tb_packer;
           errors++;
         end else if (stream_data != beats[beats_seen][511:0] || stream_last != beats[beats_seen][512]
                      || stream_tag != tags[int'(beats[beats_seen][519:513])]) begin
+          $display("got %h\nexp %h\nlast %b/%b tag %h/%h", stream_data, beats[beats_seen][511:0], stream_last, beats[beats_seen][512], stream_tag, tags[int'(beats[beats_seen][519:513])]);
           $error("beat %0d of tile %0d differs", beats_seen, beats[beats_seen][519:513]);
           errors++;
         end
