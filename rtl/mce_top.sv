@@ -368,7 +368,9 @@ module mce_top (
     .pk_data      (north_pk_data)
   );
 
-  mce_pk_spine u_east_pk_spine (
+  mce_pk_spine #(
+    .EAST (1'b1)
+  ) u_east_pk_spine (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .req_valid    (east_req_valid),
