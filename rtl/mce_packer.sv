@@ -149,6 +149,10 @@ module mce_packer (
   logic [32:0]   write_position;
   logic [767:0]  write_word;
 
+  // releases of the last cycle, decoded to partitions a cycle later
+  logic         release_valid     [4];
+  logic [2:0]   release_partition [4];
+
   // tiles on the stream
   logic         tile_end_valid [4];
   logic [3:0]   tile_end_beat  [4];
@@ -601,10 +605,17 @@ module mce_packer (
       tile_release <= 8'b0;
       for (int s = 0; s < 4; s++) begin
         tile_end_valid[s] <= 1'b0;
+        release_valid[s]  <= 1'b0;
       end
     end else begin
-      oldest       <= oldest_next;
-      tile_release <= req_release;
+      oldest <= oldest_next;
+      for (int i = 0; i < 4; i++) begin
+        release_valid[i] <= issue[i] & (ctx_left[i] == 3'd1);
+      end
+      for (int p = 0; p < 8; p++) begin
+        tile_release[p] <= (release_valid[0] & (release_partition[0] == 3'(p))) | (release_valid[1] & (release_partition[1] == 3'(p)))
+                         | (release_valid[2] & (release_partition[2] == 3'(p))) | (release_valid[3] & (release_partition[3] == 3'(p)));
+      end
       if (send & beat_last) begin
         tile_end_valid[out_slot] <= 1'b0;
         out_slot                 <= out_slot + 2'd1;
@@ -618,6 +629,9 @@ module mce_packer (
   always_ff @(posedge clk) begin
     if (pop & tile_end) begin
       tile_end_beat[head_slot] <= rounded_high[12:9];
+    end
+    for (int i = 0; i < 4; i++) begin
+      release_partition[i] <= ctx_partition[i];
     end
   end
 

@@ -21,8 +21,10 @@ module mce_packer_writer #(
   logic         load;
   logic [3:0]   from_lane;
   logic [11:1]  position;
+  logic [3:0]   turn_16;
+  logic [3:0]   turn_64;
   logic [255:0] word;
-  logic [255:0] stage [5];
+  logic [255:0] turned;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -34,33 +36,39 @@ module mce_packer_writer #(
     end
   end
 
+  // The turns are decoded before the register, so that each stage below is
+  // a choice of four words.
   always_ff @(posedge clk) begin
     position <= take_position;
+    turn_16  <= 4'b1 << take_position[5:4];
+    turn_64  <= 4'b1 << take_position[7:6];
   end
 
   // The lanes come turned by the word's offset within 16 bits. A raw row is
   // turned here by that offset, and gated, because staging holds its row
   // register.
   if (RAW_SOURCE) begin : g_raw
-    logic         from_raw;
-    logic [255:0] fine [4];
+    logic [3:0]   turn_2;
+    logic         turn_8;
+    logic [255:0] fine;
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        from_raw <= 1'b0;
+        turn_2 <= 4'b0;
       end else begin
-        from_raw <= take_raw;
+        turn_2 <= take_raw ? 4'b1 << take_position[2:1] : 4'b0;
       end
-    end
-
-    assign fine[0] = raw_word;
-
-    for (genvar s = 0; s < 3; s++) begin : g_fine
-      assign fine[s + 1] = position[s + 1] ? {fine[s][255 - 2 ** (s + 1):0], fine[s][255:256 - 2 ** (s + 1)]} : fine[s];
+      turn_8 <= take_position[3];
     end
 
     always_comb begin
-      word = fine[3] & {256{from_raw}};
+      logic [255:0] near;
+      near = '0;
+      for (int f = 0; f < 4; f++) begin
+        near = near | (256'({raw_word, raw_word} >> (256 - 2 * f)) & {256{turn_2[f]}});
+      end
+      fine = turn_8 ? {near[247:0], near[255:248]} : near;
+      word = fine;
       for (int l = 0; l < 4; l++) begin
         word = word | (lane_data[256 * l +: 256] & {256{from_lane[l]}});
       end
@@ -74,11 +82,17 @@ module mce_packer_writer #(
     end
   end
 
-  // rotate left by the rest of the bit offset, in steps of 16
-  assign stage[0] = word;
-
-  for (genvar s = 0; s < 4; s++) begin : g_rotate
-    assign stage[s + 1] = position[s + 4] ? {stage[s][255 - 16 * 2 ** s:0], stage[s][255:256 - 16 * 2 ** s]} : stage[s];
+  // rotate left by the rest of the bit offset, in steps of 16 and of 64
+  always_comb begin
+    logic [255:0] middle;
+    middle = '0;
+    turned = '0;
+    for (int t = 0; t < 4; t++) begin
+      middle = middle | (256'({word, word} >> (256 - 16 * t)) & {256{turn_16[t]}});
+    end
+    for (int t = 0; t < 4; t++) begin
+      turned = turned | (256'({middle, middle} >> (256 - 64 * t)) & {256{turn_64[t]}});
+    end
   end
 
   // The word is loaded in every cycle, and is zero when no word came.
@@ -92,7 +106,7 @@ module mce_packer_writer #(
 
   always_ff @(posedge clk) begin
     write_position <= position;
-    write_word     <= stage[4];
+    write_word     <= turned;
   end
 
 endmodule

@@ -315,7 +315,8 @@ class Model:
             context.next_word += 1
             if context.next_word == block.words:
                 done.append(context)
-                self.releases.append((t + self.lat.request_register, block.partition))
+                # the credit goes back to staging one edge after the request
+                self.releases.append((t + self.lat.request_register + 1, block.partition))
         for context in done:
             self.contexts.remove(context)
 
