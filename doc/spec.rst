@@ -249,6 +249,11 @@ Cycle Register                                      Place
 4     partition input register                      inside the partition, at its pins
 ===== ============================================= ==============================
 
+With the encoder idle and ``stream_ready`` high, the first stream beat of a
+tile of sixteen uniform blocks is sent exactly 59 cycles after the edge that
+takes its last flush beat. The bench checks this figure, which holds the read
+path at its fixed length.
+
 The read mux between ``rd_out`` and the bus entry register selects the bank
 group. Banks ``2k`` and ``2k + 1`` share their address and enable registers,
 and the write data register of word ``w`` serves banks ``w`` and ``w + 4``,

@@ -5,7 +5,7 @@ module mce_tb;
   // cycles from the edge that takes the last flush beat of a lone uniform tile
   // to its first stream beat, with the encoder idle and stream_ready high; 0
   // leaves the check off until the specification states the number
-  localparam int READ_PATH_LATENCY = 0;
+  localparam int READ_PATH_LATENCY = 59;
 
   localparam int MAX_TILES = 1024;
   localparam int MAX_BEATS = 8192;
