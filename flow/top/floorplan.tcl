@@ -71,25 +71,37 @@ foreach library [$db getLibs] {
   }
 }
 
-# channels between partitions within their limit, the spines a whole number
-# of rows; the trunk is a whole number of sites and of M5 tracks (0.432 um),
-# so that the tiles right of it keep their pins on track
-set spine [expr {floor($channel_limit / $row) * $row}]
-set trunk [expr {floor($channel_limit / 0.432) * 0.432}]
+# Tiles stand on a step that is a whole number of sites and of M5 tracks,
+# so that their pins stay on track; spines are whole rows. Each channel
+# between partitions is the widest that keeps within its limit.
+proc step_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+proc step_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+set left_column 0.0
+set right_column [step_up $tile_width $place_step]
+set corner_x [step_up [expr {$right_column + $tile_width}] $place_step]
+set trunk_right [step_down [expr {$corner_x + $tile_width + $channel_limit}] $place_step]
+set die_width [expr {$trunk_right + $tile_width}]
+
+# A row is left free along the die's south and north edges, because the
+# rails of an edge row are centred on the edge and would stick out.
+set lower_row $row
+set upper_row [step_down [expr {$lower_row + $tile_height + $channel_limit}] $row]
+set rise [expr {$upper_row - $lower_row}]
+set corner_y [step_up [expr {$upper_row + $tile_height}] $row]
+set die_height [expr {$corner_y + $rise + $tile_height + $row}]
 
 # the L: north arm, elbow and east arm, with the notch at the origin
-set north_width [expr {2 * $tile_width}]
-set east_width [expr {2 * $tile_width + $trunk}]
-set arm_height [expr {2 * $tile_height + $spine}]
-set die_width [expr {$north_width + $east_width}]
-set die_height [expr {2 * $arm_height}]
-set corner_x $north_width
-set corner_y $arm_height
 set outline [list \
   $corner_x 0 $die_width 0 $die_width $die_height \
   0 $die_height 0 $corner_y $corner_x $corner_y]
-
-initialize_floorplan -die_area $outline -core_area $outline -site $site
+set core [list \
+  $corner_x $row $die_width $row $die_width [expr {$die_height - $row}] \
+  0 [expr {$die_height - $row}] 0 $corner_y $corner_x $corner_y]
+initialize_floorplan -die_area $outline -core_area $core -site $site
 source $::env(KIT_TRACKS)
 
 # tiles
@@ -103,18 +115,15 @@ if {[pin_edge $tile] eq "south"} {
   dict set orient above MX
   dict set orient below R0
 }
-set north_spine [expr {$corner_y + $tile_height}]
-set east_spine $tile_height
-set east_right [expr {$corner_x + $tile_width + $trunk}]
 set places [list \
-  0 $tile_width $corner_y below \
-  2 0 $corner_y below \
-  4 $tile_width [expr {$north_spine + $spine}] above \
-  6 0 [expr {$north_spine + $spine}] above \
-  1 $corner_x [expr {$east_spine + $spine}] above \
-  3 $corner_x 0 below \
-  5 $east_right [expr {$east_spine + $spine}] above \
-  7 $east_right 0 below]
+  0 $right_column $corner_y below \
+  2 $left_column $corner_y below \
+  4 $right_column [expr {$corner_y + $rise}] above \
+  6 $left_column [expr {$corner_y + $rise}] above \
+  1 $corner_x $upper_row above \
+  3 $corner_x $lower_row below \
+  5 $trunk_right $upper_row above \
+  7 $trunk_right $lower_row below]
 foreach {partition x y side} $places {
   place_fixed [$block findInst u_tile$partition] $x $y [dict get $orient $side]
 }
@@ -132,10 +141,12 @@ set bank_height [microns [$bank_master getHeight]]
 set bank_channel [expr {round($bank_channel / $site_width) * $site_width}]
 set quad_width [expr {2 * $bank_width + $bank_channel}]
 
-set trunk_axis [expr {$corner_x + $tile_width + $trunk / 2}]
+set trunk_axis [expr {($corner_x + $tile_width + $trunk_right) / 2}]
 set east_left [expr {$trunk_axis - $bank_channel / 2 - $bank_width}]
 set north_left [expr {$corner_x + round($north_bank_inset / $site_width) * $site_width}]
-set north_bottom [expr {$die_height - 2 * $bank_height}]
+# bank pins are on M4, so banks stand on whole M4 tracks
+set bank_step [microns [[[$db getTech] findLayer M4] getPitch]]
+set north_bottom [step_down [expr {$die_height - $row - 2 * $bank_height}] $bank_step]
 foreach {word x y} [list \
     0 $north_left $north_bottom \
     1 $north_left [expr {$north_bottom + $bank_height}] \
@@ -165,6 +176,7 @@ proc side_gap {left right} {
   return [expr {[microns [[$right getBBox] xMin]] - [microns [[$left getBBox] xMax]]}]
 }
 set channels [list \
+  "north columns" [side_gap [$block findInst u_tile2] [$block findInst u_tile0]] \
   "north spine" [gap [$block findInst u_tile0] [$block findInst u_tile4]] \
   "east spine" [gap [$block findInst u_tile3] [$block findInst u_tile1]] \
   "east trunk" [side_gap [$block findInst u_tile1] [$block findInst u_tile5]]]

@@ -60,19 +60,4 @@ foreach obstruction $held {
 check_supplies
 save_stage pdn
 
-# drop at the typical corner, memories as the specification gives them and
-# tiles at an estimate until their own runs give their power
-source $::env(KIT_RC)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-dict set macro_power_mw mce_tile $::env(TOP_TILE_MW)
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power_mw $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] / 1000.0}]
-  }
-}
-foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage $drop_volts
-  analyze_power_grid -net $net -voltage_file $::env(TOP_BUILD)/pdn_$net.csv
-}
+estimate_drop pdn

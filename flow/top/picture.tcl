@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] read.tcl]
 read_views
-set picture $::env(TOP_PICTURE)
-set stage [dict get {floorplan pins placement place congestion groute} $picture]
-read_def $::env(TOP_BUILD)/$stage.def
+read_def $::env(TOP_BUILD)/pins.def
 
 # macros, their names and the pins; the grid and the taps stay out
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -11,17 +9,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-switch $picture {
-  placement {
-    gui::set_display_controls "Instances/StdCells/*" visible true
-  }
-  congestion {
-    gui::set_display_controls "Nets/Signal" visible false
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  }
-}
-
 set die [[ord::get_db_block] getDieArea]
 set area [list -4 -4 [expr {[microns [$die xMax]] + 4}] [expr {[microns [$die yMax]] + 4}]]
-save_image -area $area -width 1200 [file normalize $::env(TOP_BUILD)/$picture.png]
+save_image -area $area -width 1200 [file normalize $::env(TOP_BUILD)/floorplan.png]
 exit

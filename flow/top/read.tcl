@@ -87,3 +87,24 @@ proc inner_corner {} {
   }
   error "the die has no inner corner"
 }
+
+# Static drop at the typical corner's supply: memories as the specification
+# gives them, tiles at an estimate until their own runs give their power,
+# and placed cells at the power that timing gives them.
+proc estimate_drop {stage} {
+  global macro_power_mw drop_volts
+  source $::env(KIT_RC)
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set powers [dict merge $macro_power_mw [dict create mce_tile $::env(TOP_TILE_MW)]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $powers $master]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $powers $master] / 1000.0}]
+    }
+  }
+  foreach net {VDD VSS} {
+    set_pdnsim_net_voltage -net $net -voltage $drop_volts
+    analyze_power_grid -net $net -voltage_file $::env(TOP_BUILD)/${stage}_$net.csv
+  }
+}

@@ -1,6 +1,7 @@
 # floorplan
 set site asap7sc7p5t
 set channel_limit 12.0
+set place_step 0.432
 set bank_channel 20.0
 set north_bank_inset 10.8
 set macro_halo 1.08
@@ -30,6 +31,9 @@ set drop_volts 0.7
 set macro_power_mw {fakeram7_64x256 4.0 fakeram7_64x28 1.0}
 
 # placement and global routing
+set north_spine_cells {u_north_pk_spine.*}
+set east_spine_cells {u_east_pk_spine.*}
+set spine_logic_levels 8
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60

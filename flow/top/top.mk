@@ -15,7 +15,10 @@ TOP_MACRO_LEFS = $(kit)/lef/fakeram7_64x256.lef $(kit)/lef/fakeram7_64x28.lef $(
 TOP_MACRO_LIBS = $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib $(TOP_TILE_LIB)
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_TILE_MW=$(TOP_TILE_MW) \
-  TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+  TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+  DESIGN=mce_top STAGE_DIR=$(TOP_BUILD) SDC_FILE=constraints/mce_top.func.sdc DONT_USE="$(flow_dont_use)"
+
+build/mce_top/synth/mce_top.v: build/mce_top/synth.stamp ;
 
 .PHONY: top-abstract top-floorplan top-pdn top-pins top-place top-route top-pictures
 
@@ -48,7 +51,7 @@ $(TOP_BUILD)/groute.odb: flow/top/groute.tcl $(TOP_BUILD)/place.odb
 	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/groute.log)
 
 $(TOP_BUILD)/floorplan.png: flow/top/picture.tcl $(TOP_BUILD)/pins.odb
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE=floorplan $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/floorplan_picture.log
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/floorplan_picture.log
 
-$(TOP_BUILD)/congestion.png: flow/top/picture.tcl $(TOP_BUILD)/groute.odb
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE=congestion $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/congestion_picture.log
+$(TOP_BUILD)/congestion.png: flow/top/congestion_map.py $(TOP_BUILD)/groute.odb
+	$(PYTHON) $< $(TOP_BUILD)/groute.def $(TOP_BUILD)/congestion.rpt $@ $(TOP_MACRO_LEFS)
