@@ -1,0 +1,160 @@
+source [file join [file dirname [info script]] read.tcl]
+read_timing
+read_db $::env(TOP_BUILD)/place.odb
+read_constraints $::env(SDC_FILE)
+source $::env(KIT_RC)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
+
+save_stage groute
+write_guides $::env(TOP_BUILD)/groute.guide
+
+# use of each arm's boundary with the elbow
+# Wires are the global routes that cross the last routing-cell line inside
+# the arm, on each layer that runs across it; tracks are those of the
+# layer along the boundary, less those under fixed metal (the grid's
+# straps, the tiles' supply pins and obstructions). Nets are those with pins
+# on both sides.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+lassign [inner_corner] corner_x corner_y
+set die [$block getDieArea]
+set gcells [$block getGCellGrid]
+
+proc last_below {values limit} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {$value < $limit && $value > $best} {
+      set best $value
+    }
+  }
+  return $best
+}
+
+# boundary: the axis that the line is fixed on, where, and the stretch it spans
+set dbu [$tech getDbUnitsPerMicron]
+set north_line [last_below [$gcells getGridX] [expr {round(($corner_x - 1.0) * $dbu)}]]
+set east_line [last_below [$gcells getGridY] [expr {round(($corner_y - 1.0) * $dbu)}]]
+set boundaries [list \
+  north x $north_line [expr {round($corner_y * $dbu)}] [$die yMax] \
+  east y $east_line [expr {round($corner_x * $dbu)}] [$die xMax]]
+
+proc in_arm {arm x y} {
+  global corner_x corner_y
+  set x [microns $x]
+  set y [microns $y]
+  if {$arm eq "north"} {
+    return [expr {$x < $corner_x && $y > $corner_y}]
+  }
+  return [expr {$x > $corner_x && $y < $corner_y}]
+}
+
+proc crossing_nets {arm} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set inside 0
+    set outside 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[in_arm $arm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        set inside 1
+      } else {
+        set outside 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {[in_arm $arm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        set inside 1
+      } else {
+        set outside 1
+      }
+    }
+    incr count [expr {$inside && $outside}]
+  }
+  return $count
+}
+
+set report [open $::env(TOP_BUILD)/boundaries.txt w]
+puts $report [format "%-6s %-5s %8s %8s %8s %7s" boundary layer wires tracks free use_pct]
+foreach {arm axis line low high} $boundaries {
+  set total_wires 0
+  set total_free 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} {
+      continue
+    }
+    # layers that run across the line
+    set direction [$layer getDirection]
+    if {($axis eq "x" && $direction ne "HORIZONTAL") || ($axis eq "y" && $direction ne "VERTICAL")} {
+      continue
+    }
+    set name [$layer getName]
+
+    set wires 0
+    foreach net [$block getNets] {
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ne $name} {
+          continue
+        }
+        set box [$guide getBox]
+        if {$axis eq "x"} {
+          set across [expr {[$box xMin] < $line && [$box xMax] > $line}]
+          set along [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          set across [expr {[$box yMin] < $line && [$box yMax] > $line}]
+          set along [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {$across && $along > $low && $along < $high} {
+          incr wires
+        }
+      }
+    }
+
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridY] : [$grid getGridX]}]
+    set blocked {}
+    set margin [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    foreach box [fixed_metal $name] {
+      lassign $box x0 y0 x1 y1
+      if {$axis eq "x" && $x0 <= $line && $x1 >= $line} {
+        lappend blocked [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+      }
+      if {$axis eq "y" && $y0 <= $line && $y1 >= $line} {
+        lappend blocked [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+      }
+    }
+    set count 0
+    set free 0
+    foreach track $tracks {
+      if {$track <= $low || $track >= $high} {
+        continue
+      }
+      incr count
+      set open 1
+      foreach span $blocked {
+        if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+          set open 0
+          break
+        }
+      }
+      incr free $open
+    }
+    puts $report [format "%-6s %-5s %8d %8d %8d %7.1f" $arm $name $wires $count $free \
+      [expr {100.0 * $wires / max($free, 1)}]]
+    incr total_wires $wires
+    incr total_free $free
+  }
+  puts $report [format "%-6s %-5s %8d %8s %8d %7.1f" $arm all $total_wires "" $total_free \
+    [expr {100.0 * $total_wires / max($total_free, 1)}]]
+  puts $report [format "%-6s nets with pins on both sides: %d" $arm [crossing_nets $arm]]
+}
+close $report
+puts [exec cat $::env(TOP_BUILD)/boundaries.txt]
