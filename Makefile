@@ -3,16 +3,21 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-# kit: ASAP7, slow corner, three threshold voltages
+# kit: ASAP7, three threshold voltages at each corner
 export FLOW_HOME ?= /opt/orfs/flow
 kit := $(FLOW_HOME)/platforms/asap7
 thresholds := LVT RVT SLVT
 families := AO INVBUF OA SEQ SIMPLE
 corner_libs = $(foreach vt,$(thresholds),$(foreach family,$(families),$(firstword $(wildcard $(kit)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))))
 export SLOW_LIBS := $(call corner_libs,SS)
+export TYPICAL_LIBS := $(call corner_libs,TT)
+export FAST_LIBS := $(call corner_libs,FF)
 export TECH_LEF := $(kit)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach tag,L R SL,$(kit)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 export KIT_RC := $(kit)/setRC.tcl
+export KIT_RCX := $(kit)/rcx_patterns.rules
+export KIT_LYT := $(kit)/KLayout/asap7.lyt
+export KIT_GDS := $(foreach tag,L R SL,$(kit)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 export KIT_TRACKS := $(kit)/openRoad/make_tracks.tcl
 export SDC_HELPER_DIR := /opt/signoff
 sram_libs := $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib
@@ -35,13 +40,18 @@ mce_top_resets := rst_n reg_rst_n
 mce_top_clocks := clk reg_clk
 
 flow_env = LEVEL=$(call level,$*) DESIGN=$* SDC_FILE=constraints/$*.func.sdc DONT_USE="$(flow_dont_use)"
-flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl $(wildcard flow/$(call level,$*)/*.tcl)
+level_scripts := settings.tcl outline.tcl pins.tcl grid.tcl
+flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl \
+	$(wildcard $(addprefix flow/$(call level,$*)/,$(level_scripts))) constraints/$*.func.sdc
+closing_env = $(flow_env) CORNERS="slow fast"
 
-.PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-equiv tile-early tile-check \
+.PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-final tile-equiv tile-early tile-check \
 	tile-check-fails top-synth top-early top-bench tile-bench cases model-test check-reset-x check-scan-tile ci clean FORCE
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
-	build/%/place.stamp build/%/equiv.stamp
+	build/%/place.stamp build/%/equiv.stamp build/%/cts.digest build/%/cts.stamp \
+	build/%/groute.digest build/%/groute.stamp build/%/route.digest build/%/route.stamp \
+	build/%/final.digest build/%/final.stamp
 
 all: tile
 
@@ -51,6 +61,10 @@ tile-handoff: build/mce_tile/handoff.stamp
 tile-floorplan: build/mce_tile/floorplan.stamp
 tile-grid: build/mce_tile/grid.stamp
 tile-place: build/mce_tile/place.stamp
+tile-cts: build/mce_tile/cts.stamp
+tile-groute: build/mce_tile/groute.stamp
+tile-route: build/mce_tile/route.stamp
+tile-final: build/mce_tile/final.stamp
 tile-equiv: build/mce_tile/equiv.stamp
 top-synth: build/mce_top/synth.stamp
 
@@ -107,6 +121,44 @@ build/%/place.stamp: build/%/place.digest
 	@rm -rf build/$*/place && mkdir -p build/$*/place
 	@$(flow_env) STAGE_INPUT=build/$*/grid/$*.odb STAGE_DIR=build/$*/place \
 		$(call place_and_route,flow/common/place.tcl,build/$*/place/place.log)
+	@touch $@
+
+# clock tree, global and detailed route, each from the database of the one before, at the slow and fast corners
+define closing_stage
+build/%/$(1).digest: FORCE | build/%/$(2).stamp
+	@$$(PYTHON) flow/common/digest.py $$@ build/$$*/$(2)/$$*.odb flow/common/$(1).tcl $$(flow_scripts) -- $$(FAST_LIBS)
+
+build/%/$(1).stamp: build/%/$(1).digest
+	@echo "$(1) of $$*"
+	@rm -rf build/$$*/$(1) && mkdir -p build/$$*/$(1)
+	@$$(closing_env) STAGE_INPUT=build/$$*/$(2)/$$*.odb STAGE_DIR=build/$$*/$(1) \
+		$$(call place_and_route,flow/common/$(1).tcl,build/$$*/$(1)/$(1).log)
+	@touch $$@
+endef
+$(eval $(call closing_stage,cts,place))
+$(eval $(call closing_stage,groute,cts))
+$(eval $(call closing_stage,route,groute))
+
+# hand-off views from the last routed database, each timing view in a session of its own corner
+mce_tile_layout := route
+layout_odb = build/$*/$($*_layout)/$*.odb
+timing_view = $(flow_env) CORNERS=$(1) SDC_FILE=build/$*/final/$*.views.sdc STAGE_INPUT=$(layout_odb) STAGE_DIR=build/$*/final \
+	$(call place_and_route,flow/common/views.tcl,build/$*/final/views_$(1).log)
+
+build/mce_tile/final.digest: | build/mce_tile/$(mce_tile_layout).stamp
+build/%/final.digest: FORCE
+	@$(PYTHON) flow/common/digest.py $@ $(layout_odb) flow/common/final.tcl flow/common/views.tcl $(flow_scripts) \
+		-- $(TYPICAL_LIBS) $(FAST_LIBS) $(KIT_GDS)
+
+build/%/final.stamp: build/%/final.digest
+	@echo "final views of $*"
+	@rm -rf build/$*/final && mkdir -p build/$*/final
+	@$(flow_env) STAGE_INPUT=$(layout_odb) STAGE_DIR=build/$*/final \
+		$(call place_and_route,flow/common/final.tcl,build/$*/final/final.log)
+	@grep -v '^set_driving_cell' constraints/$*.func.sdc > build/$*/final/$*.views.sdc
+	@$(call timing_view,slow)
+	@$(call timing_view,typical)
+	@$(call timing_view,fast)
 	@touch $@
 
 # equivalence of the placed netlist with the RTL

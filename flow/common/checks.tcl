@@ -74,6 +74,7 @@ proc report_stage {stage} {
   set flavours {lvt 0 rvt 0 slvt 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set size [expr {double([$master getWidth]) * [$master getHeight]}]
     set used [expr {$used + $size}]
     if {[$master getType] ne "CORE"} continue
@@ -101,5 +102,31 @@ proc report_stage {stage} {
   }
   puts $report [format "wns_ps %.1f" [worst_slack -max]]
   puts $report [format "tns_ps %.1f" [total_negative_slack -max]]
+  puts $report [format "hold_ps %.1f" [worst_slack -min]]
+  close $report
+}
+
+# Scan enable is left free in the flow, unlike in sign-off's modes, so that it gets a buffer
+# tree and the shift paths are timed and repaired with the rest.
+proc free_scan_enable {delay} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set launch [at_mean_arrival clk]
+  set_input_delay {*}$launch -max $delay $port
+  set_input_delay {*}$launch -min 0 $port
+}
+
+# setup, hold and mean clock arrival at each corner
+proc report_corners {stage} {
+  set report [open $::env(STAGE_DIR)/$::env(DESIGN).$stage.txt a]
+  foreach corner $::corners {
+    puts $report [format "wns_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+    puts $report [format "tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
+    puts $report [format "hold_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+    puts $report [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      puts $report [format "insertion_%s_ps %.1f" $corner [mean_clock_arrival clk $corner]]
+    }
+  }
   close $report
 }

@@ -1,5 +1,16 @@
-foreach library $env(SLOW_LIBS) {
-  read_liberty $library
+# the slow corner alone up to placement, slow and fast from the clock tree on
+set corners [expr {[info exists env(CORNERS)] ? $env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library $env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $library
+    }
+  }
+} else {
+  foreach library $env([string toupper $corners]_LIBS) {
+    read_liberty $library
+  }
 }
 
 # the synthesis handoff starts from the netlist, later stages from the last database

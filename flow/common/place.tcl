@@ -1,11 +1,7 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
 
-# Scan enable is left free here, unlike in sign-off's modes, so that it gets a buffer
-# tree and the shift paths are timed and repaired with the rest.
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk -max $scan_enable_delay [get_ports scan_en]
-set_input_delay -clock clk -min 0 [get_ports scan_en]
+free_scan_enable $scan_enable_delay
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

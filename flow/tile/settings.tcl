@@ -39,3 +39,20 @@ set scan_chains 8
 set scan_chain_length 1000
 set scan_enable_delay 355
 set slvt_limit 35
+
+# clock tree and timing repair, margins in ps
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 8
+
+# global route, no antenna rules in the kit
+set routing_adjustment 0.25
+set antenna_diode ""
+set antenna_margin 10
+
+# detailed route and fill
+set route_iterations 64
+set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
