@@ -147,11 +147,14 @@ set north_left [expr {$corner_x + round($north_bank_inset / $site_width) * $site
 # bank pins are on M4, so banks stand on whole M4 tracks
 set bank_step [microns [[[$db getTech] findLayer M4] getPitch]]
 set north_bottom [step_down [expr {$die_height - $row - 2 * $bank_height}] $bank_step]
+# The east banks keep a margin off the tiles below, so that the grid's M5
+# straps reach their lowest supply pins past the tiles' obstructions.
+set east_bottom [step_up [expr {$corner_y + $macro_halo}] $bank_step]
 foreach {word x y} [list \
     0 $north_left $north_bottom \
     1 $north_left [expr {$north_bottom + $bank_height}] \
-    2 $east_left $corner_y \
-    3 $east_left [expr {$corner_y + $bank_height}]] {
+    2 $east_left $east_bottom \
+    3 $east_left [expr {$east_bottom + $bank_height}]] {
   place_fixed [lindex $banks $word] $x $y MY
   place_fixed [lindex $banks [expr {$word + 4}]] \
     [expr {$x + $bank_width + $bank_channel}] $y R0
@@ -162,7 +165,7 @@ set planes [macros_of fakeram7_64x28]
 set plane_master [[lindex $planes 0] getMaster]
 set plane_height [microns [$plane_master getHeight]]
 set plane_x [expr {$north_left + $quad_width + 2.16}]
-set plane_y [expr {$corner_y + 2 * $bank_height + 4.86}]
+set plane_y [expr {$east_bottom + 2 * $bank_height + 4.86}]
 foreach plane $planes {
   place_fixed $plane $plane_x $plane_y MY
   set plane_y [expr {$plane_y + $plane_height + 2.16}]

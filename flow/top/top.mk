@@ -1,10 +1,11 @@
 TOP_BUILD ?= build/top
 OPENROAD ?= openroad
 
-# tile views: the outline stand-in until the tile's own abstract exists
+# tile views from the tile's own run; the outline stand-in serves for trying
+# the floorplan without one (TOP_TILE_LEF=$(TOP_TILE_ABSTRACT) TOP_TILE_LIB=)
 TOP_TILE_ABSTRACT = $(TOP_BUILD)/abstract/mce_tile.lef
-TOP_TILE_LEF ?= $(TOP_TILE_ABSTRACT)
-TOP_TILE_LIB ?=
+TOP_TILE_LEF ?= build/mce_tile/final/mce_tile.lef
+TOP_TILE_LIB ?= build/mce_tile/final/mce_tile_slow.lib
 
 # tile power for the drop estimate until the tile's own run gives it
 TOP_TILE_MW ?= 40
@@ -19,6 +20,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_TILE_MW=$(TOP_TI
   DESIGN=mce_top STAGE_DIR=$(TOP_BUILD) SDC_FILE=constraints/mce_top.func.sdc DONT_USE="$(flow_dont_use)"
 
 build/mce_top/synth/mce_top.v: build/mce_top/synth.stamp ;
+build/mce_tile/final/mce_tile.lef build/mce_tile/final/mce_tile_slow.lib: build/mce_tile/final.stamp ;
 
 .PHONY: top-abstract top-floorplan top-pdn top-pins top-place top-route top-pictures
 
