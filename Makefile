@@ -190,10 +190,10 @@ tile-check-fails: build/mce_tile/place.stamp
 	! $(floorplan_check) --set scan_chain_length=10
 
 top-bench:
-	$(SIGNOFF) run signoff/mce_top.toml --only lock,design,bench --out build/signoff/ci/mce_top
+	$(SIGNOFF) run signoff/mce_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci/mce_top
 
 tile-bench:
-	$(SIGNOFF) run signoff/mce_tile.toml --only lock,design,bench --out build/signoff/ci/mce_tile
+	$(SIGNOFF) run signoff/mce_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci/mce_tile
 
 # reference model and the cases it writes
 cases:
