@@ -45,13 +45,13 @@ flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl 
 	$(wildcard $(addprefix flow/$(call level,$*)/,$(level_scripts))) constraints/$*.func.sdc
 closing_env = $(flow_env) CORNERS="slow fast"
 
-.PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-final tile-equiv tile-early tile-check \
+.PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-pictures tile-equiv tile-early tile-check \
 	tile-check-fails top-synth top-early top-bench tile-bench cases model-test check-reset-x check-scan-tile ci clean FORCE
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
 	build/%/place.stamp build/%/equiv.stamp build/%/cts.digest build/%/cts.stamp \
 	build/%/groute.digest build/%/groute.stamp build/%/route.digest build/%/route.stamp \
-	build/%/final.digest build/%/final.stamp
+	build/%/final.digest build/%/final.stamp build/%/eco.digest build/%/eco.stamp
 
 all: tile
 
@@ -64,6 +64,7 @@ tile-place: build/mce_tile/place.stamp
 tile-cts: build/mce_tile/cts.stamp
 tile-groute: build/mce_tile/groute.stamp
 tile-route: build/mce_tile/route.stamp
+tile-eco: build/mce_tile/eco.stamp
 tile-final: build/mce_tile/final.stamp
 tile-equiv: build/mce_tile/equiv.stamp
 top-synth: build/mce_top/synth.stamp
@@ -138,9 +139,10 @@ endef
 $(eval $(call closing_stage,cts,place))
 $(eval $(call closing_stage,groute,cts))
 $(eval $(call closing_stage,route,groute))
+$(eval $(call closing_stage,eco,route))
 
 # hand-off views from the last routed database, each timing view in a session of its own corner
-mce_tile_layout := route
+mce_tile_layout := eco
 layout_odb = build/$*/$($*_layout)/$*.odb
 timing_view = $(flow_env) CORNERS=$(1) SDC_FILE=build/$*/final/$*.views.sdc STAGE_INPUT=$(layout_odb) STAGE_DIR=build/$*/final \
 	$(call place_and_route,flow/common/views.tcl,build/$*/final/views_$(1).log)
@@ -160,6 +162,14 @@ build/%/final.stamp: build/%/final.digest
 	@$(call timing_view,typical)
 	@$(call timing_view,fast)
 	@touch $@
+
+# layout pictures for the documents, from the placed and the routed tile
+tile-pictures: build/mce_tile/final.stamp
+	@mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/mce_tile/place/mce_tile.def PICTURE=doc/pictures/mce_tile_placed.png PICTURE_WIDTH=900 \
+		openroad -threads 4 -no_splash -gui flow/tile/picture.tcl > build/mce_tile/picture_placed.log
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/mce_tile/final/mce_tile.def PICTURE=doc/pictures/mce_tile_routed.png PICTURE_WIDTH=900 \
+		openroad -threads 4 -no_splash -gui flow/tile/picture.tcl > build/mce_tile/picture_routed.log
 
 # equivalence of the placed netlist with the RTL
 build/%/equiv.digest: FORCE | build/%/place.stamp
@@ -223,5 +233,6 @@ clean:
 	rm -rf build/mce_tile build/mce_top
 
 -include flow/top/top.mk
+-include checks/checks.mk
 
 FORCE:

@@ -70,3 +70,14 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+
+# bus bits that a partition of four fitters does not read
+[[allow]]
+what = "unread_input"
+names = ["bus_block[3]"]
+reason = "a partition takes the blocks whose index bits 2:0 equal its tile_index, so bit 3 only orders its two blocks, which the bus already sends in order"
+
+[[allow]]
+what = "unread_input"
+names = ["bus_config[6]", "bus_config[7]"]
+reason = "these are fitter_enable[5:4], for fitters 4 and 5, which a partition built with NUM_FITTERS = 4 does not have"

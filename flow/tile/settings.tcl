@@ -1,7 +1,7 @@
 # floorplan
 set site asap7sc7p5t
 set die_width 99.198
-set die_height 93.42
+set die_height 95.58
 set core_margin 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -56,3 +56,7 @@ set antenna_margin 10
 # detailed route and fill
 set route_iterations 64
 set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+
+# routed repair
+set eco_setup_margin 0
+set eco_hold_margin 6
