@@ -1,0 +1,44 @@
+.PHONY: check-flat-timing check-flat-timing-fails check-targets check-targets-fails check-scan-top check-scan-top-fails
+
+CHECKS_BUILD ?= build/checks
+
+# routed views of each level; the top's are made by its own flow
+CHECK_TILE_DIR ?= build/mce_tile/final
+CHECK_TOP_DIR ?= build/top/final
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/mce_top.v
+CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/mce_top.def
+CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/mce_top_CORNER.spef
+
+# flat timing across the levels, in both modes at both corners
+flat_timing = $(PYTHON) checks/flat_timing/run.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef $(CHECK_TOP_SPEF) \
+	--tile-netlist $(CHECK_TILE_DIR)/mce_tile.v --tile-spef $(CHECK_TILE_DIR)/mce_tile_CORNER.spef \
+	--tile-lib $(CHECK_TILE_DIR)/mce_tile_CORNER.lib
+
+check-flat-timing:
+	$(flat_timing) --build $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
+
+# a setup bound beyond any real slack must fail its items
+check-flat-timing-fails:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing_fails
+	! $(flat_timing) --build $(CHECKS_BUILD)/flat_timing_fails --modes func --corners slow --set setup_min_ps=900 $(FLAT_OPTIONS) \
+		| tee $(CHECKS_BUILD)/flat_timing_fails/result.txt
+	grep -q '^FAIL  setup func SS ' $(CHECKS_BUILD)/flat_timing_fails/result.txt
+
+# targets that sign-off does not measure
+targets = $(PYTHON) checks/targets/run.py --tile-def $(CHECK_TILE_DIR)/mce_tile.def --tile-lef $(CHECK_TILE_DIR)/mce_tile.lef \
+	--top-def $(CHECK_TOP_DEF) --arrivals $(CHECKS_BUILD)/flat_timing/arrivals_CORNER.tsv
+
+check-targets:
+	$(targets) $(TARGETS_OPTIONS)
+
+# a utilization bound below the routed tile's must fail, and so must the channels of the placement case
+check-targets-fails:
+	! $(targets) --only utilization --set utilization_pct=40
+	! $(PYTHON) checks/targets/run.py --only channels --top-def tests/cases/targets/wide_channel.def \
+		--tile-lef tests/cases/targets/tile.lef
+
+# scan shift through every chain of the top and its partitions
+scan_top = $(PYTHON) checks/scan/run.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_DIR)/mce_tile.v --chains 81
+
+check-scan-top:
+	$(scan_top) --build $(CHECKS_BUILD)/scan/mce_top
