@@ -166,9 +166,9 @@ build/%/final.stamp: build/%/final.digest
 # layout pictures for the documents, from the placed and the routed tile
 tile-pictures: build/mce_tile/final.stamp
 	@mkdir -p doc/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/mce_tile/place/mce_tile.def PICTURE=doc/pictures/mce_tile_placed.png PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/mce_tile/place/mce_tile.def PICTURE=doc/pictures/mce_tile_placed.png PICTURE_WIDTH=450 \
 		openroad -threads 4 -no_splash -gui flow/tile/picture.tcl > build/mce_tile/picture_placed.log
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/mce_tile/final/mce_tile.def PICTURE=doc/pictures/mce_tile_routed.png PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/mce_tile/final/mce_tile.def PICTURE=doc/pictures/mce_tile_routed.png PICTURE_WIDTH=450 \
 		openroad -threads 4 -no_splash -gui flow/tile/picture.tcl > build/mce_tile/picture_routed.log
 
 # equivalence of the placed netlist with the RTL
