@@ -69,3 +69,15 @@ figure that the stage does not give.
      - 26,744
      - 4,922.0
      - 54.7%
+   * - `tile-first-route <tile-first-route.rst>`_
+     - 088b769
+     - tile
+     - routed ECO
+     - +38.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,392
+     - 5,391.7
+     - 58.6%
