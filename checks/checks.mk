@@ -1,4 +1,4 @@
-.PHONY: check-flat-timing check-flat-timing-fails check-targets check-targets-fails check-scan-top check-scan-top-fails
+.PHONY: check-flat-timing check-flat-timing-fails check-targets check-targets-fails check-scan-top check-scan-tile-routed
 
 CHECKS_BUILD ?= build/checks
 
@@ -17,12 +17,13 @@ flat_timing = $(PYTHON) checks/flat_timing/run.py --top-netlist $(CHECK_TOP_NETL
 check-flat-timing:
 	$(flat_timing) --build $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
 
-# a setup bound beyond any real slack must fail its items
+# a setup bound beyond any real slack must fail its items, also while the top has no parasitics
 check-flat-timing-fails:
 	@mkdir -p $(CHECKS_BUILD)/flat_timing_fails
-	! $(flat_timing) --build $(CHECKS_BUILD)/flat_timing_fails --modes func --corners slow --set setup_min_ps=900 $(FLAT_OPTIONS) \
-		| tee $(CHECKS_BUILD)/flat_timing_fails/result.txt
-	grep -q '^FAIL  setup func SS ' $(CHECKS_BUILD)/flat_timing_fails/result.txt
+	! $(flat_timing) --build $(CHECKS_BUILD)/flat_timing_fails --modes func --corners slow --set setup_min_ps=900 --develop \
+		$(FLAT_OPTIONS) > $(CHECKS_BUILD)/flat_timing_fails/result.txt
+	cat $(CHECKS_BUILD)/flat_timing_fails/result.txt
+	grep -q '^FAIL  setup func SS .*at least 900' $(CHECKS_BUILD)/flat_timing_fails/result.txt
 
 # targets that sign-off does not measure
 targets = $(PYTHON) checks/targets/run.py --tile-def $(CHECK_TILE_DIR)/mce_tile.def --tile-lef $(CHECK_TILE_DIR)/mce_tile.lef \
@@ -42,3 +43,6 @@ scan_top = $(PYTHON) checks/scan/run.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_DIR)/m
 
 check-scan-top:
 	$(scan_top) --build $(CHECKS_BUILD)/scan/mce_top
+
+check-scan-tile-routed:
+	$(PYTHON) checks/scan/run.py $(CHECK_TILE_DIR)/mce_tile.v --chains 8 --build $(CHECKS_BUILD)/scan/mce_tile_routed
