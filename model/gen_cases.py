@@ -317,6 +317,14 @@ def case_boundary(case):
         assert len(edge_pattern_tile(case, (13, 14, 15), 16).beats) == 32
 
 
+# A single-color pixel that differs from the block's first color makes a
+# plane block, and must not be taken for uniform at any pixel column.
+def odd_pixel_block(rng, position):
+    value = random_color(rng)
+    odd = value ^ 1 << (8 * rng.randrange(4) + rng.randrange(8))
+    return [solid(odd if p == position else value) for p in range(16)]
+
+
 def case_random(case):
     previous = None
     for index in range(16):
@@ -326,6 +334,14 @@ def case_random(case):
             blocks = [random_block(case.rng, raw_share=case.rng.choice((0, 0.05, 0.2))) for _ in range(16)]
         case.tile(blocks)
         previous = blocks
+
+    for shift in range(4):
+        blocks = []
+        for block in range(16):
+            x = (block + shift) % 4
+            y = (block // 4 + shift) % 4
+            blocks.append(odd_pixel_block(case.rng, 4 * y + x if x or y else 8))
+        assert all(block.mode != UNIFORM for block in case.tile(blocks).blocks)
 
 
 def case_stall(case):

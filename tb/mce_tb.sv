@@ -114,6 +114,8 @@ module mce_tb;
   bit require_cand_waits_zero = 1'b0;
   bit measure_latency = 1'b0;
   bit require_busy_reset = 1'b0;
+  bit early_config = 1'b0;
+  bit late_core_reset = 1'b0;
 
   // case data; every entry is filled with ones before the files are read, and
   // a line read clears its top bits, so a missing or extra line is seen
@@ -661,6 +663,16 @@ module mce_tb;
     logic [31:0] status;
     waited = 0;
     @(posedge clk);
+    // Later core resets wait for the first beat of the tile before, and cut it
+    // while the headers of its last blocks are still being taken.
+    if (late_core_reset && core_resets > 0 && t > 0) begin
+      while (stream_index <= stream_offset[t - 1] && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (2)
+        @(posedge clk);
+    end
     while (!stream_busy && waited < 300) begin
       @(posedge clk);
       waited++;
@@ -739,7 +751,7 @@ module mce_tb;
       write_config(tile_config(t));
       paused = 1'b1;
     end
-    paused_before[t] = paused;
+    paused_before[t] = paused_before[t] | paused;
   endtask
 
   // stalls of the stream: from the start until four tiles are resident, and
@@ -1011,6 +1023,8 @@ module mce_tb;
     random_traffic = test_name == "random1" || test_name == "random2";
     stall_traffic = test_name == "stall";
     require_busy_reset = test_name == "core_reset";
+    early_config = test_name == "config";
+    late_core_reset = test_name == "core_reset";
     flush_random = next_random(32'h9E37_79B9 ^ seed);
     ready_random = next_random(32'h85EB_CA6B ^ (seed << 8));
     setup_done = 1'b1;
@@ -1049,6 +1063,14 @@ module mce_tb;
         join_none
       end
       flush_limit = tile_end(last);
+      // The next CONFIG is written once this tile's first beat is taken, so
+      // that block reads under the old and the new value follow each other.
+      if (early_config && last + 1 < case_tiles && tile_config(last + 1) != current_config &&
+          !tile_core_reset(last + 1) && !tile_reg_reset(last + 1) && !framing_check_due(last)) begin
+        wait_taken(tile_start[last] + 1);
+        write_config(tile_config(last + 1));
+        paused_before[last + 1] = 1'b1;
+      end
       wait_taken(tile_end(last));
       if (framing_check_due(last))
         check_framing_error(last);
