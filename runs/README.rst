@@ -81,3 +81,15 @@ figure that the stage does not give.
      - 30,392
      - 5,391.7
      - 58.6%
+   * - `top-first-groute <top-first-groute.rst>`_
+     - 38e074f
+     - top
+     - global route
+     - -754.7
+     - -100,140.9
+     - -
+     - 429,390
+     - -
+     - 73,019
+     - 11,111.6
+     - 60.5%
