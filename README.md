@@ -34,13 +34,13 @@ Targets and measured results
 | Partition hold at FF | 0 ps | -0.13 fs before the routed repair; +9.0 ps by the flow after it, not yet signed off | tile sign-off run; ECO stage, 088b769 |
 | Partition cells at synthesis | about 24,000 | 23,599 | tile sign-off run, 920bede |
 | Top cells at synthesis (tiles and SRAMs as boxes) | about 18,000; sign-off limit 54,000 | 47,569 | top synthesis, 38e074f |
-| Partition utilization, routed | 58% | 58.6% | ECO stage of `runs/tile-first-route.rst`, 088b769 |
+| Partition utilization, routed | 58% | 58.6% (over) | ECO stage of `runs/tile-first-route.rst`, 088b769 |
 | SLVT share, partition | at most 35% | 11.3% | ECO stage, 088b769 |
 | Static IR drop, partition | 1% (its share of 3%) | 0.13% | tile sign-off run, 920bede |
 | Partition DRC | 0 | 0 in the 36 windows drawn | tile sign-off run, 920bede |
 | Partition power at TT, workload | none | 12.56 mW | tile sign-off run, 920bede |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 95% | tile sign-off run, 920bede |
-| Top placement, setup at SS | within about 5% of 888 ps | not measured on the present RTL | |
+| Top placement, setup at SS | within about 5% of 888 ps | -754.7 ps, global-route overflow 429,390 tracks (unfenced bus spines) | `runs/top-first-groute.rst`, 9873ec5 |
 | Top route, GDS, drop within 2% | | not reached | |
 
 The tile sign-off run was `signoff run signoff/mce_tile.toml` on the routed
