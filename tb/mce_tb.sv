@@ -660,12 +660,15 @@ module mce_tb;
     int assert_cycle;
     bit stream_was_busy;
     bit flush_was_ready;
+    bit short_reset;
     logic [31:0] status;
     waited = 0;
     @(posedge clk);
-    // Later core resets wait for the first beat of the tile before, and cut it
-    // while the headers of its last blocks are still being taken.
-    if (late_core_reset && core_resets > 0 && t > 0) begin
+    // Later core resets wait for the first beat of the tile before, cut it
+    // while headers are still offered, and last under one cycle, the shortest
+    // that the reset controller gives.
+    short_reset = late_core_reset && core_resets > 0 && t > 0;
+    if (short_reset) begin
       while (stream_index <= stream_offset[t - 1] && waited < 300) begin
         @(posedge clk);
         waited++;
@@ -692,18 +695,20 @@ module mce_tb;
       fail("the stream was idle when the core reset was asserted");
 
     // accesses while the core is in reset
-    if (tile_config(t) != current_config)
-      write_config(tile_config(t));
-    expect_register(ADDR_CONFIG, config_word(current_config), "CONFIG during the core reset");
-    reg_read(ADDR_STATUS, status);
-    if (status[3:1] != 3'b001)
-      fail($sformatf("STATUS reads 0x%08h during the core reset, expected core_reset alone", status));
-    expect_register(ADDR_TILES_IN, 32'h0, "TILES_IN during the core reset");
-    expect_register(ADDR_TILES_OUT, 32'h0, "TILES_OUT during the core reset");
-    expect_register(ADDR_RAW_BLOCKS, 32'h0, "RAW_BLOCKS during the core reset");
-    expect_register(ADDR_CAND_WAITS, 32'h0, "CAND_WAITS during the core reset");
-    while (cycle - assert_cycle < 4)
-      @(posedge clk);
+    if (!short_reset) begin
+      if (tile_config(t) != current_config)
+        write_config(tile_config(t));
+      expect_register(ADDR_CONFIG, config_word(current_config), "CONFIG during the core reset");
+      reg_read(ADDR_STATUS, status);
+      if (status[3:1] != 3'b001)
+        fail($sformatf("STATUS reads 0x%08h during the core reset, expected core_reset alone", status));
+      expect_register(ADDR_TILES_IN, 32'h0, "TILES_IN during the core reset");
+      expect_register(ADDR_TILES_OUT, 32'h0, "TILES_OUT during the core reset");
+      expect_register(ADDR_RAW_BLOCKS, 32'h0, "RAW_BLOCKS during the core reset");
+      expect_register(ADDR_CAND_WAITS, 32'h0, "CAND_WAITS during the core reset");
+      while (cycle - assert_cycle < 4)
+        @(posedge clk);
+    end
     segment_start = t;
 
     @(posedge clk);
