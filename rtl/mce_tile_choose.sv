@@ -12,8 +12,6 @@ module mce_tile_choose #(
   localparam int LANES = NUM_FITTERS + 1;
 
   logic [127:0] values;
-  logic [6:0]   magnitude [LANES][2];
-  logic         nonzero [LANES][2];
   logic [47:0]  delayed [LANES];
   logic [7:0]   above [LANES];
   logic [7:0]   minimum;
@@ -29,8 +27,10 @@ module mce_tile_choose #(
   // every lane evaluated on the 16 values of one channel
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [127:0] residuals;
-    logic [6:0]   magnitude_next [2];
-    logic         nonzero_next [2];
+    logic [13:0]  magnitude_next;
+    logic [1:0]   nonzero_next;
+    logic [13:0]  magnitude;
+    logic [1:0]   nonzero;
 
     mce_tile_predict u_predict (
       .values    (values),
@@ -43,27 +43,26 @@ module mce_tile_choose #(
     // joined in the next cycle to keep the adders' cycle short.
     always_comb begin
       for (int h = 0; h < 2; h++) begin
-        magnitude_next[h] = 7'd0;
-        nonzero_next[h]   = 1'b0;
+        magnitude_next[7 * h +: 7] = 7'd0;
+        nonzero_next[h]            = 1'b0;
         for (int i = 8 * h; i < 8 * h + 8; i++) begin
-          magnitude_next[h] = magnitude_next[h] | (residuals[8 * i +: 7] ^ {7{residuals[8 * i + 7]}});
-          nonzero_next[h]   = nonzero_next[h] | residuals[8 * i + 7];
+          magnitude_next[7 * h +: 7] = magnitude_next[7 * h +: 7] | (residuals[8 * i +: 7] ^ {7{residuals[8 * i + 7]}});
+          nonzero_next[h]            = nonzero_next[h] | residuals[8 * i + 7];
         end
       end
     end
 
+    // the halves are kept in packed vectors of the lane, which every reader names alike
     always_ff @(posedge clk) begin
-      for (int h = 0; h < 2; h++) begin
-        magnitude[k][h] <= magnitude_next[h];
-        nonzero[k][h]   <= nonzero_next[h];
-      end
+      magnitude  <= magnitude_next;
+      nonzero    <= nonzero_next;
       delayed[k] <= operands[k];
     end
 
     // thermometer of the width: bit j set when the width exceeds j
-    assign above[k][0] = nonzero[k][0] | nonzero[k][1] | (|magnitude[k][0]) | (|magnitude[k][1]);
+    assign above[k][0] = (|nonzero) | (|magnitude);
     for (genvar j = 1; j < 8; j++) begin : g_above
-      assign above[k][j] = |(magnitude[k][0][6:j-1] | magnitude[k][1][6:j-1]);
+      assign above[k][j] = |(magnitude[6:j-1] | magnitude[13:j+6]);
     end
   end
 
