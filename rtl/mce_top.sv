@@ -325,6 +325,7 @@ module mce_top (
 
   mce_stream_out u_stream_out (
     .clk            (clk),
+    .scan_en        (scan_en),
     .core_rst_n     (core_rst_n),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
