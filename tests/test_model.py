@@ -417,7 +417,15 @@ def replay(case):
     return tiles, outcomes
 
 
-@pytest.mark.parametrize("case", sorted(path.name for path in CASES.iterdir() if path.is_dir()))
+# a bench case is a folder with stream.hex; the other folders hold inputs of the own checks
+BENCH_CASES = sorted(path.name for path in CASES.iterdir() if (path / "stream.hex").is_file())
+
+
+def test_bench_cases_are_found():
+    assert len(BENCH_CASES) >= 11
+
+
+@pytest.mark.parametrize("case", BENCH_CASES)
 def test_case_files_replay_through_the_model(case):
     tiles, outcomes = replay(case)
     stream = read_hex(CASES / case / "stream.hex")
