@@ -1,7 +1,7 @@
 # floorplan
 set site asap7sc7p5t
 set die_width 99.198
-set die_height 95.58
+set die_height 97.20
 set core_margin 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
