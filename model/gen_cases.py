@@ -372,17 +372,27 @@ def case_config(case):
             assert tile.raw_blocks > 0
 
 
+# The last segment runs under another configuration, whose write meets the
+# core reset before it.
+CORE_RESET_CONFIGS = (DEFAULT_CONFIG, DEFAULT_CONFIG, DEFAULT_CONFIG, Config(True, True, 0b000110).to_byte())
+
+
 def case_core_reset(case):
-    for segment in range(3):
+    for segment, config in enumerate(CORE_RESET_CONFIGS):
         scene = random_scene(case.rng)
         for index in range(6):
             blocks = render_scene(scene, case.rng, dipped=index % 2 == 1)
             if segment and index == 0:
                 blocks = render_scene(previous_scene, case.rng, dipped=True)
-                without_reset = case.trial(blocks)
-                assert case.tile(blocks, core_reset=True).bits.value != without_reset.bits.value
+                without_reset = case.trial(blocks, config)
+                after_reset = copy.deepcopy(case.encoder)
+                after_reset.core_reset()
+                under_default = after_reset.code_tile(tile_beats(blocks), DEFAULT_CONFIG)
+                coded = case.tile(blocks, config, core_reset=True).bits.value
+                assert coded != without_reset.bits.value
+                assert config == DEFAULT_CONFIG or coded != under_default.bits.value
             else:
-                case.tile(blocks)
+                case.tile(blocks, config)
         previous_scene = scene
 
 

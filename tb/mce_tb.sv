@@ -116,6 +116,9 @@ module mce_tb;
   bit require_busy_reset = 1'b0;
   bit early_config = 1'b0;
   bit late_core_reset = 1'b0;
+  bit config_write_busy = 1'b0;
+  bit race_busy = 1'b0;
+  bit race_clear = 1'b0;
 
   // case data; every entry is filled with ones before the files are read, and
   // a line read clears its top bits, so a missing or extra line is seen
@@ -567,6 +570,13 @@ module mce_tb;
     config_writes++;
   endtask
 
+  // the handshake ends while the next tile's first beats are taken
+  task automatic background_config(input logic [7:0] value);
+    config_write_busy = 1'b1;
+    write_config(value);
+    config_write_busy = 1'b0;
+  endtask
+
   task automatic wait_config_copied();
     logic [31:0] status;
     for (int i = 0; i < 40; i++) begin
@@ -593,8 +603,8 @@ module mce_tb;
   endtask
 
   // register reset: first a CONFIG write that the reset cuts after reg_ack
-  // rose and that stays requested through it, then a read raised in the
-  // first cycle after the reset ends
+  // rose and that stays requested through it, then a CONFIG read and a
+  // STATUS read, each raised in the first cycle after a further reset
   task automatic reg_reset_sequence();
     logic [31:0] value;
     @(posedge reg_clk);
@@ -645,6 +655,30 @@ module mce_tb;
     if (value != config_word(DEFAULT_CONFIG))
       fail($sformatf("CONFIG reads 0x%08h after the register reset, expected 0x%08h", value,
                      config_word(DEFAULT_CONFIG)));
+
+    // a STATUS read raised in the first cycle after a third reset waits for
+    // the copy of CONFIG that the reset starts
+    @(posedge reg_clk);
+    #(REG_RESET_SKEW);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    repeat (3)
+      @(posedge reg_clk);
+    #(REG_RESET_SKEW);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    #(REG_SKEW);
+    reg_write = 1'b0;
+    reg_addr = ADDR_STATUS;
+    reg_req = 1'b1;
+    wait_ack(1'b1, "the STATUS read raised after the register reset");
+    value = reg_rdata;
+    @(posedge reg_clk);
+    #(REG_SKEW);
+    reg_req = 1'b0;
+    wait_ack(1'b0, "the STATUS read raised after the register reset");
+    if (value[31:4] != 28'h0 || value[1])
+      fail($sformatf("STATUS reads 0x%08h after the register reset, expected core_reset clear", value));
   endtask
 
   task automatic reg_reset_in_traffic(input int t);
@@ -652,6 +686,57 @@ module mce_tb;
     reg_reset_sequence();
     reg_reset_busy = 1'b0;
   endtask
+
+  // An access raised just before rst_n falls reaches the core as it enters
+  // reset, so the register block must give up the transfer. It is the CONFIG
+  // write for the tile after the reset where that tile needs one, else a
+  // STATUS clear or read. The caller forks it at a rising edge of reg_clk.
+  task automatic racing_access(input int t);
+    logic write;
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    string what;
+    race_busy = 1'b1;
+    write = 1'b1;
+    address = ADDR_STATUS;
+    data = 32'h4;
+    if (tile_config(t) != current_config) begin
+      address = ADDR_CONFIG;
+      data = config_word(tile_config(t));
+    end else if (!race_clear) begin
+      write = 1'b0;
+      data = 32'h0;
+    end
+    what = $sformatf("the %s of 0x%02h met by the core reset", write ? "write" : "read", address);
+    #(REG_SKEW);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    wait_ack(1'b1, what);
+    value = reg_rdata;
+    @(posedge reg_clk);
+    #(REG_SKEW);
+    reg_req = 1'b0;
+    wait_ack(1'b0, what);
+    reg_accesses++;
+    if (address == ADDR_CONFIG) begin
+      current_config = tile_config(t);
+      config_writes++;
+    end
+    if (!write && value != 32'h2 && (value & ~32'hC) != 32'h0)
+      fail($sformatf("STATUS reads 0x%08h when the core reset meets the read", value));
+    race_busy = 1'b0;
+  endtask
+
+  function automatic int stream_left();
+    int t;
+    if (stream_index >= stream_total)
+      return 0;
+    t = beat_tile[stream_index];
+    return stream_offset[t] + tile_expect(t) - stream_index;
+  endfunction
 
   // core reset in mid-traffic: the tile buffer offers the next beat from the
   // cycle of assertion on and keeps it offered through the reset
@@ -664,10 +749,10 @@ module mce_tb;
     logic [31:0] status;
     waited = 0;
     @(posedge clk);
-    // Later core resets wait for the first beat of the tile before, cut it
-    // while headers are still offered, and last under one cycle, the shortest
-    // that the reset controller gives.
-    short_reset = late_core_reset && core_resets > 0 && t > 0;
+    // The second core reset waits for the first beat of the tile before, cuts
+    // it while headers are still offered, and lasts under one cycle, the
+    // shortest that the reset controller gives.
+    short_reset = late_core_reset && core_resets == 1 && t > 0;
     if (short_reset) begin
       while (stream_index <= stream_offset[t - 1] && waited < 300) begin
         @(posedge clk);
@@ -675,10 +760,27 @@ module mce_tb;
       end
       repeat (2)
         @(posedge clk);
-    end
-    while (!stream_busy && waited < 300) begin
-      @(posedge clk);
-      waited++;
+      while (!stream_busy && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+    end else begin
+      // Within the next two reg_clk edges the request reaches the core, and
+      // rst_n falls with the next stream beat of a tile already under way.
+      @(posedge reg_clk);
+      while (!(stream_left() >= 2 && stream_index > stream_offset[beat_tile[stream_index]]) && waited < 60) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      fork
+        racing_access(t);
+      join_none
+      #(REG_SKEW);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!stream_busy && waited < 9);
     end
     #(clk_period / 20.0);
     stream_was_busy = stream_busy;
@@ -696,12 +798,17 @@ module mce_tb;
 
     // accesses while the core is in reset
     if (!short_reset) begin
+      wait (!race_busy);
       if (tile_config(t) != current_config)
         write_config(tile_config(t));
       expect_register(ADDR_CONFIG, config_word(current_config), "CONFIG during the core reset");
       reg_read(ADDR_STATUS, status);
       if (status[3:1] != 3'b001)
         fail($sformatf("STATUS reads 0x%08h during the core reset, expected core_reset alone", status));
+      reg_write_word(ADDR_STATUS, 32'h4);
+      reg_read(ADDR_STATUS, status);
+      if (status[3:1] != 3'b001)
+        fail($sformatf("STATUS reads 0x%08h after a clear during the core reset, expected core_reset alone", status));
       expect_register(ADDR_TILES_IN, 32'h0, "TILES_IN during the core reset");
       expect_register(ADDR_TILES_OUT, 32'h0, "TILES_OUT during the core reset");
       expect_register(ADDR_RAW_BLOCKS, 32'h0, "RAW_BLOCKS during the core reset");
@@ -980,6 +1087,7 @@ module mce_tb;
     int raw_expected;
     logic [31:0] value;
     wait (!reg_reset_busy);
+    wait (!config_write_busy);
     while (stream_index < stream_total)
       @(posedge clk);
     repeat (20)
@@ -1030,6 +1138,7 @@ module mce_tb;
     require_busy_reset = test_name == "core_reset";
     early_config = test_name == "config";
     late_core_reset = test_name == "core_reset";
+    race_clear = test_name == "framing";
     flush_random = next_random(32'h9E37_79B9 ^ seed);
     ready_random = next_random(32'h85EB_CA6B ^ (seed << 8));
     setup_done = 1'b1;
@@ -1068,12 +1177,22 @@ module mce_tb;
         join_none
       end
       flush_limit = tile_end(last);
-      // The next CONFIG is written once this tile's first beat is taken, so
-      // that block reads under the old and the new value follow each other.
+      // The next CONFIG is written once this tile's first beat is taken, and
+      // the next tile follows as soon as reg_ack rises, so that the last block
+      // pair under the old value and the first under the new one are read
+      // back to back. A partition then sees the new value on its bus while it
+      // still codes its last block of the tile before.
       if (early_config && last + 1 < case_tiles && tile_config(last + 1) != current_config &&
           !tile_core_reset(last + 1) && !tile_reg_reset(last + 1) && !framing_check_due(last)) begin
         wait_taken(tile_start[last] + 1);
-        write_config(tile_config(last + 1));
+        wait (!config_write_busy);
+        current_config = tile_config(last + 1);
+        fork
+          background_config(tile_config(last + 1));
+        join_none
+        wait (reg_ack);
+        $display("CONFIG 0x%02h acknowledged at cycle %0d, %0d beats of tile %0d taken", current_config, cycle,
+                 taken_count - tile_start[last], last);
         paused_before[last + 1] = 1'b1;
       end
       wait_taken(tile_end(last));
