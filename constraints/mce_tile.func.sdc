@@ -35,8 +35,9 @@ set_output_delay {*}$core -min 0 $spine_outputs
 set_input_delay {*}$core -max 600 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# scan ports, 40% of the period
-set_input_delay {*}$core -max 355 [get_ports scan_in*]
+# Scan ports take 70% of the period here, because the top's scan ports
+# already spend 40% outside it and its wires to the tiles need the rest.
+set_input_delay {*}$core -max 620 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 355 [get_ports scan_out*]
+set_output_delay {*}$core -max 620 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
