@@ -8,7 +8,7 @@ from dataclasses import dataclass
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from mce_model import (  # noqa: E402
-    BEATS_PER_TILE, BLOCKS_PER_TILE, DEFAULT_CONFIG, NUM_FITTERS, RAW, TILE_PERIOD, UNIFORM,
+    BEATS_PER_TILE, BLOCKS_PER_TILE, DEFAULT_CONFIG, NUM_FITTERS, PLANE, RAW, TILE_PERIOD, UNIFORM,
     Config, Encoder, period_bound, predict, tile_beats, tile_figures,
 )
 
@@ -325,6 +325,16 @@ def odd_pixel_block(rng, position):
     return [solid(odd if p == position else value) for p in range(16)]
 
 
+# A step of two at an inner pixel of row 1, in one channel of a flat block,
+# moves no fitter's gradients, so every fitter leaves residuals of 0 and 2 in
+# the first half of the block alone.
+def step_pixel_block(rng, position):
+    channel = rng.randrange(4)
+    value = random_color(rng) & ~(0x02 << 8 * channel)
+    step = value + (0x02 << 8 * channel)
+    return [solid(step if p == position else value) for p in range(16)]
+
+
 def case_random(case):
     previous = None
     for index in range(16):
@@ -342,6 +352,10 @@ def case_random(case):
             y = (block // 4 + shift) % 4
             blocks.append(odd_pixel_block(case.rng, 4 * y + x if x or y else 8))
         assert all(block.mode != UNIFORM for block in case.tile(blocks).blocks)
+
+    tile = case.tile([step_pixel_block(case.rng, 5 + block % 2) for block in range(16)])
+    assert all(block.mode == PLANE for block in tile.blocks)
+    assert sum(3 in block.choice.widths for block in tile.blocks) >= 8
 
 
 def case_stall(case):
