@@ -5,62 +5,82 @@ read_constraints $::env(SDC_FILE)
 source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE)
 source flow/common/scan.tcl
+source flow/top/scan.tcl
 
-# scan flip-flops in place of the plain ones, so that cells take their
-# final room; the top's chains are not stitched yet
 puts "scan flip-flops: [scan_swap scan_en]"
-
-# spines
-# Each arm's spine register and the merge of its tiles' packer words onto
-# the lanes toward the packer belong between that arm's tiles; left to
-# itself the placer draws the merge into the elbow, and every tile's words
-# then cross the arm's boundary. The spine modules' registers, with the
-# logic that feeds them a few levels back, are held to the arm's spine (and
-# the east arm's trunk), which other cells may share.
 set block [ord::get_db_block]
+
 proc bounds {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-lassign [bounds u_tile2] north_left
-lassign [bounds u_tile0] - - north_right north_low
-lassign [bounds u_tile4] - north_high
-lassign [bounds u_tile3] east_left - - east_low
-lassign [bounds u_tile1] - east_high trunk_left trunk_high
-lassign [bounds u_tile5] trunk_right - east_right
-set spines [list \
-  north [list [list $north_left $north_low $north_right $north_high]] $north_spine_cells \
-  east [list [list $east_left $east_low $east_right $east_high] \
-             [list $trunk_left $east_high $trunk_right $trunk_high]] $east_spine_cells]
 
-proc feeding_logic {registers levels} {
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && [$inst getGroup] eq "NULL"}]
+}
+
+# logic within some levels of a set of cells, backward through inputs or
+# forward through outputs, stopping at registers and macros
+proc cone {start direction levels} {
   set found [dict create]
-  set front $registers
+  set front $start
   for {set level 0} {$level < $levels} {incr level} {
     set next {}
     foreach inst $front {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
           continue
         }
-        foreach driver [$net getITerms] {
-          set source [$driver getInst]
-          set master [$source getMaster]
-          if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]} {
+        if {$direction eq "back" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {$direction eq "back" ? ![$other isOutputSignal] : ![$other isInputSignal]} {
             continue
           }
-          if {![dict exists $found $source] && [$source getGroup] eq "NULL"} {
-            dict set found $source 1
-            lappend next $source
+          set neighbour [$other getInst]
+          if {[is_logic $neighbour] && ![dict exists $found $neighbour]} {
+            dict set found $neighbour 1
+            lappend next $neighbour
           }
         }
       }
     }
     set front $next
   }
-  return [dict keys $found]
+  return $found
 }
+
+# spines
+# Each arm's bus spine (cycle 3 of the read path) and its packer spine,
+# with the merge of the tiles' words onto the lanes, belong in the channel
+# between that arm's tiles; left to itself the placer pulls them into the
+# elbow, and every bus and word bit then crosses the arm's boundary for
+# each tile. Logic is drawn in only where it is fed from a tile output and
+# feeds a spine register, so that the packer's request logic, which feeds
+# the spine from the elbow, stays at its source.
+lassign [bounds u_tile2] north_left
+lassign [bounds u_tile0] - - north_right north_low
+lassign [bounds u_tile4] - north_high
+lassign [bounds u_tile3] east_left - - east_low
+lassign [bounds u_tile1] - east_high trunk_left trunk_high
+lassign [bounds u_tile5] trunk_right - east_right
+set mouth [expr {round($spine_mouth * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set spines [list \
+  north [list [list $north_left $north_low [expr {$north_right + $mouth}] $north_high]] $north_spine_cells \
+  east [list [list $east_left $east_low $east_right $east_high] \
+             [list $trunk_left $east_high $trunk_right [expr {$trunk_high + $mouth}]]] $east_spine_cells]
+set arm_tiles {north {u_tile0 u_tile2 u_tile4 u_tile6} east {u_tile1 u_tile3 u_tile5 u_tile7}}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mce_tile"} {
+    lappend tiles $inst
+  }
+}
+set from_tiles [cone $tiles forward $spine_logic_levels]
 
 foreach {arm boxes patterns} $spines {
   set region [odb::dbRegion_create $block ${arm}_spine]
@@ -71,6 +91,9 @@ foreach {arm boxes patterns} $spines {
   set group [odb::dbGroup_create $region ${arm}_spine]
   set registers {}
   foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lappend registers $inst
@@ -78,20 +101,118 @@ foreach {arm boxes patterns} $spines {
       }
     }
   }
-  set logic [feeding_logic $registers $spine_logic_levels]
+  set logic {}
+  dict for {inst -} [cone $registers back $spine_logic_levels] {
+    if {[dict exists $from_tiles $inst]} {
+      lappend logic $inst
+    }
+  }
   foreach inst [concat $registers $logic] {
     $group addInst $inst
   }
   puts "$arm spine: [llength $registers] registers, [llength $logic] cells of logic"
 }
 
+# Buffers that repair adds join no group, and where they fell outside a
+# spine the legalizer left them in the elbow, so that the tiles' words
+# crossed the arm boundary twice. A cell whose nets reach nothing but one
+# arm's spine and tiles joins that spine.
+proc join_spines {} {
+  global arm_tiles
+  set block [ord::get_db_block]
+  set owner [dict create]
+  foreach {arm names} $arm_tiles {
+    foreach name $names {
+      dict set owner [$block findInst $name] $arm
+    }
+    set group [$block findGroup ${arm}_spine]
+    foreach inst [$group getInsts] {
+      dict set owner $inst $arm
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set arms {}
+      set open 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set open 1
+          break
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {![dict exists $owner $neighbour]} {
+            set open 1
+            break
+          }
+          set arm [dict get $owner $neighbour]
+          if {$arm ni $arms} {
+            lappend arms $arm
+          }
+        }
+        if {$open} {
+          break
+        }
+      }
+      if {!$open && [llength $arms] == 1} {
+        set arm [lindex $arms 0]
+        [$block findGroup ${arm}_spine] addInst $inst
+        dict set owner $inst $arm
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  return $joined
+}
+
+# first placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
+
+# the top's own chains by location, one clock to a chain
+set register_flops {}
+foreach cell [all_registers -clock reg_clk -cells] {
+  lappend register_flops [[sta::sta_to_db_inst $cell] getName]
+}
+puts "scan chains: [scan_stitch_top $clock_chains $register_chains $scan_chain_length $register_flops]"
+
+# port buffers, then placement again with them
+buffer_ports -buffer_cell $port_buffer
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# electrical repair and legal places, then setup repair
+estimate_parasitics -placement
+repair_design
+puts "cells joining the spines: [join_spines]"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+puts "cells joining the spines: [join_spines]"
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 check_macros $macro_orientations
 check_supplies
+report_checks -path_delay max -group_path_count 20 -format end > $::env(TOP_BUILD)/place.paths.txt
+report_checks -path_delay max -fields {slew cap fanout} >> $::env(TOP_BUILD)/place.paths.txt
 report_stage place
 save_stage place
 estimate_drop place

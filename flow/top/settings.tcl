@@ -31,10 +31,16 @@ set drop_volts 0.7
 set macro_power_mw {fakeram7_64x256 4.0 fakeram7_64x28 1.0}
 
 # placement and global routing
-set north_spine_cells {u_north_pk_spine.*}
-set east_spine_cells {u_east_pk_spine.*}
+set north_spine_cells {u_north_pk_spine.* u_feeder.u_north_spine.*}
+set east_spine_cells {u_east_pk_spine.* u_feeder.u_east_spine.*}
 set spine_logic_levels 8
+set spine_mouth 0.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+set clock_chains 16
+set register_chains 1
+set scan_chain_length 1000
+set setup_margin 0
+set port_buffer BUFx2_ASAP7_75t_L
 set routing_adjustment 0.25
