@@ -114,19 +114,27 @@ set register_pins [concat reg_clk reg_rst_n reg_req reg_write reg_ack \
   [bits reg_addr 8] [bits reg_wdata 32] [bits reg_rdata 32]]
 set register_end [lay_pins $register_pins $north_layer horizontal $die_height -1 $register_start 1 3]
 set scan_pins [concat scan_en [bits scan_in 17 64] [bits scan_out 17 64]]
-foreach partition {1 3 5 7} {
-  lappend scan_pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
-}
 set scan_end [lay_pins $scan_pins $north_layer horizontal $die_height -1 [expr {$register_end + 2.0}] 1 3]
 puts [format "register and scan pins from %.1f to %.1f um" $register_start $scan_end]
 
-# chains of the north arm's tiles above the column that holds them
-foreach {column partitions} [list [expr {$tile_width / 2}] {2 6} [expr {$tile_width * 1.5}] {0 4}] {
+# Each arm's tile chains leave at the open end of its spine channel, since
+# every tile has its scan pins at that end of its pin edge and no row over a
+# tile can hold a buffer: the north arm's on the die's west edge, the east
+# arm's on the notch's right edge.
+proc channel_between {below above} {
+  global block
+  return [list [microns [[[$block findInst $below] getBBox] yMax]] [microns [[[$block findInst $above] getBBox] yMin]]]
+}
+foreach {partitions x below above} [list {2 6 0 4} 0.0 u_tile0 u_tile4 {3 1 7 5} $corner_x u_tile3 u_tile1] {
   set pins {}
   foreach partition $partitions {
     lappend pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
   }
-  lay_pins $pins $tile_scan_layer horizontal $die_height -1 $column 1 2
+  lassign [channel_between $below $above] low high
+  set end [lay_pins $pins $tile_scan_layer vertical $x 1 [expr {$low + 1.0}] 1 2]
+  if {$end > $high - 1.0} {
+    error "tile scan pins run past their channel at x = $x"
+  }
 }
 
 # every port has its place

@@ -15,7 +15,7 @@ set flush_top_layer M7
 set flush_right_layer M6
 set stream_layer M4
 set north_layer M5
-set tile_scan_layer M7
+set tile_scan_layer M4
 
 # power grid, pins on the M9 straps
 set rail_width 0.018
