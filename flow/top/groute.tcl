@@ -1,13 +1,47 @@
 source [file join [file dirname [info script]] read.tcl]
-read_timing
-read_db $::env(TOP_BUILD)/place.odb
+source [file join [file dirname [info script]] closing.tcl]
+read_corners
+read_db $::env(TOP_BUILD)/cts.odb
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(KIT_RC)
+set_dont_use $::env(DONT_USE)
+free_scan_enable $scan_enable_delay
+set_propagated_clock [all_clocks]
 
+# The route is kept with its overflow, so that the congestion report and
+# the boundary use below show where it is; detailed routing refuses it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+utl::teeStringBegin
 global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
+set messages [utl::teeStringEnd]
 
+# antennas, where the technology has rules
+set antenna_faults [check_antennas -report_file $::env(TOP_BUILD)/groute.antenna.txt]
+if {$antenna_faults && $antenna_diode eq ""} {
+  error "$antenna_faults antenna faults and no diode to repair them with"
+} elseif {$antenna_faults} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+}
+
+# timing on the routes, repaired where it misses
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental
+append messages [utl::teeStringEnd]
+estimate_parasitics -global_routing
+
+check_placement -verbose
+check_supplies
+report_closing groute
+set overflow [route_overflow $messages]
+set report [open $::env(STAGE_DIR)/$::env(DESIGN).groute.txt a]
+puts $report "overflow_edges $overflow"
+close $report
 save_stage groute
 write_guides $::env(TOP_BUILD)/groute.guide
 

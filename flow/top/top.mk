@@ -20,16 +20,35 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_TILE_MW=$(TOP_TI
   DESIGN=mce_top STAGE_DIR=$(TOP_BUILD) SDC_FILE=constraints/mce_top.func.sdc DONT_USE="$(flow_dont_use)"
 
 build/mce_top/synth/mce_top.v: build/mce_top/synth.stamp ;
-build/mce_tile/final/mce_tile.lef build/mce_tile/final/mce_tile_slow.lib: build/mce_tile/final.stamp ;
+build/mce_tile/final/mce_tile.lef build/mce_tile/final/mce_tile_slow.lib build/mce_tile/final/mce_tile_fast.lib \
+  build/mce_tile/final/mce_tile_typical.lib build/mce_tile/final/mce_tile.gds: build/mce_tile/final.stamp ;
 
-.PHONY: top-abstract top-floorplan top-pdn top-pins top-place top-route top-pictures
+# slow and fast views from the clock tree on, the memories' typical view at both
+TOP_TILE_FAST_LIB ?= build/mce_tile/final/mce_tile_fast.lib
+TOP_TILE_TYPICAL_LIB ?= build/mce_tile/final/mce_tile_typical.lib
+TOP_TILE_GDS ?= build/mce_tile/final/mce_tile.gds
+TOP_SRAM_LIBS = $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib
+TOP_CLOSING_ENV = $(TOP_ENV) TOP_SLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" TOP_FAST_MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_TILE_FAST_LIB)" \
+  TOP_TYPICAL_MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_TILE_TYPICAL_LIB)"
+TOP_CLOSING_SCRIPTS = flow/top/read.tcl flow/top/settings.tcl flow/top/closing.tcl flow/common/checks.tcl
+
+# the views that sign-off reads
+TOP_FINAL ?= build/mce_top/final
+TOP_FINAL_VIEWS = $(TOP_FINAL)/mce_top.def $(TOP_FINAL)/mce_top.v $(TOP_FINAL)/mce_top.gds
+TOP_SPEF_CORNERS = slow typical fast
+
+.PHONY: top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
 
 top-abstract: $(TOP_TILE_ABSTRACT)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-pins: $(TOP_BUILD)/pins.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/groute.odb
+top-droute: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-final: $(TOP_FINAL_VIEWS) $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_FINAL)/mce_top_$(corner).spef)
 top-pictures: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png
 
 $(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
@@ -49,8 +68,26 @@ $(TOP_BUILD)/pins.odb: flow/top/pins.tcl $(TOP_BUILD)/pdn.odb
 $(TOP_BUILD)/place.odb: flow/top/place.tcl $(TOP_BUILD)/pins.odb
 	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/place.log)
 
-$(TOP_BUILD)/groute.odb: flow/top/groute.tcl $(TOP_BUILD)/place.odb
-	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/groute.log)
+# clock tree, global and detailed route and the routed repair, each from the database of the one before
+$(TOP_BUILD)/cts.odb: flow/top/cts.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/place.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/cts.log)
+
+$(TOP_BUILD)/groute.odb: flow/top/groute.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/cts.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/groute.log)
+
+$(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/groute.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/route.log)
+
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/route.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/eco.log)
+
+# layout, netlist and merged GDS, then the parasitics of each corner in a session of its own
+$(TOP_FINAL_VIEWS) &: flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/eco.odb $(TOP_TILE_GDS)
+	mkdir -p $(TOP_FINAL)
+	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,$<,$(TOP_FINAL)/final.log)
+
+$(TOP_FINAL)/mce_top_%.spef: flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/eco.odb | $(TOP_FINAL)/mce_top.def
+	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_CORNER=$* $(call place_and_route,$<,$(TOP_FINAL)/spef_$*.log)
 
 $(TOP_BUILD)/floorplan.png: flow/top/picture.tcl $(TOP_BUILD)/pins.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/floorplan_picture.log

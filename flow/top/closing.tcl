@@ -1,0 +1,201 @@
+# clock tree, margins in ps
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+set memory_masters {fakeram7_64x256 fakeram7_64x28}
+set scan_enable_delay 355
+set repair_setup_margin 10
+set repair_hold_margin 8
+
+# global route, no antenna rules in the kit
+set antenna_diode ""
+set antenna_margin 10
+
+# detailed route and fill, M8 and M9 for the grid alone
+set route_layers M2-M7
+set route_iterations 64
+set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+
+# routed repair
+set eco_setup_margin 0
+set eco_hold_margin 6
+
+# extraction rules of the kit give M8 and M9 no resistance
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# slow and fast corners, the memories' typical view in both
+set corners {slow fast}
+proc read_corners {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    set upper [string toupper $corner]
+    foreach library [concat $::env(${upper}_LIBS) $::env(TOP_${upper}_MACRO_LIBS)] {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
+# the tiles' own insertion delay at each corner, from their timing views
+proc tile_insertion {} {
+  set insertion {}
+  foreach corner $::corners {
+    set library [lindex $::env(TOP_[string toupper $corner]_MACRO_LIBS) end]
+    set file [open $library]
+    set text [read $file]
+    close $file
+    set bounds {}
+    foreach bound {min max} {
+      set pattern {timing_type : BOUND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)}
+      if {![regexp [string map [list BOUND $bound] $pattern] $text -> value]} {
+        error "$library gives no ${bound}_clock_tree_path"
+      }
+      lappend bounds $value
+    }
+    dict set insertion $corner [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+  }
+  return $insertion
+}
+
+# clock arrival at a pin, midway between early and late
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  set rise [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+  return [expr {($early + $late) / 2.0 - $rise}]
+}
+
+proc arrival_summary {times} {
+  set times [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [format "%6d %8.1f %8.1f %8.1f %8.1f" [llength $times] $mean [lindex $times 0] [lindex $times end] \
+    [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+
+# Insertion and spread at the top's registers, the memories and the tile
+# clock pins; a tile's effective arrival adds its own insertion delay.
+proc report_tree {file} {
+  set report [open $file w]
+  set insertion [tile_insertion]
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro]} {
+      set kind [expr {$master eq "mce_tile" ? "tile" : "memory"}]
+    } elseif {[string match ICG* $master]} {
+      continue
+    } else {
+      set kind register
+    }
+    lappend sinks $kind $pin
+  }
+  foreach corner $::corners {
+    puts $report "corner $corner, tile insertion [format %.1f [dict get $insertion $corner]] ps"
+    puts $report [format "%-10s %-8s %6s %8s %8s %8s %8s" clock sinks count mean min max spread]
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+      set times {}
+      foreach {kind pin} $sinks {
+        set time [pin_arrival $pin $clock $corner]
+        if {$time eq ""} continue
+        if {$kind eq "tile"} {
+          dict lappend times tile_pin $time
+          set time [expr {$time + [dict get $insertion $corner]}]
+        }
+        dict lappend times $kind $time
+      }
+      foreach kind {register memory tile_pin tile} {
+        if {[dict exists $times $kind]} {
+          puts $report [format "%-10s %-8s %s" $clock $kind [arrival_summary [dict get $times $kind]]]
+        }
+      }
+    }
+    puts $report ""
+  }
+  foreach corner $::corners {
+    foreach {kind pin} $sinks {
+      if {$kind ne "tile"} continue
+      set time [pin_arrival $pin clk $corner]
+      puts $report [format "%-5s %-14s pin %7.1f  with insertion %7.1f" $corner [get_full_name $pin] $time \
+        [expr {$time + [dict get $insertion $corner]}]]
+    }
+  }
+  close $report
+}
+
+# timing figures and paths of a stage, under the stage's name
+proc report_closing {stage} {
+  set prefix $::env(TOP_BUILD)/$stage
+  check_top_endpoints
+  report_checks -path_delay max -group_path_count 20 -format end > $prefix.paths.txt
+  report_checks -path_delay min -group_path_count 20 -format end >> $prefix.paths.txt
+  report_checks -path_delay max -fields {slew cap fanout} >> $prefix.paths.txt
+  report_checks -path_delay min -fields {slew cap fanout} >> $prefix.paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.txt
+  report_stage $stage
+  report_corners $stage
+}
+
+# Gcell edges short of free tracks after the last global route, from its
+# closing message. Edges over the adjusted capacity that still have free
+# tracks are left to detailed routing, as in the tile.
+proc route_overflow {messages} {
+  set last -1
+  set edges ""
+  foreach {code pattern} {
+    GRT-9010 {}
+    GRT-9012 {(\d+) gcell edges short of free tracks}
+    GRT-9014 {(\d+) gcell edges have more wires than free tracks}
+  } {
+    set at [string last $code $messages]
+    if {$at > $last} {
+      set last $at
+      set edges 0
+      if {$pattern ne "" && ![regexp -start $at $pattern $messages -> edges]} {
+        error "the message $code of the global route could not be read"
+      }
+    }
+  }
+  if {$edges eq ""} {
+    error "the global route gave no overflow figure"
+  }
+  return $edges
+}
+
+# a figure that an earlier stage wrote into its report
+proc stage_figure {stage name} {
+  set file [open $::env(STAGE_DIR)/$::env(DESIGN).$stage.txt]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$name (\\S+)\$" $text -> value]} {
+    error "the $stage report gives no $name"
+  }
+  return $value
+}
+
+# Register-port data bits that the register block never reads are input
+# ports with no load, which the timer lists as unconstrained once the clocks
+# are propagated; every other endpoint must be timed.
+proc check_top_endpoints {} {
+  with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set block [ord::get_db_block]
+  set untimed {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match *Warning* $line]} continue
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      continue
+    }
+    lappend untimed $name
+  }
+  if {[llength $untimed] || ([string match *Warning* $report] && ![regexp {unconstrained endpoints} $report])} {
+    puts $report
+    error "constraints leave endpoints or registers untimed: [lrange $untimed 0 9]"
+  }
+}
