@@ -113,10 +113,27 @@ foreach {arm boxes patterns} $spines {
   puts "$arm spine: [llength $registers] registers, [llength $logic] cells of logic"
 }
 
-# Buffers that repair adds join no group, and where they fell outside a
-# spine the legalizer left them in the elbow, so that the tiles' words
-# crossed the arm boundary twice. A cell whose nets reach nothing but one
-# arm's spine and tiles joins that spine.
+# The placer keeps every cell out of a region that is not in its group, so
+# buffers that repair adds in a spine are pushed into the elbow, and the
+# tiles' words then cross the arm boundary twice. A cell whose outputs reach
+# nothing but one arm's spine, tiles and channel ports joins that spine
+# if it is a buffer or an inverter.
+proc port_arm {bterm} {
+  global spines
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {arm boxes -} $spines {
+    foreach region $boxes {
+      lassign $region x0 y0 x1 y1
+      if {$x >= $x0 - 1000 && $x <= $x1 + 1000 && $y >= $y0 && $y <= $y1} {
+        return $arm
+      }
+    }
+  }
+  return ""
+}
+
 proc join_spines {} {
   global arm_tiles
   set block [ord::get_db_block]
@@ -125,8 +142,7 @@ proc join_spines {} {
     foreach name $names {
       dict set owner [$block findInst $name] $arm
     }
-    set group [$block findGroup ${arm}_spine]
-    foreach inst [$group getInsts] {
+    foreach inst [[$block findGroup ${arm}_spine] getInsts] {
       dict set owner $inst $arm
     }
   }
@@ -135,22 +151,23 @@ proc join_spines {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         continue
       }
       set arms {}
       set open 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
           continue
         }
-        if {$net eq "NULL"} {
-          continue
-        }
-        if {[llength [$net getBTerms]] > 0} {
-          set open 1
-          break
+        foreach bterm [$net getBTerms] {
+          set arm [port_arm $bterm]
+          if {$arm eq ""} {
+            set open 1
+          } elseif {$arm ni $arms} {
+            lappend arms $arm
+          }
         }
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
@@ -165,9 +182,6 @@ proc join_spines {} {
           if {$arm ni $arms} {
             lappend arms $arm
           }
-        }
-        if {$open} {
-          break
         }
       }
       if {!$open && [llength $arms] == 1} {
@@ -184,7 +198,7 @@ proc join_spines {} {
 
 # first placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -routability_driven -density $place_density
 
 # the top's own chains by location, one clock to a chain
 set register_flops {}
@@ -195,7 +209,8 @@ puts "scan chains: [scan_stitch_top $clock_chains $register_chains $scan_chain_l
 
 # port buffers, then placement again with them
 buffer_ports -buffer_cell $port_buffer
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+puts "cells joining the spines: [join_spines]"
+global_placement -incremental -routability_driven -density $place_density
 
 # electrical repair and legal places, then setup repair
 estimate_parasitics -placement
