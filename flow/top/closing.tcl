@@ -5,7 +5,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 30
 set clock_max_slew 60
 set memory_masters {fakeram7_64x256 fakeram7_64x28}
-set scan_enable_delay 355
+# The scan enable is timed at the core clock here only to give it a tree
+# and hold repair; it shifts at 10 ns, where it has 6 ns, so it starts at
+# the clock edge instead of after the functional scan budget.
+set scan_enable_delay 0
 set repair_setup_margin 10
 set repair_hold_margin 8
 
@@ -179,22 +182,30 @@ proc stage_figure {stage name} {
 }
 
 # Register-port data bits that the register block never reads are input
-# ports with no load, which the timer lists as unconstrained once the clocks
-# are propagated; every other endpoint must be timed.
+# ports with no load, which the timer lists as unconstrained endpoints after
+# the tree. They are passed over; every other endpoint must be timed.
 proc check_top_endpoints {} {
   with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
   set block [ord::get_db_block]
   set untimed {}
+  set listing 0
   foreach line [split $report \n] {
+    if {[string match Warning* $line]} {
+      set listing [regexp {unconstrained endpoints} $line]
+      if {!$listing} {
+        lappend untimed $line
+      }
+      continue
+    }
     set name [string trim $line]
-    if {$name eq "" || [string match *Warning* $line]} continue
+    if {!$listing || $name eq "" || ![string match " *" $line]} continue
     set port [$block findBTerm $name]
     if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
       continue
     }
     lappend untimed $name
   }
-  if {[llength $untimed] || ([string match *Warning* $report] && ![regexp {unconstrained endpoints} $report])} {
+  if {[llength $untimed]} {
     puts $report
     error "constraints leave endpoints or registers untimed: [lrange $untimed 0 9]"
   }
