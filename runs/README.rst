@@ -93,3 +93,27 @@ figure that the stage does not give.
      - 73,019
      - 11,111.6
      - 60.5%
+   * - `tile-signoff <tile-signoff.rst>`_
+     - 9cbdb84
+     - tile
+     - sign-off, passed
+     - +53.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 30,397
+     - 5,370.4
+     - 57.3%
+   * - `top-spines-place <top-spines-place.rst>`_
+     - fa6e210
+     - top
+     - global route
+     - -126.3
+     - -15,095.3
+     - -
+     - 237,078
+     - -
+     - 63,056
+     - 10,449.8
+     - 59.6%
