@@ -381,3 +381,375 @@ register banks and use ``mce_clock_gate``, whose test enable is ``scan_en``.
 
 SRAMs, clock gates and synchronizers are instantiated only through
 ``mce_sram_stage``, ``mce_sram_plane``, ``mce_clock_gate`` and ``mce_sync``.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+``mce_tile`` is a hard macro of 99.198 x 97.20 um (1,837 sites by 360 rows,
+9,642.05 um2). Its core is inset 0.54 um on every side, which leaves
+98.118 x 96.12 um (9,431.1 um2) for cells. The partition routes signals on M2
+to M5 and its clock on M4 and M5. Its utilization, taps and end caps
+included, is held to at most 58%.
+
+Every signal pin is on the north edge (in R0) on M5, 0.024 um wide and
+0.240 um deep, at least 1 um from either corner. The pins are spread evenly
+over the M5 tracks that the straps leave free, in the order reset, tile
+index, scan, bus and packer ports, with the clock pin in the middle. The
+1,054 signal pins run from x = 1.40 to 98.03 um, 0.092 um (about two M5
+tracks) apart on average, and the clock pin is at x = 49.40 um. The scan pins
+lie 1.7 to 2.9 um from the west end of the edge. The supply pins are the M6
+straps.
+
+The routed partition gives these figures.
+
+=============================== =========== ========
+Figure                          Value       Limit
+=============================== =========== ========
+cells                           30,397
+logic cell area                 5,368.5 um2
+utilization                     57.3%       58%
+SLVT cells                      12.7%       35%
+setup slack at SS               +56.5 ps    0
+hold slack at FF                +8.7 ps     0
+static drop on VDD              0.145%      1%
+=============================== =========== ========
+
+The figures come from the routed repair stage (``make tile-eco``) at
+commit 8f5b6d9, the last commit that changed the partition's inputs, except
+the drop, which comes from the partition's whole sign-off run recorded at
+commit 9cbdb84. That run passed, and its own extraction gave +53.9 ps of setup
+slack at SS (from ``rst_n``) and +8.5 ps of hold slack at FF. At 57.3% the
+partition is 0.7 points (about 66 um2) under its utilization limit.
+
+Outline of the top
+~~~~~~~~~~~~~~~~~~
+
+The top is an L whose notch, at the lower left, holds the shader core's tile
+buffer. The north arm lies above the notch and the east arm to its right,
+each with four partitions in two rows and two columns, and the elbow at the
+north-east holds the memories, the packer and the register block. The L is
+derived from the partition's outline by the rules below.
+
+- Partitions stand on a column step of 0.432 um, a whole number of sites (8)
+  and of M5 tracks (9), so that their pins stay on track, and on whole rows
+  (0.270 um).
+- Each channel between partitions is the widest that keeps within 12 um.
+- A row is left free along the die's south and north edges, because the
+  rails of an edge row are centred on the edge and would stick out.
+
+For the partition of 99.198 x 97.20 um the rules give the sizes below.
+
+=========================== ============================================ ========
+Size                        Rule                                         um
+=========================== ============================================ ========
+north arm, second column    first step at or above 99.198                99.360
+notch width                 first step at or above 99.360 + 99.198       198.720
+east arm, second column     last step at or below 198.720 + 99.198 + 12  309.744
+die width                   309.744 + 99.198                             408.942
+east arm, lower row         one free row                                 0.270
+east arm, upper row         last row at or below 0.270 + 97.20 + 12      109.350
+notch height                first row at or above 109.350 + 97.20        206.550
+north arm, upper row        206.550 + 109.350 - 0.270                    315.630
+die height                  315.630 + 97.20 + 0.270                      413.100
+=========================== ============================================ ========
+
+The die is therefore 408.942 x 413.100 um, 168,934 um2 in its bounding box,
+with a notch of 198.720 x 206.550 um (41,046 um2) whose inner corner is at
+(198.720, 206.550). The L covers 127,888 um2 in three near squares: the north
+arm is 198.720 x 206.550 um, and the east arm below the elbow and the elbow
+are 210.222 x 206.550 um each. The eight partitions cover 77,136 um2, 60.3% of
+the L. These sizes were read from the floorplan stage (``make top-floorplan``)
+at commit 4438f21 on the views of the routed partition, whose DEF gives the
+same outline.
+
+The floorplan stage checks each channel against its limit and prints its
+width.
+
+============== ================================ ========== ==========
+Channel        Between                          Width (um) Margin (um)
+============== ================================ ========== ==========
+north columns  partitions 2 and 0, 6 and 4      0.162      11.838
+north spine    rows of partitions 0, 2 and 4, 6 11.880     0.120
+east spine     rows of partitions 3, 7 and 1, 5 11.880     0.120
+east trunk     columns of partitions 1, 3 and   11.826     0.174
+               5, 7
+============== ================================ ========== ==========
+
+The north arm's columns abut except for the rounding to the step. The east
+trunk runs up from the east spine to the elbow and carries the east arm's
+buses and words to and from the elbow.
+
+Partition places
+~~~~~~~~~~~~~~~~
+
+A partition below its spine is placed R0 and one above it MX, so that every
+pin edge faces its spine. Partitions ``2k`` and ``2k + 1`` take mirror places
+about the L's diagonal, so each pair is the same distance from the staging
+banks.
+
+========= ====== ================== ===========
+Partition Arm    Origin (um)        Orientation
+========= ====== ================== ===========
+0         north  99.360, 206.550    R0
+2         north  0, 206.550         R0
+4         north  99.360, 315.630    MX
+6         north  0, 315.630         MX
+1         east   198.720, 109.350   MX
+3         east   198.720, 0.270     R0
+5         east   309.744, 109.350   MX
+7         east   309.744, 0.270     R0
+========= ====== ================== ===========
+
+Memories
+~~~~~~~~
+
+Bank ``w`` and bank ``4 + w`` take the same word of the beat in the two
+groups, so they face each other across a 19.98 um channel (370 sites) that
+holds their shared write data register and the group select of their read
+data. Words 0 and 1 feed the north arm, so their banks stand at the elbow's
+north-west, 10.8 um east of the notch's right edge and against the free row
+at the north edge. Words 2 and 3 feed the east arm, so their banks straddle
+the axis of the east trunk (x = 303.831 um) just above partitions 1 and 5.
+They keep 1.098 um off those partitions (the 1.08 um halo rounded up to M4
+tracks), so that the grid's M5 straps reach their lowest supply pins past the
+partitions' obstructions. The four plane memories stand in a column between
+the two groups of banks, with their pins toward the packer. Every macro keeps
+a halo of 1.08 um (four rows) free of rows, so that wires can reach the
+partitions' pins from the spines past the ends of the straps there.
+
+==================== ============== ======================= ===========
+Macros               Size (um)      Origin (um)             Orientation
+==================== ============== ======================= ===========
+banks 0 and 1        33.25 x 46.80  209.520, 319.200 and    MY
+                                    366.000
+banks 4 and 5        33.25 x 46.80  262.750, 319.200 and    R0
+                                    366.000
+banks 2 and 3        33.25 x 46.80  260.591, 207.648 and    MY
+                                    254.448
+banks 6 and 7        33.25 x 46.80  313.821, 207.648 and    R0
+                                    254.448
+planes 0 to 3        14.63 x 6.00   298.160, 306.144 to     MY
+                                    330.624, 8.16 apart
+==================== ============== ======================= ===========
+
+Pins
+~~~~
+
+The flush port lies on the notch's two inner edges, from the inner corner
+outward, with ``clk`` at the corner itself and ``rst_n``, ``flush_valid``,
+``flush_last`` and ``flush_ready`` (the flush controls) next to the corner on
+the right edge. The stream port is on the elbow's east edge beside the
+packer, and the register port and the top's own scan chains are on the
+elbow's north edge.
+
+Each arm's partition chains leave at the open end of its spine channel,
+because every partition has its scan pins at that end of its pin edge and
+no row over a partition can hold a buffer. The north arm's chains therefore
+leave on the die's west edge and the east arm's on the notch's right edge.
+
+================================================ ================= ===== ===================
+Pins                                             Edge              Layer Span (um)
+================================================ ================= ===== ===================
+``clk``                                          notch, top edge   M7    x = 198.67
+``flush_tag``, ``flush_data`` words 0 and 1      notch, top edge   M7    x = 131.09 to 198.54
+flush controls, ``flush_data`` words 2 and 3     notch, right edge M6    y = 140.62 to 206.54
+``stream_*``                                     east edge         M4    y = 306.59 to 382.91
+``reg_*``                                        north edge        M5    x = 319.12 to 330.78
+``scan_en``, chains 64 to 80                     north edge        M5    x = 332.80 to 338.03
+chains of partitions 0, 2, 4 and 6               west edge         M4    y = 304.76 to 310.81
+chains of partitions 1, 3, 5 and 7               notch, right edge M4    y = 98.51 to 104.56
+================================================ ================= ===== ===================
+
+The flush pins must lie within 70 um of the inner corner. At every second
+track (0.128 um on M6 and M7) the 529 pins of the top edge reach 67.6 um from
+the corner and the 516 pins of the right edge 65.9 um, which leaves 2.4 um.
+The stream port's 531 pins and the north edge's pins take every third M4 or
+M5 track (0.144 um). Each arm's 64 partition scan pins take every second M4
+track, 1 um into their spine channel, and fill 6.0 um of its 11.88 um. The
+spans were read from the pins stage at commit 9cbdb84.
+
+Spines
+~~~~~~
+
+Each arm's bus spine (``mce_arm_spine``, cycle 3 of the read path) and its
+packer spine (``mce_pk_spine``) are held in that arm's spine channel by an
+inclusive placement region, together with the logic that merges the
+partitions' ``pk_`` words onto the lanes. The north region is the north
+spine channel (x = 0 to 198.558 um, y = 303.750 to 315.630 um). The east region
+is the east spine channel (x = 198.720 to 408.942 um, y = 97.470 to
+109.350 um) and the east trunk above it (x = 297.918 to 309.744 um, up to
+y = 206.550 um).
+
+Logic joins a region only when it is fed from a partition output within
+eight levels and feeds a spine register. The packer's request logic, which
+feeds the spines from the elbow, therefore stays at its source. A buffer or
+inverter that the port buffering or repair adds joins a spine when its
+outputs reach nothing but that arm's spine, its partitions and the ports in
+its channel. The placer keeps every other cell out of the regions, so a
+buffer left out of a spine would be pushed into the elbow and the words would
+cross the arm boundary twice. The placement stage at commit fa6e210 holds
+1,308 registers and about 1,390 cells of merge logic in each spine.
+
+Power grid
+~~~~~~~~~~
+
+The partition carries its own grid on M1, M2, M5 and M6, with its supply
+pins on the M6 straps. The top's rails and its M5 and M6 straps are held off
+the partitions, and its M7 to M9 straps run over everything. M8 and M9 carry
+power only. The table gives each strap pair as width, spacing and pitch.
+
+====== ================================ ========================================
+Layer  Partition                        Top
+====== ================================ ========================================
+M1, M2 rails 0.018 um on every row      rails 0.018 um on the top's own rows
+M5     0.216, 0.072, 2.70 um            0.120, 0.072, 5.40 um, off the partitions
+M6     0.288, 0.096, 4.32 um, pins      0.288, 0.096, 5.40 um, off the partitions
+M7     none                             0.544, 0.480, 10.80 um
+M8     none                             1.600, 1.600, 10.80 um
+M9     none                             1.600, 1.600, 21.60 um, pins
+====== ================================ ========================================
+
+Each partition's M6 pins meet the top's M7 straps through V6 at a cut pitch
+of 0.078 um, and each memory's M4 supply pins meet the top's M5 straps. Over
+a partition the straps take 13.3% of M6 (two 0.288 um straps in 4.32 um) and
+10.1% of M7 (two 0.544 um straps in 10.80 um), and the rest of both layers is
+left to the top's buses.
+
+The static drop may reach 3% of the 0.7 V supply on each rail. The levels'
+drops add, so the limit is shared out as 1% (7 mV) in the partition and 2%
+(14 mV) at the top. Each ``fakeram7_64x256`` is taken at 4 mW and each
+``fakeram7_64x28`` at 1 mW. The partition's sign-off run measured 1.02 mV
+(0.145%) on VDD and 0.83 mV (0.119%) on VSS, with the 12.4 mW that the
+workload run draws at TT. The top's drop has not been measured yet, because
+the top has not been routed.
+
+Clocking
+--------
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` enters at the notch's inner corner, on the notch's top edge at
+x = 198.67 um (M7). The L's centroid lies inside the elbow at (238.2, 239.7) um,
+and the inner corner is the point of the outline nearest to it, 51.6 um away.
+``reg_clk`` enters with the register port on the north edge at
+x = 319.12 um (M5). The clocks and their periods are given in "Clocks, resets
+and test". In mode ``shift`` both clocks run at 10 ns on the same trees.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The partition's tree is built from its clock pin with a skew bound of 25 ps,
+``BUFx12f_ASAP7_75t_L`` at the root, ``BUFx4_ASAP7_75t_L`` to
+``BUFx12f_ASAP7_75t_L`` in the tree and its wires on M5. The table gives its
+insertion delay as measured and as its timing views carry it.
+
+===================================== ================== ==================
+Figure                                SS                 FF
+===================================== ================== ==================
+mean clock arrival at the registers   207.3 ps           124.0 ps
+clock tree path in the timing view    175.8 to 212.1 ps  106.0 to 132.9 ps
+insertion that the top tree balances  194.0 ps           119.5 ps
+===================================== ================== ==================
+
+The arrivals come from the routed repair stage at commit 8f5b6d9. The
+timing views give ``min_clock_tree_path`` and ``max_clock_tree_path`` at the
+clock pin, and the figures above are those for a clock edge without slew.
+The top takes their midpoint, so its balance of the partitions rests on the
+views and is an estimate. The partition's sign-off run measured 22.9 ps of
+skew over its 7,390 clock pins, and 9.9 ps at SS among the 1,050 registers at
+its ports, against the 44.4 ps (5% of the period) that sign-off allows there.
+
+Top tree
+~~~~~~~~
+
+The top's tree is built from ``clk`` with a skew bound of 30 ps, a slew
+bound of 60 ps, the partition's root and buffer cells and its wires on M5,
+and its clock routing on M4 to M7. Each partition's clock pin is a sink that
+carries the partition's own insertion delay from its timing view, so the tree
+reaches that pin earlier by that delay (194.0 ps at SS) and the partition's
+registers line up with the top's.
+
+The twelve SRAM clock pins are taken off the clock before the tree is built,
+and each is hung afterwards on the leaf of the register tree whose driver is
+nearest to it. Left on the clock, they would be balanced with the partitions
+as macros and clocked far ahead of the registers that feed them, which would
+need many hold buffers in front of their inputs. Port budgets count from the
+mean clock arrival at the port registers, so the constraints are read again
+once the tree stands.
+
+The limits set no skew target of their own. No run of the top's clock tree
+stage (added at commit 4438f21) or of its routing has been recorded yet, so
+the top's insertion, its skew, the balance of the partitions and its routed
+timing are not yet measured. The top is
+timed at both corners with the SRAMs' typical view and twice the derate
+(0.90 and 1.10), so its timing of the memories will be an estimate.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition port other than ``tile_index``, which is tied at the top,
+runs between the top and registers of the partition. The partition's
+constraints set the top's share of each port as an input or output delay,
+counted from the mean clock arrival. The partition's share is the rest of the
+888 ps period, and the partition's own timing takes the 27 ps setup
+uncertainty out of it, so the two shares and the uncertainty add up to one
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Top's share
+     - Partition's share
+     - Left after uncertainty
+     - Register at the top's end
+   * - ``bus_*`` (640 bits)
+     - in
+     - 520 ps (58.6%)
+     - 368 ps
+     - 341 ps
+     - bus spine register of the arm (``mce_arm_spine``, cycle 3)
+   * - ``pk_hdr_take``, ``pk_req_valid``, ``pk_req_word``, ``pk_release``
+     - in
+     - 520 ps (58.6%)
+     - 368 ps
+     - 341 ps
+     - request registers of the arm's packer spine (``mce_pk_spine``)
+   * - ``pk_hdr_*``, ``pk_data`` (386 bits)
+     - out
+     - 430 ps (48.4%)
+     - 458 ps
+     - 431 ps
+     - header and lane registers of the arm's packer spine, behind the
+       alignment and merge of the four partitions' words
+   * - ``rst_n``
+     - in
+     - 600 ps (67.6%)
+     - 288 ps
+     - 261 ps
+     - second stage of the core reset synchronizer (``u_core_reset_sync``)
+   * - ``scan_in``
+     - in
+     - 620 ps (69.8%)
+     - 268 ps
+     - 241 ps
+     - none, the top's port ``scan_in[8p + c]``
+   * - ``scan_out``
+     - out
+     - 620 ps (69.8%)
+     - 268 ps
+     - 241 ps
+     - none, the top's port ``scan_out[8p + c]``
+
+The top's scan ports spend 40% of the period (355 ps) outside the block in
+mode ``func``, so of the 620 ps outside the partition the top's wires between
+its scan pin and the partition's keep 265 ps. These wires run along the spine channel, up
+to 114 um from the die's pin to the scan pins of partitions 5 and 7. In the
+partition's sign-off run the scan outputs met their budget with 105.8 ps to
+spare at SS. The top's timing of these ports rests on the partitions' timing
+views and is an estimate until the top is timed flat across the hierarchy.
