@@ -19,6 +19,7 @@ set antenna_margin 10
 # detailed route and fill, M8 and M9 for the grid alone
 set route_layers M2-M7
 set route_iterations 64
+set congested_route_iterations 6
 set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 
 # routed repair

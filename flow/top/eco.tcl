@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] read.tcl]
+source [file join [file dirname [info script]] closing.tcl]
+read_corners
+read_db $::env(TOP_BUILD)/route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(KIT_RC)
+set_dont_use $::env(DONT_USE)
+free_scan_enable $scan_enable_delay
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# timing on the extracted routes
+remove_fillers
+extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
+report_closing eco_before
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Hold is repaired with the margin that extraction left, and setup only
+# where the new buffers cost it.
+global_route -start_incremental
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+detailed_placement
+
+# nets of new, moved or resized cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -output_drc $::env(TOP_BUILD)/eco.drc.rpt
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage eco
+write_verilog -remove_cells [concat $tap_cell $filler_cells] $::env(TOP_BUILD)/eco.v
+
+extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
+report_tree $::env(TOP_BUILD)/eco.tree.txt
+report_closing eco
+estimate_drop eco
