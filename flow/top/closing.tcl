@@ -211,3 +211,37 @@ proc check_top_endpoints {} {
     error "constraints leave endpoints or registers untimed: [lrange $untimed 0 9]"
   }
 }
+
+# buffers and inverters of the clock trees, from each clock's source net
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set front {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        lappend front [$port getNet]
+      }
+    }
+  }
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      lappend cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return [get_cells [lsort -unique $cells]]
+}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] read.tcl]
 source [file join [file dirname [info script]] closing.tcl]
+source [file join [file dirname [info script]] spines.tcl]
 read_corners
 read_db $::env(TOP_BUILD)/place.odb
 read_constraints $::env(SDC_FILE)
@@ -28,7 +29,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew -balance_levels
+puts "clock buffers joining the spines: [join_spines]"
+puts "spine clock buffers moved to their loads: [centre_spine_clocks]"
+detailed_placement
 
 # memories onto the nearest leaf of the register tree
 proc leaf_nets {root} {
@@ -99,8 +103,14 @@ report_tree $::env(TOP_BUILD)/cts.tree_before_repair.txt
 
 # Setup and hold at both corners, then legal places. The repair's last
 # steps would move register clocks, and on this placement they delayed the
-# east spine's registers by 450 ps, so the tree is left as built.
+# east spine's registers by 450 ps; its other steps resized the buffers in
+# front of the tiles, which moved two tiles' clock pins 140 ps later. The
+# tree is therefore held as built.
+set tree [clock_tree_cells]
+set_dont_touch $tree
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp
+unset_dont_touch $tree
+puts "cells joining the spines: [join_spines]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] read.tcl]
 source [file join [file dirname [info script]] closing.tcl]
+source [file join [file dirname [info script]] spines.tcl]
 read_corners
 read_db $::env(TOP_BUILD)/cts.odb
 set ::clock_tree_built 1
@@ -29,6 +30,7 @@ if {$antenna_faults && $antenna_diode eq ""} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp
+puts "cells joining the spines: [join_spines]"
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental

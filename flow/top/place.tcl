@@ -6,6 +6,7 @@ source $::env(KIT_RC)
 set_dont_use $::env(DONT_USE)
 source flow/common/scan.tcl
 source flow/top/scan.tcl
+source flow/top/spines.tcl
 
 puts "scan flip-flops: [scan_swap scan_en]"
 set block [ord::get_db_block]
@@ -72,7 +73,6 @@ set spines [list \
   north [list [list $north_left $north_low [expr {$north_right + $mouth}] $north_high]] $north_spine_cells \
   east [list [list $east_left $east_low $east_right $east_high] \
              [list $trunk_left $east_high $trunk_right [expr {$trunk_high + $mouth}]]] $east_spine_cells]
-set arm_tiles {north {u_tile0 u_tile2 u_tile4 u_tile6} east {u_tile1 u_tile3 u_tile5 u_tile7}}
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -111,89 +111,6 @@ foreach {arm boxes patterns} $spines {
     $group addInst $inst
   }
   puts "$arm spine: [llength $registers] registers, [llength $logic] cells of logic"
-}
-
-# The placer keeps every cell out of a region that is not in its group, so
-# buffers that repair adds in a spine are pushed into the elbow, and the
-# tiles' words then cross the arm boundary twice. A cell whose outputs reach
-# nothing but one arm's spine, tiles and channel ports joins that spine
-# if it is a buffer or an inverter.
-proc port_arm {bterm} {
-  global spines
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach {arm boxes -} $spines {
-    foreach region $boxes {
-      lassign $region x0 y0 x1 y1
-      if {$x >= $x0 - 1000 && $x <= $x1 + 1000 && $y >= $y0 && $y <= $y1} {
-        return $arm
-      }
-    }
-  }
-  return ""
-}
-
-proc join_spines {} {
-  global arm_tiles
-  set block [ord::get_db_block]
-  set owner [dict create]
-  foreach {arm names} $arm_tiles {
-    foreach name $names {
-      dict set owner [$block findInst $name] $arm
-    }
-    foreach inst [[$block findGroup ${arm}_spine] getInsts] {
-      dict set owner $inst $arm
-    }
-  }
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set arms {}
-      set open 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
-          continue
-        }
-        foreach bterm [$net getBTerms] {
-          set arm [port_arm $bterm]
-          if {$arm eq ""} {
-            set open 1
-          } elseif {$arm ni $arms} {
-            lappend arms $arm
-          }
-        }
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst} {
-            continue
-          }
-          if {![dict exists $owner $neighbour]} {
-            set open 1
-            break
-          }
-          set arm [dict get $owner $neighbour]
-          if {$arm ni $arms} {
-            lappend arms $arm
-          }
-        }
-      }
-      if {!$open && [llength $arms] == 1} {
-        set arm [lindex $arms 0]
-        [$block findGroup ${arm}_spine] addInst $inst
-        dict set owner $inst $arm
-        incr joined
-        set changed 1
-      }
-    }
-  }
-  return $joined
 }
 
 # first placement

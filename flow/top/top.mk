@@ -30,7 +30,7 @@ TOP_TILE_GDS ?= build/mce_tile/final/mce_tile.gds
 TOP_SRAM_LIBS = $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib
 TOP_CLOSING_ENV = $(TOP_ENV) TOP_SLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" TOP_FAST_MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_TILE_FAST_LIB)" \
   TOP_TYPICAL_MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_TILE_TYPICAL_LIB)"
-TOP_CLOSING_SCRIPTS = flow/top/read.tcl flow/top/settings.tcl flow/top/closing.tcl flow/common/checks.tcl
+TOP_CLOSING_SCRIPTS = flow/top/read.tcl flow/top/settings.tcl flow/top/closing.tcl flow/top/spines.tcl flow/common/checks.tcl
 
 # the views that sign-off reads
 TOP_FINAL ?= build/mce_top/final
@@ -65,7 +65,7 @@ $(TOP_BUILD)/pdn.odb: flow/top/pdn.tcl $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/pins.odb: flow/top/pins.tcl $(TOP_BUILD)/pdn.odb
 	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/pins.log)
 
-$(TOP_BUILD)/place.odb: flow/top/place.tcl $(TOP_BUILD)/pins.odb
+$(TOP_BUILD)/place.odb: flow/top/place.tcl flow/top/scan.tcl flow/top/spines.tcl $(TOP_BUILD)/pins.odb
 	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/place.log)
 
 # clock tree, global and detailed route and the routed repair, each from the database of the one before
