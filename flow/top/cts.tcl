@@ -103,9 +103,9 @@ report_tree $::env(TOP_BUILD)/cts.tree_before_repair.txt
 
 # Setup and hold at both corners, then legal places. The repair's last
 # steps would move register clocks, and on this placement they delayed the
-# east spine's registers by 450 ps; its other steps resized the buffers in
-# front of the tiles, which moved two tiles' clock pins 140 ps later. The
-# tree is therefore held as built.
+# east spine's registers by 450 ps. With the tree's buffers free, repair
+# also left two tiles' clock pins 140 ps later than the tree had built them
+# (50 ps with the buffers held), so they are held during the repair.
 set tree [clock_tree_cells]
 set_dont_touch $tree
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp
