@@ -4,7 +4,7 @@ CHECKS_BUILD ?= build/checks
 
 # routed views of each level; the top's are made by its own flow
 CHECK_TILE_DIR ?= build/mce_tile/final
-CHECK_TOP_DIR ?= build/top/final
+CHECK_TOP_DIR ?= build/mce_top/final
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/mce_top.v
 CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/mce_top.def
 CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/mce_top_CORNER.spef
