@@ -37,7 +37,7 @@ TOP_FINAL ?= build/mce_top/final
 TOP_FINAL_VIEWS = $(TOP_FINAL)/mce_top.def $(TOP_FINAL)/mce_top.v $(TOP_FINAL)/mce_top.gds
 TOP_SPEF_CORNERS = slow typical fast
 
-.PHONY: top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
+.PHONY: top-routed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
 
 top-abstract: $(TOP_TILE_ABSTRACT)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -90,7 +90,14 @@ $(TOP_FINAL)/mce_top_%.spef: flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUI
 	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_CORNER=$* $(call place_and_route,$<,$(TOP_FINAL)/spef_$*.log)
 
 $(TOP_BUILD)/floorplan.png: flow/top/picture.tcl $(TOP_BUILD)/pins.odb
-	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/floorplan_picture.log
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/pins.def PICTURE=$@ PICTURE_WIDTH=1200 \
+		$(OPENROAD) -threads 4 -no_splash -gui $< > $(TOP_BUILD)/floorplan_picture.log
+
+# the routed top for the documents
+top-routed-picture: $(TOP_FINAL)/mce_top.def
+	@mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_FINAL)/mce_top.def PICTURE=doc/pictures/mce_top_routed.png \
+		PICTURE_WIDTH=600 $(OPENROAD) -threads 4 -no_splash -gui flow/top/picture.tcl > $(TOP_FINAL)/picture.log
 
 $(TOP_BUILD)/congestion.png: flow/top/congestion_map.py $(TOP_BUILD)/groute.odb
 	$(PYTHON) $< $(TOP_BUILD)/groute.def $(TOP_BUILD)/congestion.rpt $@ $(TOP_MACRO_LEFS)
