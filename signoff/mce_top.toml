@@ -40,6 +40,27 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset reaches its domain only through the clear of its own mce_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.link_req", "u_core_cfg.link_ack", "u_core_cfg.link_armed", "u_core_cfg.core_config_loaded"]
+reason = "the register handshake: the request goes to the core clock, and the acknowledge, armed and loaded flags come back to the register clock, each through its own two-stage mce_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_second"]
+reason = "the core's synchronized reset enters the register clock only as the data of u_regs.u_core_up_sync, which tells the register block that the core is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.link_data", "u_regs.link_kind"]
+reason = "held from before the request rises until the acknowledge comes back; the core takes them only in the cycle that its synchronized request serves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_cfg.link_rdata"]
+to = ["u_regs.read_word"]
+reason = "held from the acknowledge until the request falls; the register clock loads it only once the acknowledge has passed u_ack_sync"
+
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
