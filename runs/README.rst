@@ -117,3 +117,15 @@ figure that the stage does not give.
      - 63,056
      - 10,449.8
      - 59.6%
+   * - `top-first-pass <top-first-pass.rst>`_
+     - ba19056
+     - top
+     - GDS (routed repair)
+     - -317.8
+     - -36,312.8
+     - +3.5
+     - 35,487 edges
+     - 228,891
+     - 78,342
+     - 12,314.2
+     - 60.7%

@@ -27,14 +27,14 @@ first real driver and load.
   channel. The tile's scan budget was raised to 70% at the same time, since
   the top's scan ports already spend 40% outside it.
 
-=================== =========== =========== ========== =============
-Run                 WNS (ps)    TNS (ps)    Overflow   North / east
-=================== =========== =========== ========== =============
-first (38e074f)     -754.7      -100,140.9  429,390    143% / 92%
-spines (6d064ce)    -327.1      -10,623.8   293,911    93% / 73%
-scan pins (9cbdb84) -138.9      -5,618.0    not run    not run
-no buffers (fa6e210) -126.3     -15,095.3   237,078    62% / 56%
-=================== =========== =========== ========== =============
+==================== =========== =========== ========== =============
+Run                  WNS (ps)    TNS (ps)    Overflow   North / east
+==================== =========== =========== ========== =============
+first (38e074f)      -754.7      -100,140.9  429,390    143% / 92%
+spines (6d064ce)     -327.1      -10,623.8   293,911    93% / 73%
+scan pins (9cbdb84)  -138.9      -5,618.0    not run    not run
+no buffers (fa6e210) -126.3      -15,095.3   237,078    62% / 56%
+==================== =========== =========== ========== =============
 
 The boundaries now carry about what the plan expected (1,901 nets with pins
 on both sides at the north boundary). What is left is inside the north spine

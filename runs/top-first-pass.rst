@@ -1,0 +1,52 @@
+Top first full pass
+===================
+
+The top was taken from placement to GDS with the flow of commit ba19056
+(``make top-final``, 8 threads), on the views of the signed-off 99.198 x
+97.20 um partition. Its global route still overflowed, so the detailed route
+ran six passes only, as ``flow/top/route.tcl`` does on an overflowing route,
+and the layout went on to the routed repair and the final views with its
+violations. The whole sign-off run was then made on it.
+
+Timing is at each corner with the flow's own extraction after detailed
+routing, and with the global routes' estimate before it.
+
+=============== ========= ========== ========== ========== ========== ===========
+Stage           WNS SS    TNS SS     Hold SS    WNS FF     Hold FF    Other
+=============== ========= ========== ========== ========== ========== ===========
+placement       -126.3    -15,095    ideal      -          -          237,078 overflow
+clock tree      -172.6    -22,726    +13.7      +79.9      +0.9       insertion 365.5 ps
+global route    -519.8    -160,121   -149.3     -174.2     -147.1     35,487 edges short
+detailed route  -363.7    -39,290    -38.2      +22.9      -46.5      227,975 violations
+routed repair   -317.8    -36,313    +10.4      +20.6      +3.5       228,891 violations
+=============== ========= ========== ========== ========== ========== ===========
+
+The router's violations after the repair are mostly shorts (99,900),
+end-of-line keep-outs (55,025) and cut spacing (32,085), in the north spine
+channel and over the tiles on either side of it. The flow's extraction
+refuses the layout (``[ERROR RCX-0577] 19260 faults of the layout; no
+parasitics are kept``), so no SPEF was written for the top.
+
+The clock tree balances the tiles against the registers as planned: at SS
+the registers' clocks arrive at 372.0 ps on average and the tiles' at 364.0 ps
+once their own insertion delay of 194 ps is added. The registers spread over
+132.5 ps, and the worst paths start in the spines, whose leaf clocks have
+slews of up to 357 ps::
+
+    Startpoint: u_north_pk_spine.hdr_valid$_SDFF_PP0_
+    Endpoint: u_feeder.u_plane_store.buffer_plane[1][107]$_DFF_P_
+      458.65 ^ u_north_pk_spine.hdr_valid$_SDFF_PP0_/CLK (slew 357.10)
+      ...    ^ 26 buffers of the header select's fanout to the plane store
+     -317.81   slack (VIOLATED)
+
+The tree builder had legalized its buffers before they could join a spine,
+so every leaf of a spine was driven from the channel's mouth; the clock
+stage now returns each spine clock buffer to the middle of its loads. That
+shortened the leaves (one went from 160 um to 8 um wide) but did not bring
+the spread below 120 ps, and the spine leaves' slew was not brought under
+the 60 ps target.
+
+The detailed route, the repair and the final views each took under ten
+minutes. What must change before the top can close is the north spine
+channel, whose traffic all enters at its east end (``runs/top-spines-place.rst``),
+and the spines' clock leaves.

@@ -10,7 +10,7 @@ packs the blocks onto a 512-bit stream to the L2 write path. It is built in
 ASAP7 for a core clock of 1.125 GHz (888 ps), as an L-shaped top (`mce_top`)
 with the eight partitions as one hard macro.
 
-![Routed partition mce_tile, 99.198 x 95.58 um, cells and wires up to M4](doc/pictures/mce_tile_routed.png)
+![Routed top mce_top, 408.942 x 413.100 um, with its eight partitions](doc/pictures/mce_top_routed.png)
 
 The specification, interface, integration notes and design review table are
 in `doc/` (reStructuredText). Run records are in `runs/`.
@@ -18,45 +18,61 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Status
 ------
 
-Neither level is signed off. The partition has reached GDS and its hand-off
-views, and a whole sign-off run was made on it. The top has a floorplan,
-power grid and placement flow, and has not been routed. What is open is
-listed in `signoff/pending` and below.
+The partition `mce_tile` is signed off: its whole sign-off run on the
+99.198 x 97.20 um outline ends in SIGNOFF PASS (`runs/tile-signoff.rst`).
+The top `mce_top` has reached GDS in a first full pass, and is not signed
+off. Its global route leaves the north arm's spine channel short of tracks,
+so the detailed route was stopped with some 228,000 violations, and setup
+misses by 318 ps at the slow corner (`runs/top-first-pass.rst`). Its whole
+sign-off run and the misses it found are listed in `signoff/pending`.
+
+RTL freeze is declared at commit 0994e0d, the last change to `rtl/`. Later
+RTL changes need a reason from a report, a review or a failing test, recorded
+in `runs/`.
 
 Targets and measured results
 ----------------------------
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32.00 cycles | bench run workload, tile sign-off run, 920bede |
-| Tile rate, all raw | 66 cycles | 65.00 cycles | bench run raw, tile sign-off run, 920bede |
-| Partition setup at SS, 888 ps | 0 ps | +44 ps | tile sign-off run (layout before the routed repair), 920bede |
-| Partition hold at FF | 0 ps | -0.13 fs before the routed repair; +9.0 ps by the flow after it, not yet signed off | tile sign-off run; ECO stage, 088b769 |
-| Partition cells at synthesis | about 24,000 | 23,599 | tile sign-off run, 920bede |
-| Top cells at synthesis (tiles and SRAMs as boxes) | about 18,000; sign-off limit 54,000 | 47,569 | top synthesis, 38e074f |
-| Partition utilization, routed | 58% | 58.6% (over) | ECO stage of `runs/tile-first-route.rst`, 088b769 |
-| SLVT share, partition | at most 35% | 11.3% | ECO stage, 088b769 |
-| Static IR drop, partition | 1% (its share of 3%) | 0.13% | tile sign-off run, 920bede |
-| Partition DRC | 0 | 0 in the 36 windows drawn | tile sign-off run, 920bede |
-| Partition power at TT, workload | none | 12.56 mW | tile sign-off run, 920bede |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | tile sign-off run, 920bede |
-| Top placement, setup at SS | within about 5% of 888 ps | -754.7 ps, global-route overflow 429,390 tracks (unfenced bus spines) | `runs/top-first-groute.rst`, 9873ec5 |
-| Top route, GDS, drop within 2% | | not reached | |
+| Tile rate, no raw block | 32 cycles | 32.00 cycles | bench run workload, `runs/tile-signoff.rst`, 9cbdb84 |
+| Tile rate, all raw | 66 cycles | 65.00 cycles | bench run raw, `runs/tile-signoff.rst`, 9cbdb84 |
+| Partition setup at SS, 888 ps | 0 ps | +53.9 ps | `runs/tile-signoff.rst`, 9cbdb84 |
+| Partition hold at FF | 0 ps | +8.5 ps | `runs/tile-signoff.rst`, 9cbdb84 |
+| Partition cells at synthesis | about 24,000 | 23,647 | `runs/tile-signoff.rst`, 9cbdb84 |
+| Partition utilization, routed | 58% | 57.3% | `make check-targets` on the routed partition, 8f5b6d9 |
+| Partition static IR drop | 1% | 0.145% | `runs/tile-signoff.rst`, 9cbdb84 |
+| Partition DRC | none beyond a stock block's classes | passed in the 36 windows drawn | `runs/tile-signoff.rst`, 9cbdb84 |
+| Partition power at TT, workload | none | 12.40 mW | `runs/tile-signoff.rst`, 9cbdb84 |
+| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | tile bench with mutants, fff87ce |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 17 of 20 | top bench with mutants, fff87ce |
+| Top line and branch coverage | none | 100% / 100% | top bench with coverage, fff87ce |
+| Top cells at synthesis (tiles and SRAMs as boxes) | sign-off limit 36,000 own cells | passed (`size`) | `runs/top-first-pass.rst` |
+| Top global route | no gcell edge short of tracks | 35,487 edges short | `runs/top-first-pass.rst`, ba19056 |
+| Top setup at SS after the routed repair | 0 ps | -317.8 ps (flow's estimate) | `runs/top-first-pass.rst`, ba19056 |
+| Top hold at FF after the routed repair | 0 ps | +3.5 ps (flow's estimate) | `runs/top-first-pass.rst`, ba19056 |
+| Top DRC after detailed route | 0 | 228,891 violations in the router's own check | `runs/top-first-pass.rst`, ba19056 |
+| Top static IR drop | 2% | 2.19% VDD, 1.76% VSS (flow's estimate, tiles at 40 mW) | routed repair stage, ba19056 |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, ba19056 |
+| SLVT share, partition / top / all | at most 35% | 12.6% / 11.1% / 12.3% | `make check-targets`, ba19056 |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | `make check-scan-tile-routed`, `make check-scan-top` |
 
-The tile sign-off run was `signoff run signoff/mce_tile.toml` on the routed
-partition of the 99.198 x 95.58 um outline, before the routed hold repair.
+Figures that rest on the SRAMs' typical-only model or on the tile's timing
+views at the top are estimates.
 
 Open items
 ----------
 
-- The partition's netlist fails three bench runs (random1, random2, stall)
-  when it starts from a random state, and sign-off's register-by-register
-  comparison with the RTL finds 96 registers whose next states differ. Both
-  are listed in `signoff/pending`.
-- The top has not reached routing, so its sign-off run, flat timing across
-  the hierarchy with routed parasitics at the top, the top's scan shift and
-  its drop are not measured.
-- RTL is not frozen, and the outline of the top is not frozen.
+- The top's north spine channel: global routing leaves 35,487 gcell edges
+  short of tracks, most of them in the channel under tile 0's bus pins
+  (`runs/top-spines-place.rst`, `runs/top-first-pass.rst`).
+- The top's clock tree spreads its registers over about 120 ps at SS, and
+  setup misses by 318 ps, mostly on the packer's requests into the spines and
+  on the plane store.
+- The top's parasitics cannot be extracted while its layout has shorts, so
+  flat timing across the hierarchy and the port clock targets are not
+  measured.
+- The top's outline is not frozen, because the top is not closed.
 
 Building
 --------
