@@ -40,11 +40,14 @@ slews of up to 357 ps::
      -317.81   slack (VIOLATED)
 
 The tree builder had legalized its buffers before they could join a spine,
-so every leaf of a spine was driven from the channel's mouth; the clock
-stage now returns each spine clock buffer to the middle of its loads. That
-shortened the leaves (one went from 160 um to 8 um wide) but did not bring
-the spread below 120 ps, and the spine leaves' slew was not brought under
-the 60 ps target.
+so every leaf of a spine was driven from the channel's mouth: the leaf that
+clocks ``hdr_valid`` above runs from x = 56 to 197 um with 40 loads. The
+clock stage of commit ba19056 and later returns each spine clock buffer to
+the middle of its loads after the tree is built. This layout was made before
+that change. On the same placement, the clock stage with it narrowed one
+leaf from 160 um to 8 um, and left the registers' spread at 120.7 ps and
+setup at -189.2 ps at SS before routing (``build/top_b``, not routed in this
+record).
 
 The detailed route, the repair and the final views each took under ten
 minutes. What must change before the top can close is the north spine
