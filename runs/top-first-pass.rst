@@ -1,8 +1,10 @@
 Top first full pass
 ===================
 
-The top was taken from placement to GDS with the flow of commit ba19056
-(``make top-final``, 8 threads), on the views of the signed-off 99.198 x
+The top was taken from placement to GDS (``make top-final``, 8 threads)
+with the flow of commit ba19056, except that its clock tree was built before
+that commit added ``-balance_levels`` and the return of spine clock buffers
+to their loads, on the views of the signed-off 99.198 x
 97.20 um partition. Its global route still overflowed, so the detailed route
 ran six passes only, as ``flow/top/route.tcl`` does on an overflowing route,
 and the layout went on to the routed repair and the final views with its
