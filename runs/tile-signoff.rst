@@ -29,6 +29,12 @@ netlist name u_choose's registers alike since they became packed vectors
 (c987d1c). The hold miss was closed by the routed repair stage. The ``record``
 check compared nothing in this run, because it wrote the figures.
 
-The bench cases changed during this run (commits 413513d to fff87ce), and the
-run read the cases of 413513d, so the sign-off is to be made again on the
-final commit.
+The bench cases changed during that run (commits 413513d to fff87ce), so the
+whole run was made again at commit 0e4c413, on the same layout and with the
+final cases and bench, without ``--record``. It passed every check, the
+``record`` comparison with ``runs/signoff.csv`` included::
+
+    SIGNOFF PASS mce_tile: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults
+
+``runs/signoff/mce_tile.txt`` holds the summary lines of this second run.
