@@ -44,12 +44,27 @@ slews of up to 357 ps::
 The tree builder had legalized its buffers before they could join a spine,
 so every leaf of a spine was driven from the channel's mouth: the leaf that
 clocks ``hdr_valid`` above runs from x = 56 to 197 um with 40 loads. The
-clock stage of commit ba19056 and later returns each spine clock buffer to
-the middle of its loads after the tree is built. This layout was made before
-that change. On the same placement, the clock stage with it narrowed one
-leaf from 160 um to 8 um, and left the registers' spread at 120.7 ps and
-setup at -189.2 ps at SS before routing (``build/top_b``, not routed in this
-record).
+clock stage of commit ba19056 returns each spine clock buffer to the middle
+of its loads after the tree is built, and builds the tree with
+``-balance_levels``. This layout was made before that change. The same
+placement was taken through the whole flow again with it (``build/top_b``,
+not signed off):
+
+=================== ============ ============ ============ ============
+Figure              First pass   With change  Unit         Corner
+=================== ============ ============ ============ ============
+global route short  35,487       12,955       gcell edges
+register spread     132.5        119.7        ps           SS
+setup WNS           -317.8       -300.2       ps           SS
+setup TNS           -36,313      -72,651      ps           SS
+hold WNS            +3.5         -21.0        ps           FF
+router violations   228,891      174,996
+=================== ============ ============ ============ ============
+
+The change narrowed the spine leaves (one from 160 um to 8 um wide) and cut
+the global route's shortfall to a third, but left the registers' spread near
+120 ps and did not improve timing, so the first pass stands as the top's
+layout of record.
 
 The detailed route, the repair and the final views each took under ten
 minutes. What must change before the top can close is the north spine
