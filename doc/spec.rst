@@ -623,8 +623,10 @@ drops add, so the limit is shared out as 1% (7 mV) in the partition and 2%
 (14 mV) at the top. Each ``fakeram7_64x256`` is taken at 4 mW and each
 ``fakeram7_64x28`` at 1 mW. The partition's sign-off run measured 1.02 mV
 (0.145%) on VDD and 0.83 mV (0.119%) on VSS, with the 12.4 mW that the
-workload run draws at TT. The top's drop has not been measured yet, because
-the top has not been routed.
+workload run draws at TT. The flow's estimate of the top's drop after its
+first routed repair, with each partition taken at 40 mW and the cells' power
+at the slow corner, is 2.19% on VDD and
+1.76% on VSS (``runs/top-first-pass.rst``), over the 2% share on VDD.
 
 Clocking
 --------
@@ -681,10 +683,12 @@ need many hold buffers in front of their inputs. Port budgets count from the
 mean clock arrival at the port registers, so the constraints are read again
 once the tree stands.
 
-The limits set no skew target of their own. No run of the top's clock tree
-stage (added at commit 4438f21) or of its routing has been recorded yet, so
-the top's insertion, its skew, the balance of the partitions and its routed
-timing are not yet measured. The top is
+The limits set no skew target of their own. In the top's first full pass
+(commit ba19056, ``runs/top-first-pass.rst``) the registers' clocks arrived
+at 372.0 ps on average at SS after detailed routing, spread over 132.5 ps,
+and the partitions' registers at 364.0 ps once their own insertion is added.
+The spread comes from the spines' leaves, whose slews reached 357 ps, and is
+not yet within the 30 ps bound. The top is
 timed at both corners with the SRAMs' typical view and twice the derate
 (0.90 and 1.10), so its timing of the memories will be an estimate.
 
