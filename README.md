@@ -80,8 +80,11 @@ Building
 The flow is make-driven Tcl, one script a stage with a saved database each.
 `make tile-final` takes the partition from RTL to GDS, LEF, Liberty at SS, TT
 and FF (each written in a session of its own corner), netlist and SPEF in
-`build/mce_tile/final/`. `make top-synth` and the targets in
-`flow/top/top.mk` build the top. The project needs the ASAP7 platform of
+`build/mce_tile/final/`. `make top-final` takes the top from its synthesis
+and the partition's views through placement, clock tree, routing and the
+routed repair (`flow/top/top.mk`, databases in `build/top/`) to its DEF,
+netlist, GDS and SPEF in `build/mce_top/final/`. `make top-routed-picture`
+draws the routed top. The project needs the ASAP7 platform of
 OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Python 3, and the synthesis,
 place-and-route, equivalence and simulation tools named in `tools/README.rst`,
 which also says which tool runs each step.
