@@ -20,13 +20,16 @@ Status
 
 The partition `mce_tile` is signed off: its whole sign-off run on the
 99.198 x 97.20 um outline ends in SIGNOFF PASS (`runs/tile-signoff.rst`).
-The top `mce_top` has reached GDS in a first full pass, and is not signed
-off. Its global route leaves the north arm's spine channel short of tracks,
-so the detailed route was stopped with some 228,000 violations, and setup
-misses by 318 ps at the slow corner (`runs/top-first-pass.rst`). Its whole
-sign-off run and the misses it found are listed in `signoff/pending`.
+The top `mce_top` has reached GDS, and is not signed off. Its global route
+leaves the north arm's spine channel short of tracks, so the detailed route
+was stopped with some 175,000 violations, and its whole sign-off run misses
+setup by 301 ps at the slow corner (`runs/top-signoff.rst`). Every miss is
+listed in `signoff/pending`.
 
-RTL freeze is declared at commit 0994e0d, the last change to `rtl/`. Later
+RTL freeze is declared at commit 0994e0d, the last change to `rtl/`, with the
+outlines: the partition at 99.198 x 97.20 um (9,642.05 um2) and the top's
+L in a bounding box of 408.942 x 413.100 um (168,934 um2), which follows from
+the partition and the 12 um channel limit. Later
 RTL changes need a reason from a report, a review or a failing test, recorded
 in `runs/`.
 
@@ -47,12 +50,13 @@ Targets and measured results
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | tile bench with mutants, fff87ce |
 | Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 17 of 20 | top bench with mutants, fff87ce |
 | Top line and branch coverage | none | 100% / 100% | top bench with coverage, fff87ce |
-| Top cells at synthesis (tiles and SRAMs as boxes) | sign-off limit 36,000 own cells | passed (`size`) | `runs/top-first-pass.rst` |
-| Top global route | no gcell edge short of tracks | 35,487 edges short | `runs/top-first-pass.rst`, ba19056 |
-| Top setup at SS after the routed repair | 0 ps | -317.8 ps (flow's estimate) | `runs/top-first-pass.rst`, ba19056 |
-| Top hold at FF after the routed repair | 0 ps | +3.5 ps (flow's estimate) | `runs/top-first-pass.rst`, ba19056 |
-| Top DRC after detailed route | 0 | 228,891 violations in the router's own check | `runs/top-first-pass.rst`, ba19056 |
-| Top static IR drop | 2% | 2.19% VDD, 1.76% VSS (flow's estimate, tiles at 40 mW) | routed repair stage, ba19056 |
+| Top cells at synthesis (tiles and SRAMs as boxes) | sign-off limit 36,000 own cells | passed (`size`) | `runs/top-signoff.rst`, ba19056 |
+| Top global route | no gcell edge short of tracks | 12,955 edges short | `runs/top-first-pass.rst`, ba19056 |
+| Top setup at SS, 888 ps | 0 ps | -301 ps | `runs/top-signoff.rst`, ba19056 |
+| Top hold at FF | 0 ps | -23 ps | `runs/top-signoff.rst`, ba19056 |
+| Top DRC and LVS | none beyond a stock block's classes | fail: 174,996 router violations, 762 shorts, 1 open | `runs/top-signoff.rst`, ba19056 |
+| Top static IR drop | 2% | 3.22% VDD, 2.71% VSS, at the plane memories | `runs/top-signoff.rst`, ba19056 |
+| Top clock slew at registers | 60 ps | 167 ps | `runs/top-signoff.rst`, ba19056 |
 | Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, ba19056 |
 | SLVT share, partition / top / all | at most 35% | 12.6% / 11.1% / 12.3% | `make check-targets`, ba19056 |
 | Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | `make check-scan-tile-routed`, `make check-scan-top` |
@@ -63,16 +67,18 @@ views at the top are estimates.
 Open items
 ----------
 
-- The top's north spine channel: global routing leaves 35,487 gcell edges
+- The top's north spine channel: global routing leaves 12,955 gcell edges
   short of tracks, most of them in the channel under tile 0's bus pins
   (`runs/top-spines-place.rst`, `runs/top-first-pass.rst`).
-- The top's clock tree spreads its registers over about 120 ps at SS, and
-  setup misses by 318 ps, mostly on the packer's requests into the spines and
-  on the plane store.
-- The top's parasitics cannot be extracted while its layout has shorts, so
-  flat timing across the hierarchy and the port clock targets are not
+- The top's registers' clocks spread over about 120 ps at SS, and setup
+  misses by 301 ps, mostly from the north packer spine's header select to the
+  plane store.
+- The top's drop is 3.2% at the plane memories, over its 2% share.
+- Sign-off's RTL reader keeps 44 of the top's register arrays as memories and
+  stops, so the top's RTL-to-netlist comparison has not run.
+- The flow cannot extract the top's parasitics while its layout has shorts,
+  so flat timing across the hierarchy and the port clock targets are not
   measured.
-- The top's outline is not frozen, because the top is not closed.
 
 Building
 --------
