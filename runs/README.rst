@@ -129,3 +129,15 @@ figure that the stage does not give.
      - 78,342
      - 12,314.2
      - 60.7%
+   * - `top-signoff <top-signoff.rst>`_
+     - 583f24c
+     - top
+     - sign-off, failed
+     - -301.4
+     - -
+     - -23.0
+     - 12,955 edges
+     - 174,996
+     - 75,500
+     - 12,478
+     - 60.8%
