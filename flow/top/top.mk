@@ -55,39 +55,72 @@ $(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
 	mkdir -p $(@D)
 	TILE_ABSTRACT=$@ tclsh $<
 
-$(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl flow/top/read.tcl flow/top/settings.tcl $(TOP_NETLIST) $(TOP_TILE_LEF)
+# Each stage is redone when the content of its inputs changes: its digest
+# covers its scripts and the digest of the stage before, and is only
+# rewritten when that changes.
+top_digest = @$(PYTHON) flow/common/digest.py $@ $(1) -- $(TOP_ENV)
+top_common := flow/top/read.tcl flow/top/settings.tcl flow/common/checks.tcl
+
+$(TOP_BUILD)/floorplan.digest: FORCE
+	$(call top_digest,flow/top/floorplan.tcl $(top_common) $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB))
+
+$(TOP_BUILD)/pdn.digest: $(TOP_BUILD)/floorplan.digest FORCE
+	$(call top_digest,flow/top/pdn.tcl $(top_common) $<)
+
+$(TOP_BUILD)/pins.digest: $(TOP_BUILD)/pdn.digest FORCE
+	$(call top_digest,flow/top/pins.tcl $(top_common) $<)
+
+$(TOP_BUILD)/place.digest: $(TOP_BUILD)/pins.digest FORCE
+	$(call top_digest,flow/top/place.tcl flow/top/scan.tcl flow/top/spines.tcl flow/common/scan.tcl $(top_common) $<)
+
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/place.digest FORCE
+	$(call top_digest,flow/top/cts.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB) $<)
+
+$(TOP_BUILD)/groute.digest: $(TOP_BUILD)/cts.digest FORCE
+	$(call top_digest,flow/top/groute.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/route.digest: $(TOP_BUILD)/groute.digest FORCE
+	$(call top_digest,flow/top/route.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.digest FORCE
+	$(call top_digest,flow/top/eco.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/eco.digest FORCE
+	$(call top_digest,flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_GDS) $<)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	mkdir -p $(@D)
-	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/floorplan.log)
+	$(TOP_ENV) $(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
-$(TOP_BUILD)/pdn.odb: flow/top/pdn.tcl $(TOP_BUILD)/floorplan.odb
-	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/pdn.log)
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.digest | $(TOP_BUILD)/floorplan.odb
+	$(TOP_ENV) $(call place_and_route,flow/top/pdn.tcl,$(TOP_BUILD)/pdn.log)
 
-$(TOP_BUILD)/pins.odb: flow/top/pins.tcl $(TOP_BUILD)/pdn.odb
-	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/pins.log)
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pins.digest | $(TOP_BUILD)/pdn.odb
+	$(TOP_ENV) $(call place_and_route,flow/top/pins.tcl,$(TOP_BUILD)/pins.log)
 
-$(TOP_BUILD)/place.odb: flow/top/place.tcl flow/top/scan.tcl flow/top/spines.tcl $(TOP_BUILD)/pins.odb
-	$(TOP_ENV) $(call place_and_route,$<,$(TOP_BUILD)/place.log)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest | $(TOP_BUILD)/pins.odb
+	$(TOP_ENV) $(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/place.log)
 
 # clock tree, global and detailed route and the routed repair, each from the database of the one before
-$(TOP_BUILD)/cts.odb: flow/top/cts.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/place.odb
-	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/cts.log)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest | $(TOP_BUILD)/place.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/cts.log)
 
-$(TOP_BUILD)/groute.odb: flow/top/groute.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/cts.odb
-	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/groute.log)
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.digest | $(TOP_BUILD)/cts.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/groute.tcl,$(TOP_BUILD)/groute.log)
 
-$(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/groute.odb
-	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/route.log)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/groute.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/route.log)
 
-$(TOP_BUILD)/eco.odb: flow/top/eco.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/route.odb
-	$(TOP_CLOSING_ENV) $(call place_and_route,$<,$(TOP_BUILD)/eco.log)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/eco.log)
 
 # layout, netlist and merged GDS, then the parasitics of each corner in a session of its own
-$(TOP_FINAL_VIEWS) &: flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/eco.odb $(TOP_TILE_GDS)
+$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/eco.odb
 	mkdir -p $(TOP_FINAL)
-	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,$<,$(TOP_FINAL)/final.log)
+	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,flow/top/final.tcl,$(TOP_FINAL)/final.log)
 
-$(TOP_FINAL)/mce_top_%.spef: flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_BUILD)/eco.odb | $(TOP_FINAL)/mce_top.def
-	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_CORNER=$* $(call place_and_route,$<,$(TOP_FINAL)/spef_$*.log)
+$(TOP_FINAL)/mce_top_%.spef: $(TOP_BUILD)/final.digest | $(TOP_FINAL)/mce_top.def
+	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_CORNER=$* $(call place_and_route,flow/top/final.tcl,$(TOP_FINAL)/spef_$*.log)
 
 $(TOP_BUILD)/floorplan.png: flow/top/picture.tcl $(TOP_BUILD)/pins.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/pins.def PICTURE=$@ PICTURE_WIDTH=1200 \
