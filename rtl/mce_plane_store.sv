@@ -43,6 +43,13 @@ module mce_plane_store (
   logic         north_clk;
   logic         east_clk;
 
+  // incoming plane, written into its entry a cycle after the push
+  logic [111:0] incoming_plane;
+  logic         incoming_clk;
+  logic         plane_pending;
+  logic         plane_pending_index;
+  logic         plane_fresh;
+
   logic [63:0]  entry_valid;
   logic         cand_tag_valid_0;
   logic         cand_tag_odd_0;
@@ -82,8 +89,37 @@ module mce_plane_store (
     end
   end
 
+  // The plane arrives late through the header select of both arms, so it is
+  // taken into a register beside the store and written into its entry a
+  // cycle after the push. A pop in that cycle takes it from the register.
+  mce_clock_gate u_incoming_gate (
+    .clk         (clk),
+    .enable      (plane_wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (incoming_clk)
+  );
+
+  always_ff @(posedge incoming_clk) begin
+    incoming_plane <= plane_wr_plane;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      plane_pending <= 1'b0;
+    end else begin
+      plane_pending <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plane_pending_index <= push_index;
+  end
+
+  assign plane_fresh = plane_pending & (plane_pending_index == pop_index);
+
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic entry_clk;
+    logic plane_clk;
 
     mce_clock_gate u_gate (
       .clk         (clk),
@@ -95,8 +131,18 @@ module mce_plane_store (
     always_ff @(posedge entry_clk) begin
       buffer_slot[e]  <= plane_wr_slot;
       buffer_block[e] <= plane_wr_block;
-      buffer_plane[e] <= plane_wr_plane;
       buffer_coded[e] <= plane_wr_coded;
+    end
+
+    mce_clock_gate u_plane_gate (
+      .clk         (clk),
+      .enable      (plane_pending & (plane_pending_index == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (plane_clk)
+    );
+
+    always_ff @(posedge plane_clk) begin
+      buffer_plane[e] <= incoming_plane;
     end
   end
 
@@ -122,7 +168,11 @@ module mce_plane_store (
   // Loaded freely, since it matters only with a write, and held inverted, so
   // that the buffer's flip-flops drive it without inverters.
   always_ff @(posedge clk) begin
-    plane_wdata_n <= ~buffer_plane[pop_index];
+    if (plane_fresh) begin
+      plane_wdata_n <= ~incoming_plane;
+    end else begin
+      plane_wdata_n <= ~buffer_plane[pop_index];
+    end
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
