@@ -60,19 +60,27 @@ proc cone {start direction levels} {
 # between that arm's tiles; left to itself the placer pulls them into the
 # elbow, and every bus and word bit then crosses the arm's boundary for
 # each tile. Logic is drawn in only where it is fed from a tile output and
-# feeds a spine register, so that the packer's request logic, which feeds
-# the spine from the elbow, stays at its source.
+# feeds a spine register, so that the packer's request logic and its
+# request registers, which feed the spine from the elbow, stay at their
+# source.
+# The north arm is fed from its channel's east end only, so its region
+# takes in a pocket of the elbow there. Spine registers spread over the
+# channel's west half carried their bus and lane bits along it twice.
 lassign [bounds u_tile2] north_left
 lassign [bounds u_tile0] - - north_right north_low
 lassign [bounds u_tile4] - north_high
 lassign [bounds u_tile3] east_left - - east_low
 lassign [bounds u_tile1] - east_high trunk_left trunk_high
 lassign [bounds u_tile5] trunk_right - east_right
-set mouth [expr {round($spine_mouth * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pocket_right [expr {$north_right + round([dict get $north_pocket width] * $dbu)}]
+set pocket_low [expr {$north_low - round([dict get $north_pocket below] * $dbu)}]
+set pocket_high [expr {$north_high + round([dict get $north_pocket above] * $dbu)}]
 set spines [list \
-  north [list [list $north_left $north_low [expr {$north_right + $mouth}] $north_high]] $north_spine_cells \
-  east [list [list $east_left $east_low $east_right $east_high] \
-             [list $trunk_left $east_high $trunk_right [expr {$trunk_high + $mouth}]]] $east_spine_cells]
+  north_spine [list [list $north_left $north_low $north_right $north_high] \
+                   [list $north_right $pocket_low $pocket_right $pocket_high]] $north_spine_cells \
+  east_spine [list [list $east_left $east_low $east_right $east_high] \
+                   [list $trunk_left $east_high $trunk_right $trunk_high]] $east_spine_cells]
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -82,20 +90,25 @@ foreach inst [$block getInsts] {
 }
 set from_tiles [cone $tiles forward $spine_logic_levels]
 
-foreach {arm boxes patterns} $spines {
-  set region [odb::dbRegion_create $block ${arm}_spine]
+foreach {name boxes patterns} $spines {
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   foreach box $boxes {
     odb::dbBox_create $region {*}$box
   }
-  set group [odb::dbGroup_create $region ${arm}_spine]
+  set group [odb::dbGroup_create $region $name]
   set registers {}
   foreach inst [$block getInsts] {
+    set cell [$inst getName]
     if {![[$inst getMaster] isSequential]} {
       continue
     }
+    set free 0
+    foreach pattern $spine_free_cells {
+      set free [expr {$free || [string match $pattern $cell]}]
+    }
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {!$free && [string match $pattern $cell]} {
         lappend registers $inst
         break
       }
@@ -110,7 +123,7 @@ foreach {arm boxes patterns} $spines {
   foreach inst [concat $registers $logic] {
     $group addInst $inst
   }
-  puts "$arm spine: [llength $registers] registers, [llength $logic] cells of logic"
+  puts "$name: [llength $registers] registers, [llength $logic] cells of logic"
 }
 
 # first placement

@@ -33,8 +33,9 @@ set macro_power_mw {fakeram7_64x256 4.0 fakeram7_64x28 1.0}
 # placement and global routing
 set north_spine_cells {u_north_pk_spine.* u_feeder.u_north_spine.*}
 set east_spine_cells {u_east_pk_spine.* u_feeder.u_east_spine.*}
+set spine_free_cells {*.pk_req_valid* *.pk_req_word* *.pk_release* *.lane_q*}
 set spine_logic_levels 8
-set spine_mouth 0.0
+set north_pocket {width 36.0 below 18.0 above 2.16}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
