@@ -32,9 +32,22 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories, supply pins on M4 under the M5 straps
-define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram7_64x28} \
-  -halo $macro_halo
+define_pdn_grid -name memories -macro -cells fakeram7_64x256 -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The plane memories stand in one column, and each draws about 4 mW at the
+# workload, which the top's thin M5 straps can't spread. They get M5 and M6
+# straps of their own, which replace the top's over them. Their halo is
+# narrower above and below, so that the top's M5 straps still reach the rails
+# of the rows next to the column.
+define_pdn_grid -name plane_memories -macro -cells fakeram7_64x28 -halo $plane_memory_halo
+dict for {layer strap} $plane_memory_straps {
+  add_pdn_stripe -grid plane_memories -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid plane_memories -layers {M4 M5}
+add_pdn_connect -grid plane_memories -layers {M5 M6}
+add_pdn_connect -grid plane_memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # tiles, supply pins on M6 under the M7 straps
 define_pdn_grid -name tiles -macro -cells mce_tile -halo $macro_halo

@@ -27,6 +27,11 @@ set straps {
   M8 {width 1.600 spacing 1.600 pitch 10.80 offset 5.400}
   M9 {width 1.600 spacing 1.600 pitch 21.60 offset 5.400}
 }
+set plane_memory_straps {
+  M5 {width 0.216 spacing 0.096 pitch 2.70 offset 0.300}
+  M6 {width 0.416 spacing 0.096 pitch 2.70 offset 0.600}
+}
+set plane_memory_halo {1.08 0.54 1.08 0.54}
 set drop_volts 0.7
 set macro_power_mw {fakeram7_64x256 4.0 fakeram7_64x28 1.0}
 
