@@ -90,7 +90,9 @@ proc report_tree {file} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [$pin instance]
     set master [get_property $cell ref_name]
-    if {[get_property $cell is_macro]} {
+    if {$master in $::memory_masters} {
+      set kind memory
+    } elseif {[get_property $cell is_macro]} {
       set kind [expr {$master eq "mce_tile" ? "tile" : "memory"}]
     } elseif {[string match ICG* $master]} {
       continue
@@ -121,6 +123,18 @@ proc report_tree {file} {
     }
     puts $report ""
   }
+  set worst 0.0
+  set worst_pin ""
+  foreach {kind pin} $sinks {
+    if {$kind ni {register memory} || [llength [get_nets -quiet -of_objects $pin]] == 0} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $report [format "largest clock slew at a register or memory, both corners: %.1f ps at %s" $worst $worst_pin]
+  puts $report ""
   foreach corner $::corners {
     foreach {kind pin} $sinks {
       if {$kind ne "tile"} continue

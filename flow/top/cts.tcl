@@ -9,88 +9,37 @@ set_dont_use $::env(DONT_USE)
 free_scan_enable $scan_enable_delay
 set block [ord::get_db_block]
 
-# The tree builder would put the memories on the tiles' macro tree and clock
-# them far ahead of their registers, so their clock pins are taken off the
-# clock for the tree and hung on the register tree afterwards.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $memory_masters} {
-    set pin [$inst findITerm clk]
-    lappend memory_clocks $pin [[$pin getNet] getName]
-    $pin disconnect
-  }
-}
-puts "memory clock pins off the tree: [expr {[llength $memory_clocks] / 2}]"
-
 # The tiles are sinks with their own insertion delay from their timing
 # views, so that the tree reaches each tile clock pin that much earlier
-# than the top's registers.
+# than the top's registers. The memories stay on the clock, and the tree
+# puts them on leaves among their registers. Hung on the nearest leaf after
+# the tree instead, each brought 25 fF and up to 30 um of wire onto a net
+# sized without them, and edges of 160 to 250 ps there.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set_wire_rc -clock -layer $clock_wire_layer
+
+# The spine groups are emptied while the tree is built. With their
+# members fenced, the builder kept its buffers out of the channels and
+# drove the spine leaves from the channel mouths over up to 100 um of wire
+# (slews to 310 ps), and balanced the tree around those wires. Buffers
+# that serve only a spine join it afterwards, as do those that stand in it.
+set members {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    lappend members $group $inst
+    $group removeInst $inst
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -balance_levels
+foreach {group inst} $members {
+  $group addInst $inst
+}
 puts "clock buffers joining the spines: [join_spines]"
-puts "spine clock buffers moved to their loads: [centre_spine_clocks]"
+puts "clock buffers joining the spines where they stand: [join_spine_clocks]"
+
 detailed_placement
-
-# memories onto the nearest leaf of the register tree
-proc leaf_nets {root} {
-  set leaves {}
-  set front [list $root]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    foreach term [$net getITerms] {
-      if {[$term getIoType] ne "INPUT"} continue
-      set inst [$term getInst]
-      set master [$inst getMaster]
-      if {[string match BUF* [$master getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend front [$output getNet]
-          }
-        }
-      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        lappend leaves $net
-      }
-    }
-  }
-  return [lsort -unique $leaves]
-}
-
-proc driver_place {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [[$term getInst] getLocation]
-    }
-  }
-  return ""
-}
-
-foreach {pin root} $memory_clocks {
-  if {![info exists leaves($root)]} {
-    set leaves($root) [leaf_nets [$block findNet $root]]
-  }
-  lassign [[$pin getInst] getLocation] x y
-  set best ""
-  set nearest inf
-  foreach net $leaves($root) {
-    set place [driver_place $net]
-    if {$place eq ""} continue
-    lassign $place net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of $root's tree for [[$pin getInst] getName]"
-  }
-  $pin connect $best
-  puts [format "%s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [microns $nearest]]
-}
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree stands, and the scan enable is freed again with them.

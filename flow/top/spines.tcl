@@ -85,42 +85,37 @@ proc join_spines {} {
   return $joined
 }
 
-# The tree builder legalizes its buffers before they join a spine, so a
-# spine's clock buffers all land at the channel's mouth and drive leaves
-# that run the channel's length. Once they have joined, each goes back to
-# the middle of what it drives, leaves first, and is legalized there.
-proc centre_spine_clocks {} {
+# Clock buffers that the tree builder put inside a spine region join that
+# spine where they stand, whatever they drive. Left out, a buffer high in
+# the tree that serves both a spine and the elbow is pushed out to the
+# channel mouth, up to 85 um from where the tree was balanced.
+proc join_spine_clocks {} {
   set block [ord::get_db_block]
-  set buffers {}
-  foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-        lappend buffers $inst
-      }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
     }
-  }
-  foreach pass {1 2 3} {
-    foreach inst $buffers {
-      set loads 0
-      set x 0
-      set y 0
-      foreach other [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$other getInst] eq $inst || ![$other isInputSignal]} {
-          continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach group [$block getGroups] {
+      set inside 0
+      foreach bound [[$group getRegion] getBoundaries] {
+        if {$x >= [$bound xMin] && $x <= [$bound xMax] && $y >= [$bound yMin] && $y <= [$bound yMax]} {
+          set inside 1
         }
-        lassign [$other getAvgXY] - pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-        incr loads
       }
-      if {$loads > 0} {
-        $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+      if {$inside} {
+        $group addInst $inst
+        incr joined
+        break
       }
     }
   }
-  return [llength $buffers]
+  return $joined
 }
