@@ -55,13 +55,13 @@ module mce_packer (
   logic         send;
 
   // block contexts, oldest first
-  logic         ctx_valid     [4];
-  logic [2:0]   ctx_partition [4];
-  logic [2:0]   ctx_word      [4];
-  logic [2:0]   ctx_left      [4];
-  logic [12:0]  ctx_position  [4];
-  logic [12:0]  ctx_end       [4];
-  logic [12:0]  ctx_block_end [4];
+  logic [3:0]       ctx_valid;
+  logic [3:0][2:0]  ctx_partition;
+  logic [3:0][2:0]  ctx_word;
+  logic [3:0][2:0]  ctx_left;
+  logic [3:0][12:0] ctx_position;
+  logic [3:0][12:0] ctx_end;
+  logic [3:0][12:0] ctx_block_end;
 
   logic         next_valid     [4];
   logic [2:0]   next_partition [4];
@@ -109,11 +109,11 @@ module mce_packer (
   logic [7:0]   req_release;
 
   // raw jobs, the first one streaming its rows
-  logic         job_valid    [2];
-  logic [1:0]   job_slot     [2];
-  logic [3:0]   job_block    [2];
-  logic [1:0]   job_row      [2];
-  logic [12:0]  job_position [2];
+  logic [1:0]       job_valid;
+  logic [1:0][1:0]  job_slot;
+  logic [1:0][3:0]  job_block;
+  logic [1:0][1:0]  job_row;
+  logic [1:0][12:0] job_position;
 
   logic         grant;
   logic         front_valid;
@@ -125,20 +125,20 @@ module mce_packer (
   logic         row_fits;
 
   // placement frontiers, delayed to the cycle before their words land
-  logic [12:0]  first_position;
-  logic [12:0]  coded_front     [3];
-  logic         raw_front_valid [2];
-  logic [12:0]  raw_front       [2];
+  logic [12:0]      first_position;
+  logic [2:0][12:0] coded_front;
+  logic [1:0]       raw_front_valid;
+  logic [1:0][12:0] raw_front;
 
   // writer tags, delayed to the cycle in which the lane carries the word
-  logic         coded_tag_valid    [3][3];
-  logic [1:0]   coded_tag_lane     [3][3];
-  logic [11:1]  coded_tag_position [3][3];
-  logic         tag_valid          [3];
-  logic [1:0]   tag_lane           [3];
-  logic [11:1]  tag_position       [3];
-  logic         raw_tag_valid      [2];
-  logic [11:1]  raw_tag_position   [2];
+  logic [2:0][2:0]       coded_tag_valid;
+  logic [2:0][2:0][1:0]  coded_tag_lane;
+  logic [2:0][2:0][11:1] coded_tag_position;
+  logic                  tag_valid          [3];
+  logic [1:0]            tag_lane           [3];
+  logic [11:1]           tag_position       [3];
+  logic [1:0]            raw_tag_valid;
+  logic [1:0][11:1]      raw_tag_position;
 
   logic [2:0]    take;
   logic [3:0]    take_lane     [3];
@@ -150,13 +150,13 @@ module mce_packer (
   logic [767:0]  write_word;
 
   // releases of the last cycle, decoded to partitions a cycle later
-  logic         release_valid     [4];
-  logic [2:0]   release_partition [4];
+  logic [3:0]      release_valid;
+  logic [3:0][2:0] release_partition;
 
   // tiles on the stream
-  logic         tile_end_valid [4];
-  logic [3:0]   tile_end_beat  [4];
-  logic [1:0]   out_slot;
+  logic [3:0]      tile_end_valid;
+  logic [3:0][3:0] tile_end_beat;
+  logic [1:0]      out_slot;
 
   // A word fits when it ends within eight beats of the oldest unsent beat.
   // The second bit is the same test after this edge's send, from the same

@@ -12,13 +12,13 @@ module mce_packer_window (
 );
 
   // window word m holds bits 256m to 256m + 255 of the window
-  logic [255:0] word   [16];
-  logic [255:0] word_n [16];
-  logic [255:0] filled [16];
-  logic [15:0]  keep;
-  logic [15:0]  hit        [3];
-  logic [127:0] even_part  [3];
-  logic [127:0] odd_part   [3];
+  logic [255:0]       word   [16];
+  logic [15:0][255:0] word_n;
+  logic [255:0]       filled [16];
+  logic [15:0]        keep;
+  logic [15:0]        hit        [3];
+  logic [127:0]       even_part  [3];
+  logic [127:0]       odd_part   [3];
 
   // A rotated word fills window word position[11:8] from its bit offset up,
   // and the word after it below that offset. Offsets are even, so a part is
