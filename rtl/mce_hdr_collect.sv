@@ -42,22 +42,22 @@ module mce_hdr_collect (
   logic [11:4]  lane_length [2];
   logic [111:0] lane_plane  [2];
 
-  logic [3:0]   next_block [2];
-  logic [1:0]   next_slot  [2];
-  logic         settle_1   [2];
-  logic         settle_2   [2];
-  logic [3:0]   take_q     [2];
-  logic         offer      [2];
-  logic [5:0]   apart;
-  logic         chosen;
-  logic         take_any;
-  logic         take       [2];
+  logic [1:0][3:0] next_block;
+  logic [1:0][1:0] next_slot;
+  logic [1:0]      settle_1;
+  logic [1:0]      settle_2;
+  logic [1:0][3:0] take_q;
+  logic            offer      [2];
+  logic [5:0]      apart;
+  logic            chosen;
+  logic            take_any;
+  logic            take       [2];
 
   // header queue, one entry a block of the tile; the low length bits are
   // always 2 and the word count follows from the length
-  logic [15:0]  entry_valid;
-  logic [1:0]   entry_mode   [16];
-  logic [11:4]  entry_length [16];
+  logic [15:0]       entry_valid;
+  logic [15:0][1:0]  entry_mode;
+  logic [15:0][11:4] entry_length;
 
   logic [3:0]   head_next;
   logic         head_next_valid;
