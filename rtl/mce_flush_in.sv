@@ -71,9 +71,9 @@ module mce_flush_in (
   logic [2:0]    slots_used;
   logic          slot_ok;
 
-  logic [15:0]   tag_copy_n    [4];
-  logic [7:0]    config_copy_n [4];
-  logic [3:0]    copy_load;
+  logic [3:0][15:0] tag_copy_n;
+  logic [3:0][7:0]  config_copy_n;
+  logic [3:0]       copy_load;
 
   // framing of the beat in the port register
   assign in_error    = in_last ^ (in_beat == 5'd31);

@@ -22,16 +22,16 @@ module mce_plane_store (
 );
 
   // write buffer
-  logic         buffer_full  [2];
-  logic [1:0]   buffer_slot  [2];
-  logic [3:0]   buffer_block [2];
-  logic [111:0] buffer_plane [2];
-  logic         buffer_coded [2];
-  logic         push_index;
-  logic         pop_index;
-  logic         push;
-  logic         pop;
-  logic [5:0]   pop_entry;
+  logic [1:0]        buffer_full;
+  logic [1:0][1:0]   buffer_slot;
+  logic [1:0][3:0]   buffer_block;
+  logic [1:0][111:0] buffer_plane;
+  logic [1:0]        buffer_coded;
+  logic              push_index;
+  logic              pop_index;
+  logic              push;
+  logic              pop;
+  logic [5:0]        pop_entry;
 
   // cycle-0 registers beside the plane SRAMs, which stand together and take
   // every request at once

@@ -30,9 +30,9 @@ module mce_read_seq (
   logic [1:0] row_next;
   logic       active;
 
-  logic [2:0] outstanding [8];
-  logic [2:0] north_part;
-  logic [2:0] east_part;
+  logic [7:0][2:0] outstanding;
+  logic [2:0]      north_part;
+  logic [2:0]      east_part;
 
   logic       tile_ready;
   logic       credit_ok;

@@ -49,11 +49,11 @@ module mce_stage (
   logic [5:0]   raw_addr;
 
   // cycle-0 registers beside each bank pair, write data shared by banks w and 4+w
-  logic         bank_ce      [4];
-  logic         bank_we      [4];
-  logic [5:0]   bank_addr    [4];
-  logic [255:0] bank_wdata_n [4];
-  logic [255:0] rd_out       [8];
+  logic [3:0]        bank_ce;
+  logic [3:0]        bank_we;
+  logic [3:0][5:0]   bank_addr;
+  logic [3:0][255:0] bank_wdata_n;
+  logic [255:0]      rd_out       [8];
 
   // read tags, cycle 0 and cycle 1
   logic         read_valid_0;
