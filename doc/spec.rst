@@ -578,20 +578,33 @@ Each arm's bus spine (``mce_arm_spine``, cycle 3 of the read path) and its
 packer spine (``mce_pk_spine``) are held in that arm's spine channel by an
 inclusive placement region, together with the logic that merges the
 partitions' ``pk_`` words onto the lanes. The north region is the north
-spine channel (x = 0 to 198.558 um, y = 303.750 to 315.630 um). The east region
-is the east spine channel (x = 198.720 to 408.942 um, y = 97.470 to
-109.350 um) and the east trunk above it (x = 297.918 to 309.744 um, up to
+spine channel (x = 0 to 198.558 um, y = 303.750 to 315.630 um) and a pocket
+of the elbow at the channel's east end (x = 198.558 to 234.558 um,
+y = 285.750 to 317.790 um), which stays below bank 0's halo. The
+east region is the east spine channel (x = 198.720 to 408.942 um, y = 97.470
+to 109.350 um) and the east trunk above it (x = 297.918 to 309.744 um, up to
 y = 206.550 um).
+
+The north arm is fed from its channel's east end only, while the east trunk
+meets its channel in the middle. Without the pocket the placer spread the
+north spine's registers over the whole channel, and a bus bit whose register
+stood west of its partition 0 pin ran along the channel twice, once in from
+the elbow and once back out to partitions 0 and 4. With the pocket most of
+the north spine's registers stand at the channel's mouth.
 
 Logic joins a region only when it is fed from a partition output within
 eight levels and feeds a spine register. The packer's request logic, which
-feeds the spines from the elbow, therefore stays at its source. A buffer or
+feeds the spines from the elbow, therefore stays at its source, and so do the
+spines' request registers (``pk_req_valid``, ``pk_req_word``, ``pk_release``
+and the lane choice ``lane_q``), since the request logic takes most of the
+cycle and the partition's request budget leaves time for the wire out to the
+arm. A buffer or
 inverter that the port buffering or repair adds joins a spine when its
 outputs reach nothing but that arm's spine, its partitions and the ports in
 its channel. The placer keeps every other cell out of the regions, so a
 buffer left out of a spine would be pushed into the elbow and the words would
-cross the arm boundary twice. The placement stage at commit fa6e210 holds
-1,308 registers and about 1,390 cells of merge logic in each spine.
+cross the arm boundary twice. A clock buffer joins a spine when the tree
+builder has placed it inside the spine's region.
 
 Power grid
 ~~~~~~~~~~
@@ -611,6 +624,11 @@ M7     none                             0.544, 0.480, 10.80 um
 M8     none                             1.600, 1.600, 10.80 um
 M9     none                             1.600, 1.600, 21.60 um, pins
 ====== ================================ ========================================
+
+The four plane memories stand in one column and each draws about 4 mW at the
+workload, so they carry a grid of their own in place of the top's M5 and M6
+straps over them: M5 straps of 0.216 um and M6 straps of 0.416 um, both at a
+2.70 um pitch, joined to the memories' M4 pins and to the top's M7 straps.
 
 Each partition's M6 pins meet the top's M7 straps through V6 at a cut pitch
 of 0.078 um, and each memory's M4 supply pins meet the top's M5 straps. Over
@@ -675,20 +693,22 @@ carries the partition's own insertion delay from its timing view, so the tree
 reaches that pin earlier by that delay (194.0 ps at SS) and the partition's
 registers line up with the top's.
 
-The twelve SRAM clock pins are taken off the clock before the tree is built,
-and each is hung afterwards on the leaf of the register tree whose driver is
-nearest to it. Left on the clock, they would be balanced with the partitions
-as macros and clocked far ahead of the registers that feed them, which would
-need many hold buffers in front of their inputs. Port budgets count from the
-mean clock arrival at the port registers, so the constraints are read again
-once the tree stands.
+The twelve SRAM clock pins stay on the clock, and the tree puts them on
+leaves among their own registers. Hung instead on the nearest register leaf
+after the tree, each brought 25 fF and up to 30 um of wire onto a leaf sized
+without it, with clock edges of 160 to 250 ps. While the tree is built, the
+spine regions are emptied of their cells, because with the spines fenced the
+tree builder kept its buffers out of the channels and drove the spine leaves
+from the channel mouths over up to 100 um of wire. A clock buffer that the
+builder places in a spine's region joins that spine afterwards, where it
+stands. Port budgets count from the mean clock arrival at the port registers,
+so the constraints are read again once the tree stands.
 
-The limits set no skew target of their own. In the top's first full pass
-(commit ba19056, ``runs/top-first-pass.rst``) the registers' clocks arrived
-at 372.0 ps on average at SS after detailed routing, spread over 132.5 ps,
-and the partitions' registers at 364.0 ps once their own insertion is added.
-The spread comes from the spines' leaves, whose slews reached 357 ps, and is
-not yet within the 30 ps bound. The top is
+The limits set no skew target of their own. After the clock stage at commit
+9db7969 the top's registers' clocks arrive at 411.8 ps on average at SS,
+spread over 25.3 ps, the memories' at 404.1 to 422.8 ps, and the partitions'
+registers at 388.3 ps on average once their own insertion is added, 23.5 ps
+ahead of the top's. At FF the registers' spread is 26.1 ps. The top is
 timed at both corners with the SRAMs' typical view and twice the derate
 (0.90 and 1.10), so its timing of the memories will be an estimate.
 
