@@ -37,7 +37,7 @@ TOP_FINAL ?= build/mce_top/final
 TOP_FINAL_VIEWS = $(TOP_FINAL)/mce_top.def $(TOP_FINAL)/mce_top.v $(TOP_FINAL)/mce_top.gds
 TOP_SPEF_CORNERS = slow typical fast
 
-.PHONY: top-routed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
+.PHONY: top-routed-picture top-placed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
 
 top-abstract: $(TOP_TILE_ABSTRACT)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -134,3 +134,9 @@ top-routed-picture: $(TOP_FINAL)/mce_top.def
 
 $(TOP_BUILD)/congestion.png: flow/top/congestion_map.py $(TOP_BUILD)/groute.odb
 	$(PYTHON) $< $(TOP_BUILD)/groute.def $(TOP_BUILD)/congestion.rpt $@ $(TOP_MACRO_LEFS)
+
+# the placed top for its run record
+top-placed-picture: $(TOP_BUILD)/place.odb
+	@mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE=doc/pictures/mce_top_placed_pocket.png \
+		PICTURE_WIDTH=600 $(OPENROAD) -threads 4 -no_splash -gui flow/top/picture.tcl > $(TOP_BUILD)/placed_picture.log
