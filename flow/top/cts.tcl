@@ -61,6 +61,7 @@ repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margi
 unset_dont_touch $tree
 puts "cells joining the spines: [join_spines]"
 detailed_placement
+puts "buffers taken out of detours: [remove_detours $detour_limit]"
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -32,6 +32,7 @@ global_route -start_incremental
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp
 puts "cells joining the spines: [join_spines]"
 detailed_placement
+puts "buffers taken out of detours: [remove_detours $detour_limit]"
 utl::teeStringBegin
 global_route -end_incremental
 append messages [utl::teeStringEnd]

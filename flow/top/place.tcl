@@ -151,6 +151,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 puts "cells joining the spines: [join_spines]"
 detailed_placement
+puts "buffers taken out of detours: [remove_detours $detour_limit]"
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -119,3 +119,55 @@ proc join_spine_clocks {} {
   }
   return $joined
 }
+
+# A buffer that repair drops over a tile, where no row can hold it, is
+# legalized to the nearest free row, which can lie 150 um off its wire. Such
+# a buffer is taken out again. remove_buffers with no name would strip every
+# buffer, so it runs only with names.
+proc remove_detours {limit} {
+  set block [ord::get_db_block]
+  set reach [expr {round($limit * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set clock [expr {$clock || [$net getSigType] eq "CLOCK"}]
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [$other getAvgXY] - x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {$clock || ![llength $xs]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set off_x [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])}]
+    set off_y [expr {max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+    if {$off_x + $off_y > $reach} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
