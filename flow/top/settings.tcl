@@ -25,7 +25,7 @@ set straps {
   M6 {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
   M7 {width 0.544 spacing 0.480 pitch 10.80 offset 5.400}
   M8 {width 1.600 spacing 1.600 pitch 10.80 offset 5.400}
-  M9 {width 1.600 spacing 1.600 pitch 21.60 offset 5.400}
+  M9 {width 1.600 spacing 1.600 pitch 10.80 offset 5.400}
 }
 set plane_memory_straps {
   M5 {width 0.216 spacing 0.096 pitch 2.70 offset 0.300}
@@ -40,6 +40,7 @@ set north_spine_cells {u_north_pk_spine.* u_feeder.u_north_spine.*}
 set east_spine_cells {u_east_pk_spine.* u_feeder.u_east_spine.*}
 set spine_free_cells {*.pk_req_valid* *.pk_req_word* *.pk_release* *.lane_q*}
 set spine_logic_levels 8
+set detour_limit 20.0
 set north_pocket {width 36.0 below 18.0 above 2.16}
 set signal_layers M2-M7
 set clock_layers M4-M7
