@@ -33,7 +33,7 @@ routing     fail                 fail                 the router's shorts and sp
 Every other check passed in both runs: lock, size, design, bench, coverage,
 mutants, equiv, placement, grid, gatesim, power, macros, corners, sdc,
 constrained and exceptions. The summary lines of both runs are in
-``runs/signoff/mce_top_first.txt`` and ``runs/signoff/mce_top.txt``.
+``runs/signoff/mce_top_first.txt`` and ``runs/signoff/mce_top_583f24c.txt``.
 
 The misses follow from the unfinished route and from three causes of their
 own. The north spine channel cannot take its wires (``runs/top-spines-place.rst``).

@@ -1,0 +1,189 @@
+Top second pass: north pocket, plane store register, clock tree and plane grid
+=============================================================================
+
+The top's first pass (``runs/top-first-pass.rst``, ``runs/top-signoff.rst``)
+left four causes behind its misses: the north spine channel short of tracks,
+the header select of both packer spines running into the plane store's
+112-bit buffer in one cycle, a clock tree whose register clocks spread over
+about 120 ps with leaf slews up to 478 ps, and the plane memories fed through
+the elbow's thin M5 straps. This pass takes each in turn and then the whole
+flow to GDS again (``make top-final`` at commit 9db7969).
+
+North spine placement
+---------------------
+
+Counting the global routes that cross the north arm at x = 134.5 um, over
+partition 0's bus pins, gave about 1,970 nets, against some 1,300 that the
+arm needs (641 bus bits out to partitions 2 and 6, and their 512 lane bits
+and 112 header plane bits back in). The rest were bus spine registers that
+the placer had spread into the channel's west half, so that their bits ran
+along the channel twice. The north arm is fed from the channel's east end
+only, so its region now takes in a pocket of the elbow there (36 x 32 um).
+The east spine's request registers (``pk_req_valid``, ``pk_req_word``,
+``pk_release``, ``lane_q``) stay next to the packer, because the request
+logic takes about 620 ps of the cycle and the partitions' request budget
+leaves time for the wire out to the arm.
+
+Each row below is the placement stage followed by a global route of the
+placement (no repair), at 8 threads on the RTL of commit c510ca0.
+
+=========================== ========= =========== ============ =========================
+Placement                   WNS (ps)  TNS (ps)    Edges short  Tightest spot
+=========================== ========= =========== ============ =========================
+fa6e210, channel only       -126.3    -15,095.3   37,480       402% at (134.5, 301.0)
+pocket 36 x 32 um           -90.4     -3,157.1    9,187        329% at (123.1, 301.0)
+bus spine alone in pocket   -338.2    -152,472.1  136,386      866% at (145.9, 308.9)
+pocket 48 x 38 um, free     -122.3    -7,480.6    22,935       313% at (318.1, 94.6)
+request registers
+pocket 36 x 32 um, free     -117.5    -14,430.9   4,902        226% at (166.4, 301.0)
+request registers
+=========================== ========= =========== ============ =========================
+
+With the bus spine alone in the pocket, every bus wire to partitions 2 and 6
+ran some 200 um from it, and repair added 14,000 buffers to the channel. The
+larger pocket pushed the staging logic toward the east trunk, which then
+took the worst spot. The last row was kept (commit 3c29e56). Its worst
+paths ran from the east spine's ``hdr_valid`` through the header select into
+``u_feeder.u_plane_store.buffer_plane`` (-117.5 ps), with 156 ps in one wire
+after the select.
+
+RTL changes after freeze
+------------------------
+
+Two changes were made to the top's RTL after the freeze at 0994e0d, each for
+a reason that a report gave. The partition's RTL did not change.
+
+- The plane store now takes the header plane into a register beside it
+  (``incoming_plane``, clock-gated on ``plane_wr_valid``) and writes it into
+  its buffer entry a cycle after the push. A pop in that cycle takes the
+  plane from the register, so the store's cycle behaviour is unchanged. The
+  reason is the placement path above. With the bypass removed, the bench
+  fails 8 of its 15 runs (workload: ``stream_data differs first at bit 58``),
+  so the bench sees the case. Commit 27741d0.
+- The top's register arrays are packed vectors, as the partition's were made
+  in c987d1c. The reason is sign-off's ``rtl`` check, which stopped with
+  ``read_slang: these cells are in no Liberty file and no [[macro]]:
+  $mem_v2`` on 44 of the top's arrays. Commits 36514a0, 81bf4e8 and
+  77cbab4.
+
+With both, the top synthesizes to 47,593 cells and 13,638 registers (was
+48,077), and the placement stage gives +64.0 ps of setup slack at SS with
+ideal clocks and no negative slack at all (9db7969), against the target of
+about -44 ps.
+
+Clock tree
+----------
+
+Three causes were read from the first pass's clock stage, leaf by leaf. With
+the spines fenced, the tree builder kept its buffers out of the channels and
+drove every spine leaf from the channel's mouth over up to 100 um of wire
+(slews to 310 ps). Moving those buffers to their loads afterwards brought the
+slews down but unbalanced the tree (88 ps of spread after legalization). And
+the memories, hung on the nearest register leaf after the tree, each put
+25 fF and up to 30 um of wire onto a leaf sized without them (160 to 250 ps
+edges), which is where sign-off measured 167 ps. The clock stage now empties
+the spine groups while the tree is built and refills them after, lets a clock
+buffer join the spine whose region it stands in, and leaves the memories on
+the clock (commit 1d9595a).
+
+=================================== ==================== ===================
+Clock stage on the last placement   before               after
+=================================== ==================== ===================
+register clock slew at SS           250 ps, 427 over 60  59.2 ps, none over
+register arrival at SS              378.8 to 528.2 ps    396.0 to 416.2 ps
+spread at FF                        101.1 ps             14.9 ps
+setup after the stage, SS           -171.3 ps            -10.6 ps
+hold after the stage, FF            +4.0 ps              +8.0 ps
+=================================== ==================== ===================
+
+The slews are the clock stage's estimates. The partitions land about 19 ps
+ahead of the registers' mean at SS, since the tree aims them at a larger
+insertion than the 194.0 ps midpoint of their views, which was not pursued.
+
+Plane memories' grid
+--------------------
+
+Sign-off counts each macro's power from its timing library at the workload
+on top of the specification's figure, about 4.2 mW for each plane memory,
+so the elbow's 0.120 um M5 straps at 5.40 um could not spread it. The plane
+memories now have a grid of their own, M5 straps of 0.216 um and M6 straps of
+0.416 um at a 2.70 um pitch (commit c22fe7e). At the grid stage, with the
+macro powers of the last sign-off run, the drop there falls from 23.6 to
+10.6 mV on VDD and from 20.0 to 10.9 mV on VSS (about 1.55% against the top's
+2%). A script outside the flow set those powers, and the flow's own figures
+still use the specification's.
+
+Second pass to GDS
+------------------
+
+``make top-final`` at commit 9db7969 took the new RTL through every stage.
+The detailed route still stops after six passes while global routing leaves
+gcell edges short of tracks. Timing is at SS for setup and FF for hold, on
+estimated wires before the route and on extracted wires after it.
+
+=================== ========== ============ ========== ====================
+Stage               WNS (ps)   TNS (ps)     Hold (ps)  Routing
+=================== ========== ============ ========== ====================
+placement (ideal)   +64.0      0            -          -
+clock tree          -4.7       -4.7         +8.0       -
+global route        -133.0     -12,768.8    -36.3      8,463 edges short
+detailed route      -67.3      -681.8       +2.4       149,839 violations
+routed repair       -69.7      -718.5       +5.8       -
+=================== ========== ============ ========== ====================
+
+The flow's drop estimate after the routed repair, with each partition at
+40 mW, is 1.60% on VDD and 1.48% on VSS. Extraction for the SPEF stops on
+the route's 10,675 faults, as in the first pass, so the flow writes no SPEF.
+
+Global routing took the north channel's worst spot from 402% to 254% of
+what detailed routing can fill, and the map
+``doc/pictures/top_congestion_pocket.png`` shows both spine channels still
+over. The router's six passes left 60,379 violations in the north channel
+and 17,248 over the north partitions next to it, 32,429 in the east channel,
+15,688 over the east partitions, 10,195 in the east trunk, 13,609 in the
+elbow and 242 in the pocket. A detailed route of the same global route
+allowed 64 passes (outside the flow) stopped by itself after nine with
+113,172 violations::
+
+    [WARNING DRT-9910] 113172 violations are left after 9 rounds; this layout does not close.
+    [INFO DRT-9984] Why: the count falls too little from its peak (161538 to 150424 in 12 passes).
+
+More passes do not close this layout. Both channels need more room or fewer
+wires, which is a change to the floorplan, the partitions' pin edge or the
+arm buses, and not one of the flow's settings.
+
+Sign-off on the second pass
+---------------------------
+
+``signoff run signoff/mce_top.toml -j 8 --record`` on that layout fails, with
+19 checks passed. The summary lines are in
+``runs/signoff/mce_top_9db7969.txt`` (three lines kept of each of the
+routing and drc checks' failing rules).
+
+=========== ======================= ==================================================
+Check       First pass (583f24c)    Second pass (9db7969)
+=========== ======================= ==================================================
+rtl         error, 44 memories      passes (its pending row had to go)
+clocks      slew 167 ps             passes, slew 54.8 ps at TT (pending row had to go)
+parasitics  one open net            passes (pending row had to go)
+slack       setup -301.4 ps SS,     setup -69.1 ps SS (25 endpoints, flush inputs of
+            hold -23.0 ps FF        words 2 and 3), hold +5.6 ps FF
+ir          3.22% VDD, 2.71% VSS    2.02% VDD, 1.66% VSS, both at the plane memories
+lvs         762 shorts, one open    417 shorts, no open
+electrical  2,988 pins over slew    1,384 pins over slew at SS
+routing     174,996 violations      124,623 in the failing rules (81,628 by the router)
+drc         24,504 markers          16,921 markers
+levels      -                       fails: the partition's sign-off report predates the
+                                    top's RTL change
+=========== ======================= ==================================================
+
+The remaining setup misses are the flush inputs of words 2 and 3, which
+enter on the notch's right edge. The clock stage's repair had put a buffer
+on ``flush_data[886]`` over partition 1, where no row lies, and legalization
+moved it 150 um into the east trunk. The flow now takes out every buffer
+that repair leaves more than 20 um outside the pins it joins (312 on this
+layout, commit a03416a). The drop at the plane memories is 0.02 points over
+the share, and M9 now runs at the 10.80 um pitch of M8 (commit 37ce16a).
+Mutants: 30 of 30 and 19 of 20 of the control draw caught; the survivor is
+``buffer_coded[pop_index]`` stuck at 1 in ``mce_plane_store``, argued
+equivalent at the ports in ``tests/cases/README.rst``.
