@@ -622,7 +622,7 @@ M5     0.216, 0.072, 2.70 um            0.120, 0.072, 5.40 um, off the partition
 M6     0.288, 0.096, 4.32 um, pins      0.288, 0.096, 5.40 um, off the partitions
 M7     none                             0.544, 0.480, 10.80 um
 M8     none                             1.600, 1.600, 10.80 um
-M9     none                             1.600, 1.600, 21.60 um, pins
+M9     none                             1.600, 1.600, 10.80 um, pins
 ====== ================================ ========================================
 
 The four plane memories stand in one column and each draws about 4 mW at the
@@ -641,10 +641,12 @@ drops add, so the limit is shared out as 1% (7 mV) in the partition and 2%
 (14 mV) at the top. Each ``fakeram7_64x256`` is taken at 4 mW and each
 ``fakeram7_64x28`` at 1 mW. The partition's sign-off run measured 1.02 mV
 (0.145%) on VDD and 0.83 mV (0.119%) on VSS, with the 12.4 mW that the
-workload run draws at TT. The flow's estimate of the top's drop after its
-first routed repair, with each partition taken at 40 mW and the cells' power
-at the slow corner, is 2.19% on VDD and
-1.76% on VSS (``runs/top-first-pass.rst``), over the 2% share on VDD.
+workload run draws at TT. The top's whole sign-off run at commit cf5e0ed
+measured 12.6 mV (1.80%) on VDD and 11.5 mV (1.65%) on VSS, both at the plane
+memories, with the supplies fed over the M9 pins. Sign-off adds each
+memory's power from its Liberty view at the workload to the figures above,
+about 4.2 mW for each plane memory, which is why the plane memories carry
+their own grid.
 
 Clocking
 --------

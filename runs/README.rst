@@ -141,3 +141,39 @@ figure that the stage does not give.
      - 75,500
      - 12,478
      - 60.8%
+   * - `top-second-pass <top-second-pass.rst>`_
+     - 9db7969
+     - top
+     - placement
+     - +64.0
+     - 0
+     - -
+     - -
+     - -
+     - 62,428
+     - 10,674.1
+     - 59.8%
+   * - `top-second-pass <top-second-pass.rst>`_
+     - 9db7969
+     - top
+     - sign-off, failed
+     - -69.1
+     - -
+     - +5.6
+     - 8,463 edges
+     - 81,628
+     - 69,031
+     - 11,623.6
+     - 60.3%
+   * - `top-second-pass <top-second-pass.rst>`_
+     - cf5e0ed
+     - top
+     - sign-off, failed
+     - +7.1
+     - -
+     - -0.3
+     - 15,061 edges
+     - 60,273
+     - 74,279
+     - 12,047.1
+     - 60.6%

@@ -1,5 +1,5 @@
 Top second pass: north pocket, plane store register, clock tree and plane grid
-=============================================================================
+==============================================================================
 
 The top's first pass (``runs/top-first-pass.rst``, ``runs/top-signoff.rst``)
 left four causes behind its misses: the north spine channel short of tracks,
@@ -187,3 +187,48 @@ the share, and M9 now runs at the 10.80 um pitch of M8 (commit 37ce16a).
 Mutants: 30 of 30 and 19 of 20 of the control draw caught; the survivor is
 ``buffer_coded[pop_index]`` stuck at 1 in ``mce_plane_store``, argued
 equivalent at the ports in ``tests/cases/README.rst``.
+
+Third pass, with detours taken out
+----------------------------------
+
+``make top-final`` at commit cf5e0ed (flow of 37ce16a) ran the same RTL with
+the detour guard and the denser M9. The guard took out 116 buffers at
+placement, 312 in the clock stage and 2 at global route. Global routing
+came out worse this time, and the router fewer violations.
+
+=================== ========== ============ ========== ====================
+Stage               WNS (ps)   TNS (ps)     Hold (ps)  Routing
+=================== ========== ============ ========== ====================
+placement (ideal)   +64.0      0            -          -
+clock tree          +14.3      0            +5.3       -
+global route        -49.5      -295.7       +7.0       15,061 edges short
+detailed route      -26.7      -1,661.2     -3.2       90,003 violations
+routed repair       -0.6       -1.0         +6.2       -
+=================== ========== ============ ========== ====================
+
+Its whole sign-off run (``signoff run signoff/mce_top.toml -j 12 --record``)
+passed 23 checks, with ir, clocks, parasitics, rtl and levels among them,
+and left routing, drc, lvs, slack and electrical open
+(``runs/signoff/mce_top_cf5e0ed.txt``). The ir check failed only on its
+pending row, which is now gone.
+
+======================= ==============================================
+Figure                  cf5e0ed
+======================= ==============================================
+setup at SS             +7.1 ps
+hold at FF              -0.3 ps, three flush inputs of word 3
+clock slew at TT        54.2 ps (at most 60)
+port clock skew at SS   18.7 ps (at most 44.4)
+drop                    1.80% VDD, 1.65% VSS, at the plane memories
+LVS                     370 shorts, no open
+router violations       60,273
+DRC markers             12,781
+slew faults at SS       1,159 pins, worst 0.641 ns on the north bus
+                        spine's scan enable
+======================= ==============================================
+
+The flow's routed repair had measured +6.2 ps of hold at FF, so sign-off's
+extraction reads some 6.5 ps less on those flush inputs. The routed repair
+now works to a hold margin of 12 ps (commit f285c35), and was run again on
+the same detailed route, which gave -1.5 ps of setup at SS and +10.3 ps of
+hold at FF in the flow.
