@@ -38,3 +38,13 @@ final cases and bench, without ``--record``. It passed every check, the
     rebuilt, levels, goals, faults
 
 ``runs/signoff/mce_tile.txt`` holds the summary lines of this second run.
+
+The top's RTL then changed (``runs/top-second-pass.rst``), and sign-off's
+``levels`` check at the top no longer took the partition's report, whose
+inputs list every RTL file. The whole run was made a third time at commit
+a03416a, on the same partition layout, without ``--record``, and passed
+again with the ``record`` comparison::
+
+    signoff run signoff/mce_tile.toml -j 6 --out build/signoff/mce_tile_final
+    SIGNOFF PASS mce_tile: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults

@@ -19,19 +19,24 @@ Status
 ------
 
 The partition `mce_tile` is signed off: its whole sign-off run on the
-99.198 x 97.20 um outline ends in SIGNOFF PASS (`runs/tile-signoff.rst`).
-The top `mce_top` has reached GDS, and is not signed off. Its global route
-leaves the north arm's spine channel short of tracks, so the detailed route
-was stopped with some 175,000 violations, and its whole sign-off run misses
-setup by 301 ps at the slow corner (`runs/top-signoff.rst`). Every miss is
-listed in `signoff/pending`.
+99.198 x 97.20 um outline ends in SIGNOFF PASS (`runs/tile-signoff.rst`),
+and was run again on the top's final RTL with the same result. The top
+`mce_top` has reached GDS and is not signed off. It places at +64.0 ps of
+setup slack at the slow corner, and its whole sign-off run passes the drop,
+clock and RTL checks, and timing but for 0.3 ps of hold on three flush
+inputs. Both spine channels are short of tracks, so the detailed
+route stops with some 60,000 router violations, and routing, DRC, LVS and
+slews stay open (`runs/top-second-pass.rst`). Every miss is listed in
+`signoff/pending`.
 
-RTL freeze is declared at commit 0994e0d, the last change to `rtl/`, with the
+RTL freeze is declared at commit 0994e0d, with the
 outlines: the partition at 99.198 x 97.20 um (9,642.05 um2) and the top's
 L in a bounding box of 408.942 x 413.100 um (168,934 um2), which follows from
 the partition and the 12 um channel limit. Later
 RTL changes need a reason from a report, a review or a failing test, recorded
-in `runs/`.
+in `runs/`. Two were made to the top's RTL for reports of sign-off and of
+placement, both recorded in `runs/top-second-pass.rst`; the partition's RTL
+has not changed.
 
 Targets and measured results
 ----------------------------
@@ -48,17 +53,18 @@ Targets and measured results
 | Partition DRC | none beyond a stock block's classes | passed in the 36 windows drawn | `runs/tile-signoff.rst`, 9cbdb84 |
 | Partition power at TT, workload | none | 12.40 mW | `runs/tile-signoff.rst`, 9cbdb84 |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | tile bench with mutants, fff87ce |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 17 of 20 | top bench with mutants, fff87ce |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | whole sign-off run, cf5e0ed |
 | Top line and branch coverage | none | 100% / 100% | top bench with coverage, fff87ce |
-| Top cells at synthesis (tiles and SRAMs as boxes) | 1.5 times the 36,000 planned | 48,077 | `runs/top-signoff.rst`, ba19056 |
-| Top global route | no gcell edge short of tracks | 12,955 edges short | `runs/top-first-pass.rst`, ba19056 |
-| Top setup at SS, 888 ps | 0 ps | -301 ps | `runs/top-signoff.rst`, ba19056 |
-| Top hold at FF | 0 ps | -23 ps | `runs/top-signoff.rst`, ba19056 |
-| Top DRC and LVS | none beyond a stock block's classes | fail: 174,996 router violations, 762 shorts, 1 open | `runs/top-signoff.rst`, ba19056 |
-| Top static IR drop | 2% | 3.22% VDD, 2.71% VSS, at the plane memories | `runs/top-signoff.rst`, ba19056 |
-| Top clock slew at registers | 60 ps | 167 ps | `runs/top-signoff.rst`, ba19056 |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, ba19056 |
-| SLVT share, partition / top / all | at most 35% | 12.6% / 11.1% / 12.3% | `make check-targets`, ba19056 |
+| Top cells at synthesis (tiles and SRAMs as boxes) | 1.5 times the 36,000 planned | 47,573 | `runs/top-second-pass.rst`, cf5e0ed |
+| Top setup at placement, SS, ideal clocks | about -44 ps | +64.0 ps | `runs/top-second-pass.rst`, 9db7969 |
+| Top global route | no gcell edge short of tracks | 15,061 edges short | `runs/top-second-pass.rst`, cf5e0ed |
+| Top setup at SS, 888 ps | 0 ps | +7.1 ps | `runs/top-second-pass.rst`, cf5e0ed |
+| Top hold at FF | 0 ps | -0.3 ps | `runs/top-second-pass.rst`, cf5e0ed |
+| Top DRC and LVS | none beyond a stock block's classes | fail: 60,273 router violations, 12,781 DRC markers, 370 shorts | `runs/top-second-pass.rst`, cf5e0ed |
+| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS, at the plane memories | `runs/top-second-pass.rst`, cf5e0ed |
+| Top clock slew at registers | 60 ps | 54.2 ps | `runs/top-second-pass.rst`, cf5e0ed |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, cf5e0ed |
+| SLVT share, partition / top / all | at most 35% | 12.6% / 12.5% / 12.6% | `make check-targets`, cf5e0ed |
 | Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | `make check-scan-tile-routed`, `make check-scan-top` |
 
 Figures that rest on the SRAMs' typical-only model or on the tile's timing
@@ -67,18 +73,23 @@ views at the top are estimates.
 Open items
 ----------
 
-- The top's north spine channel: global routing leaves 12,955 gcell edges
-  short of tracks, most of them in the channel under tile 0's bus pins
-  (`runs/top-spines-place.rst`, `runs/top-first-pass.rst`).
-- The top's registers' clocks spread over about 120 ps at SS, and setup
-  misses by 301 ps, mostly from the north packer spine's header select to the
-  plane store.
-- The top's drop is 3.2% at the plane memories, over its 2% share.
-- Sign-off's RTL reader keeps 44 of the top's register arrays as memories and
-  stops, so the top's RTL-to-netlist comparison has not run.
+- Both of the top's spine channels are short of tracks. Each arm's bus and
+  lane bits, some 1,300 nets, must pass its 12 um channel or reach it from
+  M6 over the partitions through M7, and every partition pin lies on the
+  channel's edge. Global routing leaves 8,000 to 15,000 gcell edges short of
+  tracks, and the router, even when allowed 64 passes, stops by itself with
+  over 100,000 violations. The fix is a change to the floorplan, the
+  partition's pin edge or the arm buses (`runs/top-second-pass.rst`).
+- With the route unfinished, the top misses hold by 0.3 ps on three flush
+  inputs, and 1,159 pins are over the slew limit, the worst on the north bus
+  spine's scan enable.
 - The flow cannot extract the top's parasitics while its layout has shorts,
   so flat timing across the hierarchy and the port clock targets are not
-  measured.
+  measured by the own checks (sign-off's own port skew check passes).
+- The top's RTL before and after its arrays were packed was not proved
+  equivalent: the proof ran out of its budget twice (about 25 minutes each)
+  with no counterexample. The bench, the mutants and sign-off's RTL and
+  netlist comparisons pass on the new RTL.
 
 Building
 --------
@@ -90,7 +101,7 @@ and FF (each written in a session of its own corner), netlist and SPEF in
 and the partition's views through placement, clock tree, routing and the
 routed repair (`flow/top/top.mk`, databases in `build/top/`) to its DEF,
 netlist, GDS and SPEF in `build/mce_top/final/`. `make top-routed-picture`
-draws the routed top. The project needs the ASAP7 platform of
+and `make top-placed-picture` draw the routed and the placed top. The project needs the ASAP7 platform of
 OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Python 3, and the synthesis,
 place-and-route, equivalence and simulation tools named in `tools/README.rst`,
 which also says which tool runs each step.
