@@ -42,7 +42,7 @@ final cases and bench, without ``--record``. It passed every check, the
 The top's RTL then changed (``runs/top-second-pass.rst``), and sign-off's
 ``levels`` check at the top no longer took the partition's report, whose
 inputs list every RTL file. The whole run was made a third time at commit
-a03416a, on the same partition layout, without ``--record``, and passed
+e59da13, on the same partition layout, without ``--record``, and passed
 again with the ``record`` comparison::
 
     signoff run signoff/mce_tile.toml -j 6 --out build/signoff/mce_tile_final
