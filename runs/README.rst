@@ -177,3 +177,15 @@ figure that the stage does not give.
      - 74,279
      - 12,047.1
      - 60.6%
+   * - `top-second-pass <top-second-pass.rst>`_
+     - f285c35
+     - top
+     - sign-off, failed
+     - +3.7
+     - -
+     - +6.0
+     - 15,061 edges
+     - 62,705
+     - 75,521
+     - 12,146.8
+     - 60.6%

@@ -17,16 +17,16 @@ mce_tile,wire_length_um,263590
 mce_top,bench_cycles,1280
 mce_top,bench_raw_tile_cycles,65
 mce_top,bench_tile_cycles,32
-mce_top,cell_area_um2,12047.1
+mce_top,cell_area_um2,12146.8
 mce_top,core_area_um2,168713
 mce_top,die_area_um2,168934
 mce_top,excepted_endpoints,204
 mce_top,exceptions,18
-mce_top,hold_slack_ns,-0.000313
+mce_top,hold_slack_ns,0.006033
 mce_top,max_delays_ns,16.095
 mce_top,period_ns,0.888
-mce_top,power_mw,214.216
-mce_top,setup_slack_ns,0.007062
+mce_top,power_mw,214.318
+mce_top,setup_slack_ns,0.00365
 mce_top,synth_cells,47573
 mce_top,timed_endpoints,70790
-mce_top,wire_length_um,2.14318e+06
+mce_top,wire_length_um,2.14433e+06

@@ -232,3 +232,34 @@ extraction reads some 6.5 ps less on those flush inputs. The routed repair
 now works to a hold margin of 12 ps (commit f285c35), and was run again on
 the same detailed route, which gave -1.5 ps of setup at SS and +10.3 ps of
 hold at FF in the flow.
+
+Sign-off on the layout of record
+--------------------------------
+
+The whole sign-off run on that repair (``signoff run signoff/mce_top.toml
+-j 12 --record`` at commit f285c35) passes 24 checks, timing at every corner
+and mode among them. It fails only where the route is unfinished (routing,
+drc, lvs, electrical), and on the slack check's pending row, which nothing
+failed under and which is now gone. Its summary lines are in
+``runs/signoff/mce_top.txt`` and its figures in ``runs/signoff.csv``.
+
+======================= ==============================================
+Figure                  f285c35
+======================= ==============================================
+setup at SS             +3.7 ps, ``u_tile6/pk_data[98]`` to the north
+                        spine's lane register
+hold at FF              +6.0 ps, a flush input of word 3
+clock slew at TT        58.0 ps (at most 60)
+port clock skew at SS   18.1 ps (at most 44.4)
+drop                    1.80% VDD, 1.65% VSS, at the plane memories
+LVS                     364 shorts, no open
+router violations       62,705
+DRC markers             13,545
+slew faults at SS       1,163 pins, worst 0.641 ns on the north bus
+                        spine's scan enable
+power at TT             214.3 mW
+======================= ==============================================
+
+This layout, in ``build/mce_top/final``, is the top's layout of record. The
+clock slew has 2 ps of margin, and the slews of the unfinished route will
+change once the channels route.

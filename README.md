@@ -22,10 +22,9 @@ The partition `mce_tile` is signed off: its whole sign-off run on the
 99.198 x 97.20 um outline ends in SIGNOFF PASS (`runs/tile-signoff.rst`),
 and was run again on the top's final RTL with the same result. The top
 `mce_top` has reached GDS and is not signed off. It places at +64.0 ps of
-setup slack at the slow corner, and its whole sign-off run passes the drop,
-clock and RTL checks, and timing but for 0.3 ps of hold on three flush
-inputs. Both spine channels are short of tracks, so the detailed
-route stops with some 60,000 router violations, and routing, DRC, LVS and
+setup slack at the slow corner, and its whole sign-off run passes timing at
+every corner, the drop, the clocks and the RTL comparison. Both spine channels are short of tracks, so the detailed
+route stops with some 63,000 router violations, and routing, DRC, LVS and
 slews stay open (`runs/top-second-pass.rst`). Every miss is listed in
 `signoff/pending`.
 
@@ -58,11 +57,11 @@ Targets and measured results
 | Top cells at synthesis (tiles and SRAMs as boxes) | 1.5 times the 36,000 planned | 47,573 | `runs/top-second-pass.rst`, cf5e0ed |
 | Top setup at placement, SS, ideal clocks | about -44 ps | +64.0 ps | `runs/top-second-pass.rst`, 9db7969 |
 | Top global route | no gcell edge short of tracks | 15,061 edges short | `runs/top-second-pass.rst`, cf5e0ed |
-| Top setup at SS, 888 ps | 0 ps | +7.1 ps | `runs/top-second-pass.rst`, cf5e0ed |
-| Top hold at FF | 0 ps | -0.3 ps | `runs/top-second-pass.rst`, cf5e0ed |
-| Top DRC and LVS | none beyond a stock block's classes | fail: 60,273 router violations, 12,781 DRC markers, 370 shorts | `runs/top-second-pass.rst`, cf5e0ed |
-| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS, at the plane memories | `runs/top-second-pass.rst`, cf5e0ed |
-| Top clock slew at registers | 60 ps | 54.2 ps | `runs/top-second-pass.rst`, cf5e0ed |
+| Top setup at SS, 888 ps | 0 ps | +3.7 ps | `runs/top-second-pass.rst`, f285c35 |
+| Top hold at FF | 0 ps | +6.0 ps | `runs/top-second-pass.rst`, f285c35 |
+| Top DRC and LVS | none beyond a stock block's classes | fail: 62,705 router violations, 13,545 DRC markers, 364 shorts | `runs/top-second-pass.rst`, f285c35 |
+| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS, at the plane memories | `runs/top-second-pass.rst`, f285c35 |
+| Top clock slew at registers | 60 ps | 58.0 ps | `runs/top-second-pass.rst`, f285c35 |
 | Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, cf5e0ed |
 | SLVT share, partition / top / all | at most 35% | 12.6% / 12.5% / 12.6% | `make check-targets`, cf5e0ed |
 | Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | `make check-scan-tile-routed`, `make check-scan-top` |
@@ -80,9 +79,8 @@ Open items
   tracks, and the router, even when allowed 64 passes, stops by itself with
   over 100,000 violations. The fix is a change to the floorplan, the
   partition's pin edge or the arm buses (`runs/top-second-pass.rst`).
-- With the route unfinished, the top misses hold by 0.3 ps on three flush
-  inputs, and 1,159 pins are over the slew limit, the worst on the north bus
-  spine's scan enable.
+- With the route unfinished, 1,163 pins are over the slew limit, the worst
+  on the north bus spine's scan enable.
 - The flow cannot extract the top's parasitics while its layout has shorts,
   so flat timing across the hierarchy and the port clock targets are not
   measured by the own checks (sign-off's own port skew check passes).
