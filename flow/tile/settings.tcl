@@ -12,7 +12,7 @@ set target_utilization 58
 set pin_edge north
 set pin_layer M5
 set pin_width 0.024
-set pin_depth 0.240
+set pin_depth 0.720
 set pin_margin 1.0
 set pin_order {
   rst_n tile_index scan_en scan_in scan_out
@@ -24,6 +24,7 @@ set clock_pin clk
 set port_buffer BUFx2_ASAP7_75t_L
 
 # power grid, pins on the M6 straps
+set pin_band 1.0
 set rail_width 0.018
 set grid_pin_layer M6
 set straps {
