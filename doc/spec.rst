@@ -395,13 +395,15 @@ to M5 and its clock on M4 and M5. Its utilization, taps and end caps
 included, is held to at most 58%.
 
 Every signal pin is on the north edge (in R0) on M5, 0.024 um wide and
-0.240 um deep, at least 1 um from either corner. The pins are spread evenly
+0.720 um deep, at least 1 um from either corner. The pins are spread evenly
 over the M5 tracks that the straps leave free, in the order reset, tile
 index, scan, bus and packer ports, with the clock pin in the middle. The
 1,054 signal pins run from x = 1.40 to 98.03 um, 0.092 um (about two M5
 tracks) apart on average, and the clock pin is at x = 49.40 um. The scan pins
 lie 1.7 to 2.9 um from the west end of the edge. The supply pins are the M6
-straps.
+straps, which stop 4.41 um short of the pin edge (the last pair ends at
+y = 92.788 um), so that the top can reach every pin from above through V5.
+Section "Arm routing" gives the reason.
 
 The routed partition gives these figures.
 
@@ -606,6 +608,64 @@ buffer left out of a spine would be pushed into the elbow and the words would
 cross the arm boundary twice. A clock buffer joins a spine when the tree
 builder has placed it inside the spine's region.
 
+Arm routing
+~~~~~~~~~~~
+
+Each arm carries its partitions' buses along its length. The bus spine
+broadcasts 640 bits (512 data, 112 candidate plane, 8 configuration, block,
+row and two valids) to all four partitions of the arm, and the partitions
+return 256 ``pk_data`` bits, a 112-bit header plane and 19 header and
+request bits each. The north arm is fed from its east end, so the line
+between its two columns (x = 99.28 um) is crossed by every bus bit and by
+everything that partitions 2 and 6 return: at least 640 + 2 x 386 + 12 =
+1,424 nets. The placed top counts 1,752 nets with pins on both sides of that
+line, 1,804 at x = 150 um (148 of them flush port nets) and 1,928 at the
+mouth of the arm (x = 198.6 um, 528 flush port nets). In the east arm 1,668
+nets cross the trunk's axis (x = 303.8 um). These counts come from the
+placement of commit 6193b67.
+
+The layers that run along an arm give these tracks.
+
+=========================== ===== ========== ========= ================================
+Region                      Layer Pitch (um) Tracks    Taken by
+=========================== ===== ========== ========= ================================
+spine channel, 11.88 um     M2    0.039      304       spine cells' rails and pins
+spine channel               M4    0.048      247
+spine channel               M6    0.064      185
+partition row, 97.20 um     M6    0.064      1,518     partition straps 231, free 1,287
+partition column, 99.20 um  M7    0.064      1,550     top straps about 220, free 1,330
+east trunk, 11.83 um        M5    0.048      246
+east trunk                  M7    0.064      184
+=========================== ===== ========== ========= ================================
+
+M4 and M6 in the channel and M6 over the two partition rows give 3,006
+tracks at the column line of the north arm, so the 1,752 nets use 58% of
+them, but only if about three quarters of them run over the partitions. M5
+and everything below it are the partition's own, so such a net leaves the
+channel on M7 and runs along the arm on M6 above the partitions.
+
+Every one of those nets ends at a partition pin. The 1,054 signal pins of an
+edge stand 0.092 um apart on average, 10.9 a micron, while M7 over the
+partition has about 13.4 free tracks a micron. With pins 0.240 um deep under
+the partition's last M6 strap, a pin could only be entered from the channel
+on M5, so a net that ran above the partition came into the channel on M5,
+climbed to M7 there and went back over the partition. The global route of the
+top at commit 6193b67 then needed 10 to 11 wires a routing cell (0.57 um) on
+M7 just inside the partition next to the north channel, against 7.6 free
+tracks, and left 8,275 routing cell edges short of tracks, up to 280% of
+capacity near (123.1, 301.0) um.
+
+The pins are therefore 0.720 um deep, and the partition's M6 straps stop
+4.41 um short of the pin edge. About 11 M6 tracks then cross each pin, so
+the top's router drops from M7 through M6 and V5 onto the pin without
+entering the channel. The channel is left to the spine cells, the bus bits
+that cross it on M5 between facing partitions (their pins stand at the same
+x, since the partition above the channel is placed MX), and short hookups.
+With this pin edge the global route at the clock tree stage leaves no
+routing cell edge short of tracks, and its fullest cells reach 157% of the
+adjusted capacity, near (112.9, 315.8) um. The partition loses its topmost
+VDD strap, and its routing stays clean.
+
 Power grid
 ~~~~~~~~~~
 
@@ -619,7 +679,8 @@ Layer  Partition                        Top
 ====== ================================ ========================================
 M1, M2 rails 0.018 um on every row      rails 0.018 um on the top's own rows
 M5     0.216, 0.072, 2.70 um            0.120, 0.072, 5.40 um, off the partitions
-M6     0.288, 0.096, 4.32 um, pins      0.288, 0.096, 5.40 um, off the partitions
+M6     0.288, 0.096, 4.32 um, pins,     0.288, 0.096, 5.40 um, off the partitions
+       ending 4.41 um from the pin edge
 M7     none                             0.544, 0.480, 10.80 um
 M8     none                             1.600, 1.600, 10.80 um
 M9     none                             1.600, 1.600, 10.80 um, pins
