@@ -341,6 +341,58 @@ raw block then costs up to four cycles instead of two. With many raw blocks
 the stream is the limit and the re-reads fill cycles in which the banks would
 otherwise wait. The bench allows one cycle over these bounds for arbitration.
 
+Size
+----
+
+The requirements estimate 24,000 cells for a partition and 18,000 for the
+top's own logic, and sign-off's size check allows 1.5 times a planned count
+(36,000 cells for the top, twice the estimate). The partition synthesizes
+to 23,647 cells (sign-off run at 9cbdb84). The top's count follows from its
+registers, which the table counts bit by bit from the RTL of commit
+d9e7f78, with the partitions and memories as boxes.
+
+================================================ ==========
+Registers                                        Bits
+================================================ ==========
+packer window, sixteen 256-bit words             4,096
+packer writers, three 256-bit words and places   886
+packer block contexts, raw jobs and frontiers    528
+packer spines, two lanes of 512 bits             1,024
+packer spines, headers and requests              310
+bus spine registers (cycle 3), 640 an arm        1,280
+bus entry registers (cycle 2), both arms         1,054
+raw row register                                 512
+staging write data, four 256-bit words           1,024
+staging addresses, enables and read tags         56
+flush port register (beat, tag, configuration)   1,050
+tag and configuration copies, four slots         96
+flush framing and counts                         24
+block read sequencer and credits                 36
+plane store (write buffer, candidates, valid)    788
+header collector                                 217
+stream output register                           532
+register block and configuration crossing        160
+synchronizer stages                              14
+**total**                                        **13,687**
+================================================ ==========
+
+Of these, 49 bits of the packer's frontier pipelines are never read, and
+synthesis keeps the other 13,638 under their own names. At commit 6193b67
+the top synthesizes to 47,593 cells, 3.49 cells a register. Of these, 13,638
+are the flip-flops, 4,723 inverters and 22,030 AND-OR gates (``AO`` and
+``OA`` cells), the form that synthesis gives the selects in front of the
+registers, such as the window's three write ports, the merge of four
+partitions onto each arm's lanes and the read and raw row selects. The
+register count with that ratio gives about 48,000 cells. Sign-off's size
+check counted 47,573 (buffers and ties aside) in the run at f285c35, within
+its bar of 54,000.
+
+The requirements' estimate and the 28,000 to 30,000 cells of design review
+case DR-10 both predate case R2-3, which doubled the window to 4,096 bits
+("Packer"). With its writers the window now holds 4,982 bits. The bus
+registers of cycles 2 and 3, the spines' lanes, the raw row register and
+staging's port and write data registers hold another 5,944.
+
 Clocks, resets and test
 -----------------------
 

@@ -54,7 +54,7 @@ Targets and measured results
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | tile bench with mutants, fff87ce |
 | Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | whole sign-off run, cf5e0ed |
 | Top line and branch coverage | none | 100% / 100% | top bench with coverage, fff87ce |
-| Top cells at synthesis (tiles and SRAMs as boxes) | 1.5 times the 36,000 planned | 47,573 | `runs/top-second-pass.rst`, cf5e0ed |
+| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | sign-off run at f285c35; synthesis at 6193b67 |
 | Top setup at placement, SS, ideal clocks | about -44 ps | +64.0 ps | `runs/top-second-pass.rst`, 9db7969 |
 | Top global route | no gcell edge short of tracks | 15,061 edges short | `runs/top-second-pass.rst`, cf5e0ed |
 | Top setup at SS, 888 ps | 0 ps | +3.7 ps | `runs/top-second-pass.rst`, f285c35 |
