@@ -688,17 +688,83 @@ a partition the straps take 13.3% of M6 (two 0.288 um straps in 4.32 um) and
 10.1% of M7 (two 0.544 um straps in 10.80 um), and the rest of both layers is
 left to the top's buses.
 
+Static drop
+~~~~~~~~~~~
+
 The static drop may reach 3% of the 0.7 V supply on each rail. The levels'
 drops add, so the limit is shared out as 1% (7 mV) in the partition and 2%
-(14 mV) at the top. Each ``fakeram7_64x256`` is taken at 4 mW and each
-``fakeram7_64x28`` at 1 mW. The partition's sign-off run measured 1.02 mV
-(0.145%) on VDD and 0.83 mV (0.119%) on VSS, with the 12.4 mW that the
-workload run draws at TT. The top's whole sign-off run at commit cf5e0ed
-measured 12.6 mV (1.80%) on VDD and 11.5 mV (1.65%) on VSS, both at the plane
-memories, with the supplies fed over the M9 pins. Sign-off adds each
-memory's power from its Liberty view at the workload to the figures above,
-about 4.2 mW for each plane memory, which is why the plane memories carry
-their own grid.
+(14 mV) at the top. The requirements take each ``fakeram7_64x256`` at 4 mW
+and each ``fakeram7_64x28`` at 1 mW.
+
+Two calculations give the project's drop figures, and they take different
+powers.
+
+- Sign-off's ir check feeds each net over the block's pins on their highest
+  layer (the top's M9 straps, the partition's M6 straps) and takes every
+  cell at its Liberty power under the workload bench run at TT, on
+  extracted wires. Each memory is taken at its own Liberty power at the
+  workload, about 4.2 mW for a plane memory, and the check adds to it the
+  4 mW or 1 mW that the limits give for its kind. Each partition is taken as
+  the check takes a hardened block, at the power of its own sign-off run
+  (12.40 mW).
+- The flow's estimate, made at the grid, placement and routed repair stages
+  of the top, takes each memory at the requirements' 4 mW or 1 mW alone (the
+  top's settings, ``macro_power_mw``), each partition at 40 mW (the top's
+  make include, ``TOP_TILE_MW``, set before the partition's run gave its
+  power), and the top's cells at the power that the flow's timer gives them,
+  without the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Powers
+     - VDD
+     - VSS
+   * - partition sign-off
+     - 9cbdb84
+     - sign-off's
+     - 1.02 mV, 0.145%
+     - 0.83 mV, 0.119%
+   * - top sign-off, first pass
+     - 583f24c
+     - sign-off's
+     - 3.22%
+     - 2.71%
+   * - top sign-off, second pass
+     - 9db7969
+     - sign-off's
+     - 2.02%
+     - 1.66%
+   * - top sign-off, third pass
+     - cf5e0ed
+     - sign-off's
+     - 12.6 mV, 1.80%
+     - 11.5 mV, 1.65%
+   * - top sign-off, layout of record
+     - f285c35
+     - sign-off's
+     - 1.80%
+     - 1.65%
+   * - top grid stage, plane memories on their own grid
+     - c22fe7e
+     - memories and partitions at the powers of the last sign-off run, set
+       by a script outside the flow
+     - 10.6 mV
+     - 10.9 mV
+   * - top routed repair
+     - 9db7969
+     - the flow's
+     - 1.60%
+     - 1.48%
+
+Every top sign-off figure lies at the plane memories. Sign-off's figures are
+the ones judged against the 2% share, and they read higher than the flow's.
+On the layout of 9db7969 the flow estimated 1.60% on VDD and sign-off
+measured 2.02%. Before the plane memories had their own grid, the grid stage gave
+23.6 mV on VDD and 20.0 mV on VSS there with the same powers as the row of
+c22fe7e, which is why they carry it.
 
 Clocking
 --------
