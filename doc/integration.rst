@@ -9,11 +9,11 @@ the east edge toward the L2 write path, and the register port and the top's
 own scan chains are on the north edge. The block runs on ``clk`` (888 ps)
 and ``reg_clk`` (5 ns), which are asynchronous to each other.
 
-These notes give what the chip team needs to place, supply, clock, reset,
-test and time the block. What is seen at the ports and registers cycle by
-cycle is in the Carmine-MCE interface, and the derivation of the floorplan in
-the Carmine-MCE specification (section "Floorplan"). Figures name the run
-and commit that gave them. The block is not signed off (see "Known limits").
+What is seen at the ports and registers cycle by cycle is given in the
+Carmine-MCE interface, and the derivation of the floorplan in the
+Carmine-MCE specification (section "Floorplan"). Each figure here names the
+run and commit that gave it. The block is not signed off (see "Known
+limits").
 
 Views
 -----
@@ -238,7 +238,7 @@ top, 2%             1.80%            1.65%            top sign-off, f285c35
 
 Both levels' worst drops are measured at the workload's power (214.3 mW for
 the block at TT in the top's run). The top's worst lies at the plane
-memories in the elbow. The specification (section "Power grid") says which
+memories in the elbow. The specification (section "Static drop") says which
 powers each figure takes for the memories and partitions.
 
 Clocks
