@@ -26,10 +26,16 @@ if {$antenna_faults && $antenna_diode eq ""} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
 }
 
-# timing on the routes, repaired where it misses
+# Setup on the routes is repaired where it misses, and hold is left to the
+# clock tree stage and to the routed repair. On global routes the clocks of
+# the north spine's registers came out about 100 ps later at FF than
+# extraction gave them after the route (395.7 against 298.5 ps), and hold
+# repair here put chains of eight buffers on the partitions' lane and
+# header words, 3,582 buffers in all, which then missed setup by up to
+# 69 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -skip_last_gasp
+repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
 puts "cells joining the spines: [join_spines]"
 detailed_placement
 puts "buffers taken out of detours: [remove_detours $detour_limit]"
