@@ -61,7 +61,7 @@ $(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
 top_digest = @$(PYTHON) flow/common/digest.py $@ $(1) -- $(TOP_ENV)
 top_common := flow/top/read.tcl flow/top/settings.tcl flow/common/checks.tcl
 
-$(TOP_BUILD)/floorplan.digest: $(TOP_NETLIST) FORCE
+$(TOP_BUILD)/floorplan.digest: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 	$(call top_digest,flow/top/floorplan.tcl $(top_common) $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB))
 
 $(TOP_BUILD)/pdn.digest: $(TOP_BUILD)/floorplan.digest FORCE
