@@ -20,6 +20,7 @@ set antenna_margin 10
 set route_layers M2-M7
 set route_iterations 64
 set congested_route_iterations 6
+set congested_route_edges 1000
 set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 
 # routed repair

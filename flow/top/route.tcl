@@ -9,12 +9,14 @@ set_dont_use $::env(DONT_USE)
 free_scan_enable $scan_enable_delay
 set_propagated_clock [all_clocks]
 
-# A global route with overflow cannot route clean. It is still routed,
-# with fewer passes, so that the layout reaches GDS and sign-off, and the
-# violations that remain are counted in the stage's report.
+# A global route with thousands of edges short of tracks cannot route
+# clean. It is still routed, with fewer passes, so that the layout reaches
+# GDS and sign-off, and the violations that remain are counted in the
+# stage's report. A few hundred short edges are left to the router's
+# full passes.
 set overflow [stage_figure groute overflow_edges]
 set iterations $route_iterations
-if {$overflow > 0} {
+if {$overflow > $congested_route_edges} {
   set iterations $congested_route_iterations
   puts "the global route leaves $overflow gcell edges short of tracks: detailed routing stops after $iterations passes"
 }
