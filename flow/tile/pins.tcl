@@ -14,22 +14,12 @@ if {[llength $left]} {
   error "ports without a place on the edge: $left"
 }
 
-# tracks of the pin layer clear of the vertical straps and the corners
-set strap [dict get $straps $pin_layer]
-set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
-set pair [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
-# The grid centres the first strap of a pair on its offset. Pins keep
-# 0.12 um from the straps: with pins 0.096 um away the grid cut 15 of the
-# VSS straps back below the pin band, and the rail on the core's top edge
-# lost its vias to them.
-set first [expr {$core_left + [dict get $strap offset] - [dict get $strap width] / 2}]
-set clearance [expr {$strap_clearance + $pin_width / 2}]
+# Pins stand in a band above the core's top rail, where no strap runs, so
+# they may take any track of the edge.
 set free {}
 foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridX] {
   set x [expr {$track / double($units)}]
   if {$x < $pin_margin || $x > $die_width - $pin_margin} continue
-  set into [expr {fmod($x - $first + $clearance, [dict get $strap pitch])}]
-  if {$into < $pair + 2 * $clearance} continue
   lappend free $x
 }
 if {[llength $free] < [llength $ordered]} {

@@ -12,9 +12,8 @@ set target_utilization 58
 set pin_edge north
 set pin_layer M5
 set pin_width 0.024
-set pin_depth 0.720
+set pin_depth 0.440
 set pin_margin 1.0
-set strap_clearance 0.120
 set pin_order {
   rst_n tile_index scan_en scan_in scan_out
   bus_valid bus_block bus_row bus_data bus_config bus_cand_plane bus_cand_valid

@@ -6,7 +6,7 @@
 set tile [interp create]
 $tile eval [list source [file join [file dirname [info script]] .. tile settings.tcl]]
 foreach name {die_width die_height core_margin pin_layer pin_width pin_depth pin_margin
-              strap_clearance pin_order clock_pin straps} {
+              pin_order clock_pin straps} {
   set $name [$tile eval [list set $name]]
 }
 interp delete $tile
@@ -33,18 +33,12 @@ foreach port $pin_order {
 }
 set ordered [linsert $ordered [expr {[llength $ordered] / 2}] $clock_pin]
 
-# free tracks of the pin layer, clear of the tile's own straps on it
+# every track of the pin layer, since the pins stand above the core's rows
 set track_offset 0.012
 set track_pitch 0.048
-set strap [dict get $straps $pin_layer]
-set pair [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
-set first [expr {$core_margin + [dict get $strap offset] - [dict get $strap width] / 2}]
-set clearance [expr {$strap_clearance + $pin_width / 2}]
 set free {}
 for {set x $track_offset} {$x < $die_width} {set x [expr {$x + $track_pitch}]} {
   if {$x < $pin_margin || $x > $die_width - $pin_margin} continue
-  set into [expr {fmod($x - $first + $clearance, [dict get $strap pitch])}]
-  if {$into < $pair + 2 * $clearance} continue
   lappend free $x
 }
 set count [llength $ordered]

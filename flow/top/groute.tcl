@@ -39,8 +39,13 @@ repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
 puts "cells joining the spines: [join_spines]"
 detailed_placement
 puts "buffers taken out of detours: [remove_detours $detour_limit]"
-utl::teeStringBegin
 global_route -end_incremental
+
+# The repair's buffers are routed again with everything else, because the
+# incremental route left 16,309 edges short of tracks where the first had
+# 3,290.
+utl::teeStringBegin
+global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
 append messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 

@@ -56,9 +56,6 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Rails and the M5 and M6 straps stay off the tiles, which hold their own
 # M5 and M6 grid and leave M6 between its straps to the top's buses. The
 # blockages hold the grid off and are removed again once it is built.
-# The M7 straps also stop short of each tile's pin edge, because every
-# wire that runs along an arm above the tiles comes down to the pins there
-# on M7, which global routing found about 25% over its free tracks.
 set held {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mce_tile"} {
@@ -67,15 +64,6 @@ foreach inst [$block getInsts] {
       lappend held [odb::dbObstruction_create $block [$tech findLayer $layer] \
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set band [expr {round($pin_edge_band * [$tech getDbUnitsPerMicron])}]
-    if {[$inst getOrient] eq "MX"} {
-      set low [$box yMin]
-      set high [expr {[$box yMin] + $band}]
-    } else {
-      set low [expr {[$box yMax] - $band}]
-      set high [$box yMax]
-    }
-    lappend held [odb::dbObstruction_create $block [$tech findLayer M7] [$box xMin] $low [$box xMax] $high]
   }
 }
 pdngen

@@ -27,7 +27,6 @@ set straps {
   M8 {width 1.600 spacing 1.600 pitch 10.80 offset 5.400}
   M9 {width 1.600 spacing 1.600 pitch 10.80 offset 5.400}
 }
-set pin_edge_band 21.6
 set plane_memory_straps {
   M5 {width 0.216 spacing 0.096 pitch 2.70 offset 0.300}
   M6 {width 0.416 spacing 0.096 pitch 2.70 offset 0.600}
