@@ -234,5 +234,6 @@ clean:
 
 -include flow/top/top.mk
 -include checks/checks.mk
+include flow/handoff/handoff.mk
 
 FORCE:
