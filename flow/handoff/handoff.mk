@@ -1,4 +1,4 @@
-.PHONY: handoff-sdc handoff-sdc-fails
+.PHONY: handoff handoff-sdc handoff-sdc-fails
 
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
@@ -68,8 +68,40 @@ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	$(eval $(call handoff_sdc,mce_tile,$(mode),$(corner),tile))\
 	$(eval $(call handoff_sdc,mce_top,$(mode),$(corner),top))))
 
-handoff-sdc: $(foreach level,mce_tile mce_top,$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+# the top's netlist as scan left it, from its placed database
+$(HANDOFF_WORK)/mce_top/mce_top.scan.v: $(handoff_top_place) flow/handoff/netlist.tcl
+	@echo "scan netlist of mce_top"
+	@mkdir -p $(@D)
+	@HANDOFF_INPUT=$(TOP_BUILD)/place.odb HANDOFF_OUTPUT=$@ \
+		$(call place_and_route,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/mce_top/scan_netlist.log)
+
+# every view, its checksum and where it came from
+handoff_compared = $(foreach level,mce_tile mce_top,$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	$(HANDOFF_WORK)/$(level)/$(mode).$(corner).compare.txt)))
+handoff_view_list = $(HANDOFF_WORK)/views.tsv
+handoff_view = printf '%s\t%s\t%s\t%s\t%s\n' $(1) $(2) $(3) $(4) $(5) >> $(handoff_view_list);
+
+handoff: $(handoff_compared) $(HANDOFF_WORK)/mce_top/mce_top.scan.v \
+		$(handoff_tile_views) $(handoff_top_views) flow/handoff/manifest.py
+	@rm -f $(handoff_view_list)
+	@$(call handoff_view,mce_tile,lef,$(TILE_FINAL)/mce_tile.lef,tile-final,$(TILE_FINAL).digest)
+	@$(call handoff_view,mce_tile,gds,$(TILE_FINAL)/mce_tile.gds,tile-final,$(TILE_FINAL).digest)
+	@$(call handoff_view,mce_tile,netlist,$(TILE_FINAL)/mce_tile.v,tile-final,$(TILE_FINAL).digest)
+	@$(foreach corner,$(handoff_corners),\
+		$(call handoff_view,mce_tile,liberty,$(TILE_FINAL)/mce_tile_$(corner).lib,tile-final,$(TILE_FINAL).digest)\
+		$(call handoff_view,mce_tile,spef,$(TILE_FINAL)/mce_tile_$(corner).spef,tile-final,$(TILE_FINAL).digest))
+	@$(call handoff_view,mce_top,gds,$(TOP_FINAL)/mce_top.gds,top-final,$(TOP_BUILD)/final.digest)
+	@$(call handoff_view,mce_top,def,$(TOP_FINAL)/mce_top.def,top-final,$(TOP_BUILD)/final.digest)
+	@$(call handoff_view,mce_top,netlist,$(TOP_FINAL)/mce_top.v,top-final,$(TOP_BUILD)/final.digest)
+	@$(call handoff_view,mce_top,scan-netlist,$(HANDOFF_WORK)/mce_top/mce_top.scan.v,top-place,$(TOP_BUILD)/place.digest)
+	@$(foreach corner,$(TOP_SPEF_CORNERS),\
+		$(call handoff_view,mce_top,spef,$(TOP_FINAL)/mce_top_$(corner).spef,top-final,$(TOP_BUILD)/final.digest))
+	@$(foreach level,mce_tile mce_top,$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+		$(call handoff_view,$(level),sdc,$(HANDOFF_WORK)/$(level)/$(level).$(mode).$(corner).sdc,handoff,\
+			$(HANDOFF_WORK)/$(level)/$(mode).$(corner).compare.txt))))
+	$(PYTHON) flow/handoff/manifest.py $(handoff_view_list) --out $(HANDOFF)
+
+handoff-sdc: $(handoff_compared)
 
 # The comparison must fail where a budget is wrong: the reset's budget of
 # 600 ps is raised to 610 before the partition's functional SDC is resolved.
