@@ -46,7 +46,8 @@ flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl 
 closing_env = $(flow_env) CORNERS="slow fast"
 
 .PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-pictures tile-equiv tile-early tile-check \
-	tile-check-fails top-synth top-early top-bench tile-bench cases model-test check-reset-x check-scan-tile ci clean FORCE
+	tile-check-fails top-synth top-early top-bench tile-bench cases model-test check-reset-x check-scan-tile ci clean FORCE \
+	signoff signoff-tile signoff-top
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
 	build/%/place.stamp build/%/equiv.stamp build/%/cts.digest build/%/cts.stamp \
@@ -227,6 +228,32 @@ ci:
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# sign-off of both levels, rebuilt to GDS, then the own checks of checks/checks.mk;
+# every step runs, and a level counts as passed only on SIGNOFF PASS
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
+signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1); \
+	echo $$? > build/signoff/$(1).status; } 2>&1 | tee build/signoff/$(1).log; \
+	test "$$(cat build/signoff/$(1).status)" -eq 0 && grep '^SIGNOFF ' build/signoff/$(1).log | tail -1 | grep -q '^SIGNOFF PASS'
+
+signoff-tile: build/mce_tile/final.stamp
+	@mkdir -p build/signoff
+	@$(call signoff_level,mce_tile)
+
+signoff-top: top-final
+	@mkdir -p build/signoff
+	@$(call signoff_level,mce_top)
+
+signoff_steps := tile-final top-final signoff-tile signoff-top check-scan-tile-routed check-scan-top check-reset-x \
+	check-flat-timing check-targets
+signoff:
+	@passed=0; failed=0; \
+	for step in $(signoff_steps); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
