@@ -88,6 +88,11 @@ $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.digest FORCE
 $(TOP_BUILD)/final.digest: $(TOP_BUILD)/eco.digest FORCE
 	$(call top_digest,flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_GDS) $<)
 
+# the digests that read the partition's views wait for them
+$(TOP_BUILD)/floorplan.digest: | $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+$(TOP_BUILD)/cts.digest: | $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB)
+$(TOP_BUILD)/final.digest: | $(TOP_TILE_GDS)
+
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	mkdir -p $(@D)
 	$(TOP_ENV) $(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
