@@ -7,6 +7,9 @@ Each line is a key (the arrival at an input, the required time at an output,
 or the worst path from the inputs or to the outputs at one endpoint) and its
 times. Both sessions must have the same keys, and each line the same words and
 numbers within the tolerance. Exit 1 on any difference.
+
+The default tolerance of 0.01 ps covers the timer's single-precision times,
+which differed by up to 0.001 ps between the two sessions of one partition.
 """
 import argparse
 import math
@@ -50,7 +53,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("original")
     parser.add_argument("handed_off")
-    parser.add_argument("--tolerance", type=float, default=0.001)
+    parser.add_argument("--tolerance", type=float, default=0.01)
     arguments = parser.parse_args()
 
     original = read_lines(arguments.original)
