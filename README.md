@@ -108,6 +108,44 @@ The project's sign-off is the `signoff` command, which must be installed:
 `signoff run signoff/mce_tile.toml` and `signoff run signoff/mce_top.toml`.
 Only its SIGNOFF PASS counts as signed off.
 
+`make signoff` rebuilds both levels to GDS, the routed repair stages
+included, and then runs `signoff run` on the partition and on the top, each
+with `--record` and its own `--out` (`build/signoff/mce_tile` and
+`build/signoff/mce_top`), the scan shift through every chain of both levels,
+the four-state reset check, flat timing and the targets check
+(`checks/checks.mk`). Every step runs even when an earlier one fails, and the
+last line counts those that passed and failed. A level passes only when its
+run ends in SIGNOFF PASS. `SIGNOFF_JOBS` (8 by default) sets the cores of each
+sign-off run, and `SIGNOFF_RECORD=` compares the figures with
+`runs/signoff.csv` instead of rewriting it. The top's sign-off alone takes
+about an hour.
+
+`make handoff` builds the hand-off views of both levels into `build/handoff/`,
+from the stages above:
+
+| Level | Views |
+|---|---|
+| `mce_tile` | LEF, GDS, netlist, Liberty and SPEF at SS, TT and FF, SDC of `func` and `shift` at each corner |
+| `mce_top` | GDS with the partitions merged, DEF, routed netlist, scan netlist, SPEF and SDC as above |
+
+The scan netlist is the top's placed netlist, with its chains stitched and
+before the clock tree. The constraints in `constraints/` count the port
+budgets from the mean clock arrival at the registers through a helper of the
+sign-off command, which integration does not have. For each mode and corner,
+`flow/handoff/resolve_sdc.py` therefore writes the same constraints with plain
+delays against the clock, from the clock arrival that a timing session on the
+routed layout measures at the helper's reference register. A second session
+reads the written SDC, and every port must get the same arrival or required
+time, and every endpoint the same worst path from the inputs and to the
+outputs, within 0.01 ps; `make handoff-sdc-fails` requires that comparison to
+fail on a reset budget raised by 10 ps. `build/handoff/manifest.json` names
+each file with its SHA-256, the commit (`git describe --always --dirty`), the
+make stage that wrote it and the digest of that stage's inputs. It marks the
+top's SDCs as estimates, because their clock arrivals were measured with the
+SRAMs' typical-only Liberty. `make handoff TILE_FINAL=DIR TOP_FINAL=DIR
+TOP_BUILD=DIR` reads the views of another build as they stand, without
+remaking them.
+
 Testing
 -------
 
