@@ -18,21 +18,25 @@ limits").
 Views
 -----
 
-``make tile-final`` and ``make top-final`` build the views under ``build/``.
-Nothing built is kept in the repository.
+``make handoff`` collects the views below in ``build/handoff/``, with a
+manifest (``manifest.json``) that gives each file's checksum, the commit and
+the make stage that wrote it. Nothing built is kept in the repository.
 
 =============== ===================================================================
 View            Content
 =============== ===================================================================
 GDS             ``mce_top`` with the partitions merged. The two SRAM kinds have no
                 layout in the PDK and stand as empty cells.
-DEF, netlist    ``mce_top`` after the routed repair, and ``mce_tile``
+DEF, netlist    ``mce_top`` after the routed repair, and ``mce_tile``. The top's scan
+                netlist is its placed netlist with the chains stitched.
 LEF             ``mce_tile`` only (signal pins on M5, supply pins on M6)
 Liberty         ``mce_tile`` at SS, TT and FF, each written in a session of its own
                 corner
 SPEF            ``mce_tile`` at each corner. The top's is not written, because the
                 flow's extraction refuses a layout with shorts.
-SDC             the constraints of both levels in modes ``func`` and ``shift``
+SDC             the constraints of both levels in modes ``func`` and ``shift``, one
+                file for each corner, with each port budget as a plain delay that
+                includes that corner's clock arrival at the reference register
 =============== ===================================================================
 
 No abstract or timing model of ``mce_top`` is built. The outline, pins and
