@@ -189,3 +189,15 @@ figure that the stage does not give.
      - 75,521
      - 12,146.8
      - 60.6%
+   * - `handoff <handoff.rst>`_
+     - f72b287
+     - tile
+     - sign-off, failed
+     - +38.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,669
+     - 5,403.6
+     - 57.7%
