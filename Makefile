@@ -242,7 +242,7 @@ signoff-tile: build/mce_tile/final.stamp
 	@mkdir -p build/signoff
 	@$(call signoff_level,mce_tile)
 
-signoff-top: top-final
+signoff-top: top-views
 	@mkdir -p build/signoff
 	@$(call signoff_level,mce_top)
 

@@ -37,7 +37,7 @@ TOP_FINAL ?= build/mce_top/final
 TOP_FINAL_VIEWS = $(TOP_FINAL)/mce_top.def $(TOP_FINAL)/mce_top.v $(TOP_FINAL)/mce_top.gds
 TOP_SPEF_CORNERS = slow typical fast
 
-.PHONY: top-routed-picture top-placed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
+.PHONY: top-views top-routed-picture top-placed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
 
 top-abstract: $(TOP_TILE_ABSTRACT)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -49,6 +49,9 @@ top-route: $(TOP_BUILD)/groute.odb
 top-droute: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL_VIEWS) $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_FINAL)/mce_top_$(corner).spef)
+
+# sign-off extracts the layout itself, so it needs the views alone
+top-views: $(TOP_FINAL_VIEWS)
 top-pictures: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png
 
 $(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
