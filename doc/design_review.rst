@@ -3,7 +3,15 @@ Design review
 
 The architecture was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added
-cases R2-1 to R2-3. Each row gives the failing case, its severity, the fix
+cases R2-1 to R2-3. Cases R3-1 to R3-9 come from a reading of the changed
+arm plan (specification, sections "Partition outline", "Arm routing" and
+"Power grid") against the requirements, made while its first layouts ran;
+it worked the pin edge, the track budget, the four-cycle path, slews and the
+partition's drop on the layouts of commits c2b59f4 to a3f3787. It found no
+fault in the track totals at the arms' boundaries (62 to 65% of the north
+mouth, 56 to 60% of the east), the flush pins' reach (67.6 and 65.9 um), the
+four-cycle bus path (up to 290 um from a spine register to a pin, about
+250 ps of the top's 520 ps share) or hold on the longer wires. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. Bench runs
 are named by their plusargs (``test=...``).
 
@@ -133,3 +141,79 @@ are named by their plusargs (``test=...``).
        Space is reserved at request time. The offset loop stays one cycle.
      - ``test=boundary`` (13 edge blocks of 1,218 bits and 3 uniform ones),
        ``test=raw``
+   * - R3-1
+     - Under each pair of the top's M7 straps stand 21 to 24 partition pins,
+       each of which must be reached by an M6 jog inside its 0.72 um pin:
+       10 or 11 usable M6 tracks against 10 to 13 needed.
+     - blocks routing
+     - The pins stand in a band above the core (0.44 um deep, about 7 M6
+       tracks), and the M7 straps run over them again (e7a4465). A 21.6 um
+       gap in the M7 straps (a3f3787) was tried and dropped, see R3-5.
+     - detailed route of e7a4465 (``runs/top-third-pass.rst``); the route
+       does not close
+   * - R3-2
+     - The north spine channel carries the arm's traffic, not only hookups:
+       171 to 215 through nets on M2 and 177 to 191 on M4 at x = 160 um,
+       where the header-plane select of four partitions (448 inputs) meets
+       the candidate-plane broadcast, and the bus registers spread from
+       x = 57 to 234 um.
+     - blocks routing
+     - None in this pass. Merging the packer outputs of facing partitions at
+       their pins, or keeping the bus registers at the pocket, is an RTL or
+       floorplan change that was not made.
+     - open, ``signoff/pending`` (routing)
+   * - R3-3
+     - Partition outputs drive 76 to 112 um of top wire from a BUFx2 sized
+       for 5 fF: after the routed repair of c2b59f4, 379 of the 1,735 pins
+       over the slew limit were partition outputs, up to 571 ps.
+     - fails electrical
+     - None in this pass. A larger output buffer and an output load of
+       about 20 fF in the partition's constraints would change the
+       partition and its views.
+     - open, ``signoff/pending`` (electrical)
+   * - R3-4
+     - The 0.72 um pins stood over the edges of the partition's VSS straps,
+       the grid cut those straps back below the pin band, and the partition's
+       sign-off read 4.544% of drop on VSS at the core's top rail. The strap
+       removed at the top was VSS, not VDD.
+     - fails ir
+     - The pin script places straps as the grid does and keeps pins clear of
+       them (22d3b0f), then puts the pins above the core's top rail
+       (e7a4465), where every VSS strap reaches the rail.
+     - partition sign-off at e7a4465 (``runs/top-third-pass.rst``)
+   * - R3-5
+     - With the top's M7 straps stopped 21.6 um short of each pin edge, the
+       partition's M6 straps in that band lose their feed from the top and
+       draw through the partition's M5 straps, about 2.5 mV more, which
+       neither level's drop check sees.
+     - fails ir, unseen
+     - The gap was dropped (e7a4465), and the M7 straps cross every M6
+       strap of the partition again.
+     - top grid at e7a4465
+   * - R3-6
+     - The router counts a short and an end-of-line fault between each of the
+       1,109 pins on the notch's edges and the notch (2,219 in all).
+     - none at sign-off
+     - Sign-off's routing check, run on c2b59f4's layout, counts none of
+       them, so the pins stay at the notch's edges, where the tile buffer
+       abuts.
+     - ``signoff run --only routing`` on c2b59f4 (``runs/top-third-pass.rst``)
+   * - R3-7
+     - Pins on neighbouring M5 tracks need their M6 landings two rows apart.
+     - blocks routing
+     - The pins above the core take any track, 1.9 tracks a pin, so 82 pairs
+       of 1,053 neighbours stand one track apart (463 before).
+     - detailed route of e7a4465
+   * - R3-8
+     - The budget counted 1,287 free M6 tracks over a partition row and 185 in
+       the channel, without the spacing of wide metal and the top's channel
+       straps: 1,232 and 159 are right, 61% of the column line and not 58%.
+     - none
+     - Specification corrected.
+     - specification, section "Arm routing"
+   * - R3-9
+     - The plan's claim rested on a global route alone; the detailed route of
+       the same layout stopped at 4,816 violations.
+     - misleads
+     - The specification gives the detailed route of each pin edge.
+     - ``runs/top-third-pass.rst``

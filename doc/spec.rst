@@ -446,16 +446,18 @@ Partition outline
 to M5 and its clock on M4 and M5. Its utilization, taps and end caps
 included, is held to at most 58%.
 
-Every signal pin is on the north edge (in R0) on M5, 0.024 um wide and
-0.720 um deep, at least 1 um from either corner. The pins are spread evenly
-over the M5 tracks that the straps leave free, in the order reset, tile
+Every pin is on the north edge (in R0) on M5, 0.024 um wide and 0.440 um
+deep, in a band from y = 96.76 um to the edge, above the rail on the core's
+top edge and clear of every strap. The pins are spread evenly over the M5
+tracks of the edge from 1 um off either corner, in the order reset, tile
 index, scan, bus and packer ports, with the clock pin in the middle. The
-1,054 signal pins run from x = 1.40 to 98.03 um, 0.092 um (about two M5
-tracks) apart on average, and the clock pin is at x = 49.40 um. The scan pins
-lie 1.7 to 2.9 um from the west end of the edge. The supply pins are the M6
-straps, which stop 4.41 um short of the pin edge (the last pair ends at
-y = 92.788 um), so that the top can reach every pin from above through V5.
-Section "Arm routing" gives the reason.
+1,054 pins, the clock pin among them, run from x = 1.02 to 98.17 um: 971
+neighbours stand two tracks (0.096 um) apart and 82 one track apart. The clock
+pin is at x = 49.55 um, and the scan pins lie 1.4 to 2.9 um from the west end
+of the edge. The supply pins are the M6 straps, which stop 4.41 um short of
+the pin edge (the last pair ends at y = 92.788 um), so that the top can reach
+every pin from above through V5. Section "Arm routing" gives the reason. The
+pins were read from the partition's LEF at commit e7a4465.
 
 The routed partition gives these figures.
 
@@ -666,8 +668,8 @@ Arm routing
 Each arm carries its partitions' buses along its length. The bus spine
 broadcasts 640 bits (512 data, 112 candidate plane, 8 configuration, block,
 row and two valids) to all four partitions of the arm, and the partitions
-return 256 ``pk_data`` bits, a 112-bit header plane and 19 header and
-request bits each. The north arm is fed from its east end, so the line
+return 256 ``pk_data`` bits, a 112-bit header plane and 18 more header
+bits each, and take 6 request bits. The north arm is fed from its east end, so the line
 between its two columns (x = 99.28 um) is crossed by every bus bit and by
 everything that partitions 2 and 6 return: at least 640 + 2 x 386 + 12 =
 1,424 nets. The placed top counts 1,752 nets with pins on both sides of that
@@ -683,16 +685,17 @@ Region                      Layer Pitch (um) Tracks    Taken by
 =========================== ===== ========== ========= ================================
 spine channel, 11.88 um     M2    0.039      304       spine cells' rails and pins
 spine channel               M4    0.048      247
-spine channel               M6    0.064      185
-partition row, 97.20 um     M6    0.064      1,518     partition straps 231, free 1,287
+spine channel               M6    0.064      185       top straps 26, free 159
+partition row, 97.20 um     M6    0.064      1,518     partition straps, free 1,232
 partition column, 99.20 um  M7    0.064      1,550     top straps about 220, free 1,330
 east trunk, 11.83 um        M5    0.048      246
 east trunk                  M7    0.064      184
 =========================== ===== ========== ========= ================================
 
-M4 and M6 in the channel and M6 over the two partition rows give 3,006
-tracks at the column line of the north arm, so the 1,752 nets use 58% of
-them, but only if about three quarters of them run over the partitions. M5
+M4 and M6 in the channel and M6 over the two partition rows give 2,870
+free tracks at the column line of the north arm (the partition's M6 straps
+take their width and the 0.072 um spacing of wide metal on each side), so
+the 1,752 nets use 61% of them, but only if about three quarters of them run over the partitions. M5
 and everything below it are the partition's own, so such a net leaves the
 channel on M7 and runs along the arm on M6 above the partitions.
 
@@ -707,16 +710,39 @@ M7 just inside the partition next to the north channel, against 7.6 free
 tracks, and left 8,275 routing cell edges short of tracks, up to 280% of
 capacity near (123.1, 301.0) um.
 
-The pins are therefore 0.720 um deep, and the partition's M6 straps stop
-4.41 um short of the pin edge. About 11 M6 tracks then cross each pin, so
-the top's router drops from M7 through M6 and V5 onto the pin without
+The partition's M6 straps therefore stop 4.41 um short of the pin edge, so
+that the top's router can drop from M7 through M6 and V5 onto a pin without
 entering the channel. The channel is left to the spine cells, the bus bits
 that cross it on M5 between facing partitions (their pins stand at the same
 x, since the partition above the channel is placed MX), and short hookups.
-With this pin edge the global route at the clock tree stage leaves no
-routing cell edge short of tracks, and its fullest cells reach 157% of the
-adjusted capacity, near (112.9, 315.8) um. The partition loses its topmost
-VDD strap, and its routing stays clean.
+The pins themselves stand above the core's top rail, where no strap runs, so
+they take any track of the edge (1.9 tracks a pin) and about 7 M6 tracks
+cross each of them. Three pin edges were routed (``runs/top-third-pass.rst``).
+
+=========================== ============ ============== ===================
+Pin edge                    Commit       Global route   Detailed route
+=========================== ============ ============== ===================
+0.24 um, from the channel   6193b67      8,275 short    not run
+0.72 um, between straps     c2b59f4      0 short        2,954 violations
+0.72 um, 0.12 um off straps a3f3787      151 short      38,446 violations
+0.44 um, above the core     e7a4465      13 short       8,750 violations
+=========================== ============ ============== ===================
+
+Global route counts routing cell edges short of tracks at the clock tree
+stage; detailed route counts the router's violations, without the 2,219
+markers of the notch pins described below, or sign-off's count where it was
+run (c2b59f4). The 0.72 um pins of c2b59f4 routed best but stood over the
+edges of the partition's VSS straps, which the grid then cut back below the
+band, so the rail on the core's top edge lost its supply (4.5% of drop in the
+partition's sign-off). Kept 0.12 um off the straps, they crowded each other
+at 1.4 tracks a pin. The pins above the core keep the supply whole. None of
+the three closes the route: the north spine channel still carries the
+header-plane select of all four partitions and the repeaters of the wires
+that run above the partitions, since no row stands over a partition.
+
+The router counts a short and an end-of-line fault between every pin on the
+notch's two edges and the notch, which it takes as an obstruction (2,219 in
+all). Sign-off's routing check does not count them.
 
 Power grid
 ~~~~~~~~~~
