@@ -184,34 +184,35 @@ east trunk    columns of partitions 1, 3 and    11.826
 Partition pin edge
 ~~~~~~~~~~~~~~~~~~
 
-The partition's pin plan is given here as the partition's flow settings and
-pin script make it at commit 6193b67. The figures were read from the LEF of
-``make tile-final`` at that commit.
+The figures here were read from the LEF and DEF of ``make tile-final`` at
+commit e7a4465.
 
-The partition is 99.198 x 97.20 um. Every one of its 1,054 signal pins is on
-its north edge in R0 (the edge toward its spine once placed), on M5, 0.024 um
-wide and 0.240 um deep, between x = 1.404 and 98.028 um. The pins are spread
-evenly over the M5 tracks that the partition's M5 straps leave free, at least
-1 um from either corner, 0.092 um apart on average and never closer than one
-track (0.048 um). The order follows the interface, with ``clk`` placed in the
-middle.
+The partition is 99.198 x 97.20 um. Every one of its 1,054 pins, ``clk``
+among them, is on its north edge in R0 (the edge toward its spine once
+placed), on M5, 0.024 um wide and 0.440 um deep (y = 96.76 to 97.20 um),
+above the rail on the core's top edge and clear of every strap. The pins are
+spread evenly over the M5 tracks of the edge from 1 um off either corner,
+between x = 1.020 and 98.172 um: 971 neighbours stand two tracks (0.096 um)
+apart and 82 one track apart. The order follows the interface, with ``clk``
+placed in the middle. The partition has no M6 within 4.41 um of the pin edge,
+so the top's router can reach each pin from above through V5.
 
 ====================================================== ===============
 Pins                                                   x (um), in R0
 ====================================================== ===============
-``rst_n``, ``tile_index``                              1.404 to 1.644
-``scan_en``, ``scan_in``, ``scan_out``                 1.692 to 2.892
-``bus_valid``, ``bus_block``, ``bus_row``              2.988 to 3.420
-``bus_data`` (``clk`` among them at 49.404)            3.516 to 50.988
-``bus_config``, ``bus_cand_plane``, ``bus_cand_valid`` 51.036 to 62.124
-``pk_hdr_valid`` to ``pk_hdr_plane``                   62.172 to 74.364
-``pk_hdr_take``, ``pk_req_valid``, ``pk_req_word``     74.412 to 74.748
-``pk_data``, ``pk_release``                            74.796 to 98.028
+``rst_n``, ``tile_index``                              1.020 to 1.308
+``scan_en``, ``scan_in``, ``scan_out``                 1.404 to 2.892
+``bus_valid``, ``bus_block``, ``bus_row``              2.988 to 3.516
+``bus_data`` (``clk`` among them at 49.548)            3.612 to 50.844
+``bus_config``, ``bus_cand_plane``, ``bus_cand_valid`` 50.940 to 61.980
+``pk_hdr_valid`` to ``pk_hdr_plane``                   62.076 to 73.980
+``pk_hdr_take``, ``pk_req_valid``, ``pk_req_word``     74.076 to 74.460
+``pk_data``, ``pk_release``                            74.556 to 98.172
 ====================================================== ===============
 
 The supply pins are the horizontal M6 straps, 0.288 um wide at a 4.32 um
-pitch, 22 of VDD and 23 of VSS across the core's width (x = 0.54 to
-98.658 um).
+pitch, 22 of VDD and 22 of VSS across the core's width (x = 0.54 to
+98.658 um), the last pair ending at y = 92.788 um.
 
 Power
 -----
@@ -473,10 +474,6 @@ Known limits
   leaves routing, DRC, LVS and slews open, as ``signoff/pending`` lists. Both
   spine channels are short of tracks, so the detailed route stops with 62,705
   router violations, 364 shorts and 1,163 pins over the slew limit.
-- The partition's pin plan and the top's arm routing are being redesigned
-  inside the frozen outline, so the partition's pin edge above, and every
-  figure of the top's layout, will change. The top's outline and top-level
-  pins do not change.
 - The SRAMs have a typical Liberty view only, timed at both corners with
   twice the derate, and no GDS, so the top's timing of the memories is an
   estimate, and the GDS holds them as empty cells.
