@@ -49,7 +49,11 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets routed again"
-global_route -end_incremental
+
+# The repair's hold buffers stand in channels that were already full, so
+# the incremental route is kept with its overflow and detailed routing finds
+# their way; without it the stage stopped (GRT-0232, 207 edges short).
+global_route -end_incremental -allow_congestion
 
 lassign [split $route_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
