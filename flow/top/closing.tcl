@@ -26,6 +26,7 @@ set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flav
 # routed repair
 set eco_setup_margin 0
 set eco_hold_margin 12
+set eco_route_seed 1
 
 # extraction rules of the kit give M8 and M9 no resistance
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -25,7 +25,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+
+# Cells that the repair left as they were are locked while the new ones are
+# legalised, so that only new and resized cells move. Legalised freely, the
+# hold buffers pushed their neighbours aside in the full channels and the
+# wires of 19,897 nets had to be routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # nets of new, moved or resized cells lose their wires and are routed again
 set touched {}
@@ -56,8 +73,11 @@ puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 
 lassign [split $route_layers -] bottom_layer top_layer
+# The router rests on a layout whose last two starts left as many
+# violations as the route before (DRT-9976), so the repair's route draws
+# with a seed of its own.
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_iterations -output_drc $::env(TOP_BUILD)/eco.drc.rpt
+  -droute_end_iter $route_iterations -or_seed $eco_route_seed -output_drc $::env(TOP_BUILD)/eco.drc.rpt
 
 filler_placement $filler_cells
 global_connect
