@@ -20,11 +20,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Hold is repaired with the margin that extraction left, and setup only
-# where the new buffers cost it.
+# Hold is repaired with the margin that extraction left, without giving up
+# setup. Setup is not repaired here: on the layout of e161c75 that repair
+# chased the scan enable, which the flow times at the core clock, with 4,922
+# buffers, and the wires of 19,897 nets then had to be routed again.
 global_route -start_incremental
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 
 # Cells that the repair left as they were are locked while the new ones are
 # legalised, so that only new and resized cells move. Legalised freely, the
