@@ -468,12 +468,14 @@ To hold one tile per 32 cycles the path must take up to one beat a cycle
 Known limits
 ------------
 
-- The top is not signed off. Its whole sign-off run at commit f285c35 passes
-  timing at every corner and mode (+3.7 ps of setup at SS, +6.0 ps of hold at
-  FF), the drop, the clocks, the RTL and netlist checks and the bench, and
-  leaves routing, DRC, LVS and slews open, as ``signoff/pending`` lists. Both
-  spine channels are short of tracks, so the detailed route stops with 62,705
-  router violations, 364 shorts and 1,163 pins over the slew limit.
+- The top is not signed off. Its sign-off run in release 1.0 (commit
+  e819189) passes 22 checks, among them hold at every corner (+9.4 ps at
+  FF), setup on every functional path, the drop, the RTL and netlist checks
+  and the bench, and fails routing (11,414 violations), DRC (1,754 markers),
+  LVS (756 shorts), slews (1,849 pins at SS), setup on five scan inputs of
+  partition 3 (-40.9 ps) and the register clock slew on four pins
+  (60.173 ps against 60), as ``signoff/pending`` lists. The detailed route
+  does not close in the spine channels.
 - The SRAMs have a typical Liberty view only, timed at both corners with
   twice the derate, and no GDS, so the top's timing of the memories is an
   estimate, and the GDS holds them as empty cells.

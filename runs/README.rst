@@ -201,3 +201,39 @@ figure that the stage does not give.
      - 30,669
      - 5,403.6
      - 57.7%
+   * - `top-third-pass <top-third-pass.rst>`_
+     - c2b59f4
+     - top
+     - routed repair
+     - -15.2
+     - -56.1
+     - +8.8
+     - 0 edges
+     - 2,954
+     - 72,943
+     - 11,921.7
+     - 60.5%
+   * - `release-1.0 <release-1.0.rst>`_
+     - e819189
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.0 <release-1.0.rst>`_
+     - e819189
+     - top
+     - sign-off, failed
+     - -40.9
+     - -107.4
+     - +9.4
+     - 13 edges
+     - 11,414
+     - 72,813
+     - 11,639.5
+     - 60.3%

@@ -15,79 +15,98 @@ with the eight partitions as one hard macro.
 The specification, interface, integration notes and design review table are
 in `doc/` (reStructuredText). Run records are in `runs/`.
 
-Status
-------
+Release
+-------
 
-The partition `mce_tile` is signed off: its whole sign-off run on the
-99.198 x 97.20 um outline ends in SIGNOFF PASS (`runs/tile-signoff.rst`),
-and was run again on the top's final RTL with the same result. The top
-`mce_top` has reached GDS and is not signed off. It places at +64.0 ps of
-setup slack at the slow corner, and its whole sign-off run passes timing at
-every corner, the drop, the clocks and the RTL comparison. Both spine channels are short of tracks, so the detailed
-route stops with some 63,000 router violations, and routing, DRC, LVS and
-slews stay open (`runs/top-second-pass.rst`). Every miss is listed in
-`signoff/pending`.
+Release 1.0 is commit e819189 (tag `v1.0`). Its `make signoff`, run from a
+clean checkout on an empty build folder, is recorded in
+`runs/release-1.0.rst`. The partition `mce_tile` is signed off: its run ends
+in SIGNOFF PASS. The top `mce_top` is **not signed off**: its detailed route
+does not close, so routing, DRC, LVS and slews fail, and its run also misses
+setup on five scan inputs and the clock slew limit on four register clock
+pins. Every miss stands in `signoff/pending` with its figure and cause. `make
+handoff` builds the partition's views; for the top it stops at the SPEF,
+which the flow cannot extract while the route has shorts, so the top's DEF,
+netlist and merged GDS are taken from `build/mce_top/final/`.
 
-RTL freeze is declared at commit 0994e0d, with the
-outlines: the partition at 99.198 x 97.20 um (9,642.05 um2) and the top's
-L in a bounding box of 408.942 x 413.100 um (168,934 um2), which follows from
-the partition and the 12 um channel limit. Later
-RTL changes need a reason from a report, a review or a failing test, recorded
-in `runs/`. Two were made to the top's RTL for reports of sign-off and of
-placement, both recorded in `runs/top-second-pass.rst`; the partition's RTL
-has not changed.
+The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
+and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
+RTL freeze is declared at commit 0994e0d. Two later changes to the top's RTL,
+each for a reason from a report, are recorded in `runs/top-second-pass.rst`;
+the partition's RTL has not changed.
 
 Targets and measured results
 ----------------------------
 
+Figures of release 1.0 come from its `make signoff` run at e819189
+(`runs/release-1.0.rst`).
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32.00 cycles | bench run workload, `runs/tile-signoff.rst`, 9cbdb84 |
-| Tile rate, all raw | 66 cycles | 65.00 cycles | bench run raw, `runs/tile-signoff.rst`, 9cbdb84 |
-| Partition setup at SS, 888 ps | 0 ps | +53.9 ps | `runs/tile-signoff.rst`, 9cbdb84 |
-| Partition hold at FF | 0 ps | +8.5 ps | `runs/tile-signoff.rst`, 9cbdb84 |
-| Partition cells at synthesis | about 24,000 | 23,647 | `runs/tile-signoff.rst`, 9cbdb84 |
-| Partition utilization, routed | 58% | 57.3% | `make check-targets` on the routed partition, 8f5b6d9 |
-| Partition static IR drop | 1% | 0.145% | `runs/tile-signoff.rst`, 9cbdb84 |
-| Partition DRC | none beyond a stock block's classes | passed in the 36 windows drawn | `runs/tile-signoff.rst`, 9cbdb84 |
-| Partition power at TT, workload | none | 12.40 mW | `runs/tile-signoff.rst`, 9cbdb84 |
-| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | tile bench with mutants, fff87ce |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | whole sign-off run, cf5e0ed |
-| Top line and branch coverage | none | 100% / 100% | top bench with coverage, fff87ce |
-| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | sign-off run at f285c35; synthesis at 6193b67 |
-| Top setup at placement, SS, ideal clocks | about -44 ps | +64.0 ps | `runs/top-second-pass.rst`, 9db7969 |
-| Top global route | no gcell edge short of tracks | 15,061 edges short | `runs/top-second-pass.rst`, cf5e0ed |
-| Top setup at SS, 888 ps | 0 ps | +3.7 ps | `runs/top-second-pass.rst`, f285c35 |
-| Top hold at FF | 0 ps | +6.0 ps | `runs/top-second-pass.rst`, f285c35 |
-| Top DRC and LVS | none beyond a stock block's classes | fail: 62,705 router violations, 13,545 DRC markers, 364 shorts | `runs/top-second-pass.rst`, f285c35 |
-| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS, at the plane memories | `runs/top-second-pass.rst`, f285c35 |
-| Top clock slew at registers | 60 ps | 58.0 ps | `runs/top-second-pass.rst`, f285c35 |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, cf5e0ed |
-| SLVT share, partition / top / all | at most 35% | 12.6% / 12.5% / 12.6% | `make check-targets`, cf5e0ed |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | `make check-scan-tile-routed`, `make check-scan-top` |
+| Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.0, e819189 |
+| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.0, e819189 |
+| Staging SRAM read to partition input register | 4 cycles | not measured by the bench (sign-off's bench may not reach inside the design); RTL assertion in `mce_feeder` holds in every run | `signoff/pending` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.0, e819189 |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.0, e819189 |
+| Partition utilization | 58% | 57.1% | release 1.0, e819189 |
+| Partition static IR drop | 1% | 0.157% (1.10 mV) | release 1.0, e819189 |
+| Partition power at TT, workload | none | 12.16 mW | release 1.0, e819189 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed | release 1.0, e819189 |
+| Top setup at SS, functional paths | 0 ps | met | release 1.0, e819189 |
+| Top setup at SS, all paths | 0 ps | -40.9 ps on 5 scan inputs of partition 3 | release 1.0, e819189 |
+| Top hold at FF | 0 ps | +9.4 ps | release 1.0, e819189 |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | 11,414 router violations, 1,754 DRC markers, 756 shorts | release 1.0, e819189 |
+| Top slew | 320 ps | 1,849 pins over at SS | release 1.0, e819189 |
+| Top register clock slew | 60 ps | 60.173 ps on 4 pins at TT | release 1.0, e819189 |
+| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS | release 1.0, e819189 |
+| Top port skew | sign-off's | 21.4 ps, passes | release 1.0, e819189 |
+| Top global route at the clock tree stage | no edge short of tracks | 13 edges short | release 1.0, e819189 |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.0, e819189 |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 12.0% / 9.6% | `make check-targets`, release 1.0, e819189 |
+| Port clocks at partition pins | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.0, e819189 |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.0, e819189 |
+| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.0, e819189 |
+| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | release 1.0, e819189 |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.0, e819189 |
+| Line and branch coverage | 90% | 100% / 100% | release 1.0, e819189 |
+| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.0, e819189 |
 
-Figures that rest on the SRAMs' typical-only model or on the tile's timing
-views at the top are estimates.
+Figures that rest on the SRAMs' typical-only model or on the partition's
+timing views at the top are estimates.
 
 Open items
 ----------
 
-- Both of the top's spine channels are short of tracks. Each arm's bus and
-  lane bits, some 1,300 nets, must pass its 12 um channel or reach it from
-  M6 over the partitions through M7, and every partition pin lies on the
-  channel's edge. Global routing leaves 8,000 to 15,000 gcell edges short of
-  tracks, and the router, even when allowed 64 passes, stops by itself with
-  over 100,000 violations. The fix is a change to the floorplan, the
-  partition's pin edge or the arm buses (`runs/top-second-pass.rst`).
-- With the route unfinished, 1,163 pins are over the slew limit, the worst
-  on the north bus spine's scan enable.
-- The flow cannot extract the top's parasitics while its layout has shorts,
-  so flat timing across the hierarchy and the port clock targets are not
-  measured by the own checks (sign-off's own port skew check passes).
+- The top's detailed route does not close. Each arm's some 1,750 nets must
+  run along it above the partitions on M6, come down to the partitions' pins
+  on M7, and find repeaters in the 12 um spine channel, the only rows of the
+  arm. Three pin edges were routed (`runs/top-third-pass.rst`); the best left
+  2,954 violations and failed the partition's drop, the one of record leaves
+  the counts above. The north channel also holds the header-plane select of
+  four partitions (design review R3-2). Closing it needs a change to the arm
+  buses or the floorplan, such as merging the packer outputs of facing
+  partitions at their pins.
+- Partition outputs drive up to 112 um of top wire from a small buffer sized
+  for 5 fF (design review R3-3).
+- The flow cannot extract the top while its layout has shorts, so the top's
+  SPEF, flat timing across the hierarchy and the port clock targets are not
+  measured by the own checks (sign-off's own extraction and port skew check
+  run).
+- The bench cannot show the four-cycle bound from the staging SRAM read to a
+  partition's input register, because sign-off's bench may not reach inside
+  the design and neither end of that path is at the top's ports. The RTL
+  assertion in `mce_feeder` stands in (`signoff/pending`).
+- The partitions' clock pins are not aimed at the top's register arrival
+  less their own insertion; the spread was not measured with extracted
+  parasitics.
+- The flow's own drop estimate still takes each memory at the requirements'
+  figure and each partition at 40 mW, while sign-off adds each memory's
+  Liberty power at the workload (specification, "Static drop").
+- Two mutants survive the benches: `tail_phase` in the partition and
+  `buffer_coded` in the top; the equivalence checker did not decide either
+  (`tests/cases/README.rst`).
 - The top's RTL before and after its arrays were packed was not proved
-  equivalent: the proof ran out of its budget twice (about 25 minutes each)
-  with no counterexample. The bench, the mutants and sign-off's RTL and
-  netlist comparisons pass on the new RTL.
+  equivalent: the proof ran out of its budget twice with no counterexample.
 
 Building
 --------
