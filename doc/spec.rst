@@ -790,16 +790,19 @@ powers.
   layer (the top's M9 straps, the partition's M6 straps) and takes every
   cell at its Liberty power under the workload bench run at TT, on
   extracted wires. Each memory is taken at its own Liberty power at the
-  workload, about 4.2 mW for a plane memory, and the check adds to it the
-  4 mW or 1 mW that the limits give for its kind. Each partition is taken as
-  the check takes a hardened block, at the power of its own sign-off run
-  (12.40 mW).
+  workload, 3.19 mW for either kind in release 1.0, and the check adds to it
+  the 4 mW or 1 mW that the limits give for its kind. Each partition is
+  taken as the check takes a hardened block, at the power of its own
+  sign-off run (12.16 mW in release 1.0).
 - The flow's estimate, made at the grid, placement and routed repair stages
-  of the top, takes each memory at the requirements' 4 mW or 1 mW alone (the
-  top's settings, ``macro_power_mw``), each partition at 40 mW (the top's
-  make include, ``TOP_TILE_MW``, set before the partition's run gave its
-  power), and the top's cells at the power that the flow's timer gives them,
-  without the workload's activity.
+  of the top, takes each memory and partition at the same powers as
+  sign-off, from ``flow/top/macro_power.tcl``, which
+  ``flow/top/macro_power.py`` writes from the two sign-off runs of a commit
+  (7.185 mW for a bank, 4.188 mW for a plane memory and 12.162 mW for a
+  partition, from release 1.0, e819189). The top's cells are taken at the
+  power that the flow's timer gives them, without the workload's activity.
+  Up to commit e819189 the flow took each memory at the requirements'
+  figure alone and each partition at 40 mW.
 
 .. list-table::
    :header-rows: 1
@@ -845,6 +848,16 @@ powers.
      - the flow's
      - 1.60%
      - 1.48%
+   * - top sign-off, release 1.0
+     - e819189
+     - sign-off's
+     - 12.6 mV, 1.80%
+     - 11.6 mV, 1.65%
+   * - top grid stage, release 1.0 layout
+     - e819189 with the powers of ``flow/top/macro_power.tcl``
+     - sign-off's, read by the flow
+     - 1.31%
+     - 1.56%
 
 Every top sign-off figure lies at the plane memories. Sign-off's figures are
 the ones judged against the 2% share, and they read higher than the flow's.

@@ -88,15 +88,16 @@ proc inner_corner {} {
   error "the die has no inner corner"
 }
 
-# Static drop at the typical corner's supply: memories as the specification
-# gives them, tiles at an estimate until their own runs give their power,
-# and placed cells at the power that timing gives them.
+# Static drop at the typical corner's supply: memories and tiles at the
+# powers that sign-off's drop check takes for them, and placed cells at the
+# power that timing gives them.
 proc estimate_drop {stage} {
-  global macro_power_mw drop_volts
+  global drop_volts
+  source flow/top/macro_power.tcl
   source $::env(KIT_RC)
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
-  set powers [dict merge $macro_power_mw [dict create mce_tile $::env(TOP_TILE_MW)]]
+  set powers $macro_power_mw
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $powers $master]} {

@@ -33,7 +33,6 @@ set plane_memory_straps {
 }
 set plane_memory_halo {1.08 0.54 1.08 0.54}
 set drop_volts 0.7
-set macro_power_mw {fakeram7_64x256 4.0 fakeram7_64x28 1.0}
 
 # placement and global routing
 set north_spine_cells {u_north_pk_spine.* u_feeder.u_north_spine.*}

@@ -99,9 +99,11 @@ Open items
 - The partitions' clock pins are not aimed at the top's register arrival
   less their own insertion; the spread was not measured with extracted
   parasitics.
-- The flow's own drop estimate still takes each memory at the requirements'
-  figure and each partition at 40 mW, while sign-off adds each memory's
-  Liberty power at the workload (specification, "Static drop").
+- Release 1.0's flow estimated the drop with each memory at the
+  requirements' figure and each partition at 40 mW. From the commit after
+  it, the flow reads the powers that sign-off takes from a committed file
+  (specification, "Static drop"); that flow has not been run through
+  `make signoff`.
 - Two mutants survive the benches: `tail_phase` in the partition and
   `buffer_coded` in the top; the equivalence checker did not decide either
   (`tests/cases/README.rst`).
