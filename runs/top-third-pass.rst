@@ -131,3 +131,22 @@ the header-plane select of four partitions, the repeaters of every wire that
 runs above the partitions, since no row stands over a partition, and the
 scan stitching of the spine registers. Review finding R3-2 (the design
 review) gives the count.
+
+Routed repair
+-------------
+
+From a clean build of e7a4465's layout, the routed repair added 3,563 hold
+buffers, and its incremental global route stopped on ``GRT-0232`` with 207
+edges short; it now keeps the overflow (cbe23d9). Its setup repair then
+chased the scan enable, which the flow times at the core clock, with 4,922
+buffers and 2,641 resized cells, so the wires of 19,897 nets were routed
+again and the router gave up after its first start::
+
+    [WARNING DRT-9910] 247841 violations are left after 0 rounds; this layout does not close.
+    [WARNING DRT-9976] 2 start(s) in a row left 10969 violations or more, and the router rests.
+
+Locking the unchanged cells while the new ones were legalised and a seed of
+the repair's own did not change that (e161c75). With hold repair alone
+(e819189), 6,515 nets are routed again and the route ends at 9,653
+violations besides the notch's markers. That layout is release 1.0
+(``runs/release-1.0.rst``), whose sign-off counts 11,414 router violations.
