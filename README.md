@@ -49,7 +49,7 @@ Figures of release 1.0 come from its `make signoff` run at e819189
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.0, e819189 |
 | Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.0, e819189 |
 | Partition utilization | 58% | 57.1% | release 1.0, e819189 |
-| Partition static IR drop | 1% | 0.157% (1.10 mV) | release 1.0, e819189 |
+| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.157% | release 1.0, e819189 |
 | Partition power at TT, workload | none | 12.16 mW | release 1.0, e819189 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed | release 1.0, e819189 |
 | Top setup at SS, functional paths | 0 ps | met | release 1.0, e819189 |
@@ -60,10 +60,11 @@ Figures of release 1.0 come from its `make signoff` run at e819189
 | Top register clock slew | 60 ps | 60.173 ps on 4 pins at TT | release 1.0, e819189 |
 | Top static IR drop | 2% | 1.80% VDD, 1.65% VSS | release 1.0, e819189 |
 | Top port skew | sign-off's | 21.4 ps, passes | release 1.0, e819189 |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the registers) | none | 413 ps / 62 ps | release 1.0, e819189 |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.0, e819189 |
 | Top global route at the clock tree stage | no edge short of tracks | 13 edges short | release 1.0, e819189 |
 | Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.0, e819189 |
 | SLVT share, partition / top / all | at most 35% | 8.9% / 12.0% / 9.6% | `make check-targets`, release 1.0, e819189 |
-| Port clocks at partition pins | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.0, e819189 |
 | Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.0, e819189 |
 | No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.0, e819189 |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | release 1.0, e819189 |
