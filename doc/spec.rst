@@ -464,21 +464,20 @@ The routed partition gives these figures.
 =============================== =========== ========
 Figure                          Value       Limit
 =============================== =========== ========
-cells                           30,397
-logic cell area                 5,368.5 um2
-utilization                     57.3%       58%
-SLVT cells                      12.7%       35%
-setup slack at SS               +56.5 ps    0
-hold slack at FF                +8.7 ps     0
-static drop on VDD              0.145%      1%
+cells                           30,409
+cell area                       5,351.8 um2
+utilization                     57.1%       58%
+SLVT cells                      8.9%        35%
+setup slack at SS               +51.8 ps    0
+hold slack at FF                +9.0 ps     0
+static drop on VDD / VSS        0.118% /    1%
+                                0.157%
 =============================== =========== ========
 
-The figures come from the routed repair stage (``make tile-eco``) at
-commit 8f5b6d9, the last commit that changed the partition's inputs, except
-the drop, which comes from the partition's whole sign-off run recorded at
-commit 9cbdb84. That run passed, and its own extraction gave +53.9 ps of setup
-slack at SS (from ``rst_n``) and +8.5 ps of hold slack at FF. At 57.3% the
-partition is 0.7 points (about 66 um2) under its utilization limit.
+The figures come from the partition's sign-off run in release 1.0 (commit
+e819189, ``runs/release-1.0.rst``), which passed, except the SLVT share and
+utilization, which the targets check gave on the same build. At 57.1% the
+partition is 0.9 points under its utilization limit.
 
 Outline of the top
 ~~~~~~~~~~~~~~~~~~
