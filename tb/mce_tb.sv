@@ -20,6 +20,7 @@ module mce_tb;
   localparam int PERIOD_SLACK = 1;
   localparam int RAW_BLOCK_CYCLES = 4;
   localparam int ALL_RAW_CYCLES = 65;
+  localparam int READ_CYCLES_LIMIT = 4;
   // after rst_n rises the core needs two edges of its synchronizer and the
   // configuration's return crossing of two more before flush_ready can rise
   localparam int RELEASE_QUIET = 4;
@@ -39,6 +40,7 @@ module mce_tb;
   localparam logic [7:0] ADDR_RAW_BLOCKS = 8'h10;
   localparam logic [7:0] ADDR_CAND_WAITS = 8'h14;
   localparam logic [7:0] ADDR_ID = 8'h18;
+  localparam logic [7:0] ADDR_READ_CYCLES = 8'h1C;
   localparam logic [7:0] ADDR_UNLISTED = 8'h40;
   localparam logic [31:0] ID_VALUE = 32'h4D43_4531;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0008;
@@ -813,6 +815,7 @@ module mce_tb;
       expect_register(ADDR_TILES_OUT, 32'h0, "TILES_OUT during the core reset");
       expect_register(ADDR_RAW_BLOCKS, 32'h0, "RAW_BLOCKS during the core reset");
       expect_register(ADDR_CAND_WAITS, 32'h0, "CAND_WAITS during the core reset");
+      expect_register(ADDR_READ_CYCLES, 32'h0, "READ_CYCLES during the core reset");
       while (cycle - assert_cycle < 4)
         @(posedge clk);
     end
@@ -1119,6 +1122,26 @@ module mce_tb;
     expect_register(ADDR_CONFIG, config_word(current_config), "CONFIG after a write to an unlisted address");
   endtask
 
+  // worst staging read to partition input register since the last core reset
+  task automatic check_read_cycles();
+    int tiles_sent;
+    logic [31:0] value;
+    tiles_sent = 0;
+    for (int t = segment_start; t < tile_count; t++)
+      if (tile_expect(t) > 0)
+        tiles_sent++;
+    reg_read(ADDR_READ_CYCLES, value);
+    $display("READ_CYCLES reads 0x%08h after %0d tiles sent since the last core reset", value, tiles_sent);
+    $display("FIGURE sram_to_tile_cycles %0d", value);
+    if (value[31:4] != 28'h0)
+      fail($sformatf("READ_CYCLES reads 0x%08h, bits 31:4 must be 0", value));
+    if (value > READ_CYCLES_LIMIT)
+      fail($sformatf("READ_CYCLES reads %0d cycles from staging read to partition input, limit %0d", value,
+                     READ_CYCLES_LIMIT));
+    if (tiles_sent > 0 && value == 0)
+      fail($sformatf("READ_CYCLES reads 0 after %0d tiles were sent", tiles_sent));
+  endtask
+
   initial begin : main
     int first;
     int last;
@@ -1205,6 +1228,7 @@ module mce_tb;
     report_rates();
     if (measure_latency)
       latency_tile();
+    check_read_cycles();
 
     $display("%0d flush beats taken, %0d stream beats checked, %0d tiles out, %0d mismatching beats", taken_count,
              stream_beats_seen, tiles_out_seen, stream_mismatches);
