@@ -12,6 +12,7 @@
     "rtl/mce_packer_writer.sv",
     "rtl/mce_pk_spine.sv",
     "rtl/mce_plane_store.sv",
+    "rtl/mce_read_monitor.sv",
     "rtl/mce_read_seq.sv",
     "rtl/mce_regs.sv",
     "rtl/mce_sram_plane.sv",

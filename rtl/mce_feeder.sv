@@ -16,6 +16,7 @@ module mce_feeder (
   output logic          ev_framing_error,
   output logic          ev_cand_wait,
   output logic          idle,
+  output logic [3:0]    read_cycles,
 
   input  logic          raw_req_valid,
   input  logic [1:0]    raw_req_slot,
@@ -237,6 +238,15 @@ module mce_feeder (
     .bus_config     (east_bus_config),
     .bus_cand_plane (east_bus_cand_plane),
     .bus_cand_valid (east_bus_cand_valid)
+  );
+
+  mce_read_monitor u_read_monitor (
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .read_issue      (read_issue),
+    .north_bus_valid (north_bus_valid),
+    .east_bus_valid  (east_bus_valid),
+    .read_cycles     (read_cycles)
   );
 
   // a row loaded into the cycle-0 registers at edge e is on the bus from edge e+3

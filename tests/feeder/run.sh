@@ -11,6 +11,7 @@ verilator --binary --timing --assert -j 4 --threads 1 \
   "$root/tests/feeder/tb_feeder.sv" \
   "$root/rtl/mce_feeder.sv" \
   "$root/rtl/mce_flush_in.sv" \
+  "$root/rtl/mce_read_monitor.sv" \
   "$root/rtl/mce_read_seq.sv" \
   "$root/rtl/mce_stage.sv" \
   "$root/rtl/mce_stage_arbiter.sv" \

@@ -17,6 +17,7 @@ module tb_feeder;
   logic          ev_framing_error;
   logic          ev_cand_wait;
   logic          idle;
+  logic [3:0]    read_cycles;
   logic          raw_req_valid;
   logic [1:0]    raw_req_slot;
   logic [3:0]    raw_req_block;
@@ -537,6 +538,9 @@ module tb_feeder;
       end
     end
     core_config_loaded <= 1'b1;
+    if (read_cycles !== 4'd0) begin
+      fail($sformatf("read_cycles %0d after a core reset", read_cycles));
+    end
   endtask
 
   task automatic drain(input int limit);
@@ -580,6 +584,7 @@ module tb_feeder;
     if (seen_tile_in != good_sent) fail($sformatf("%s: %0d tile-in events for %0d tiles", name, seen_tile_in, good_sent));
     if (seen_framing != expect_framing) fail($sformatf("%s: %0d framing events, expected %0d", name, seen_framing, expect_framing));
     if (tiles_bused != good_sent) fail($sformatf("%s: %0d tiles read of %0d", name, tiles_bused, good_sent));
+    if (good_sent > 0 && read_cycles !== 4'd4) fail($sformatf("%s: read_cycles %0d, expected 4", name, read_cycles));
   endtask
 
   initial begin
@@ -711,8 +716,9 @@ module tb_feeder;
     units_to_send = 10;
     units_sent = 0;
     drain(30000);
-    $display("  after the last reset: %0d good tiles, all read and freed", good_sent);
+    $display("  after the last reset: %0d good tiles, all read and freed, read_cycles %0d", good_sent, read_cycles);
     if (good_sent == 0) fail("no tile after the resets");
+    if (read_cycles !== 4'd4) fail($sformatf("read_cycles %0d after the resets, expected 4", read_cycles));
 
     $display("feeder unit test: %0d errors", errors);
     if (errors == 0) begin
