@@ -17,7 +17,8 @@ module mce_core_cfg (
   input  logic        ev_cand_wait,
   input  logic        ev_tile_out,
   input  logic        ev_raw_block,
-  input  logic        idle
+  input  logic        idle,
+  input  logic [3:0]  read_cycles
 );
 
   localparam logic [1:0] KIND_PUSH  = 2'd0;
@@ -132,6 +133,7 @@ module mce_core_cfg (
       3'd3:    snapshot = tiles_out;
       3'd4:    snapshot = raw_blocks;
       3'd5:    snapshot = cand_waits;
+      3'd7:    snapshot = {12'd0, read_cycles};
       default: snapshot = '0;
     endcase
   end

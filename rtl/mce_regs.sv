@@ -19,13 +19,14 @@ module mce_regs (
   input  logic        core_rst_n
 );
 
-  localparam logic [7:0] ADDR_CONFIG     = 8'h00;
-  localparam logic [7:0] ADDR_STATUS     = 8'h04;
-  localparam logic [7:0] ADDR_TILES_IN   = 8'h08;
-  localparam logic [7:0] ADDR_TILES_OUT  = 8'h0C;
-  localparam logic [7:0] ADDR_RAW_BLOCKS = 8'h10;
-  localparam logic [7:0] ADDR_CAND_WAITS = 8'h14;
-  localparam logic [7:0] ADDR_ID         = 8'h18;
+  localparam logic [7:0] ADDR_CONFIG      = 8'h00;
+  localparam logic [7:0] ADDR_STATUS      = 8'h04;
+  localparam logic [7:0] ADDR_TILES_IN    = 8'h08;
+  localparam logic [7:0] ADDR_TILES_OUT   = 8'h0C;
+  localparam logic [7:0] ADDR_RAW_BLOCKS  = 8'h10;
+  localparam logic [7:0] ADDR_CAND_WAITS  = 8'h14;
+  localparam logic [7:0] ADDR_ID          = 8'h18;
+  localparam logic [7:0] ADDR_READ_CYCLES = 8'h1C;
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_4531;
 
@@ -161,7 +162,8 @@ module mce_regs (
   assign is_counter = addr_q == ADDR_TILES_IN
                    || addr_q == ADDR_TILES_OUT
                    || addr_q == ADDR_RAW_BLOCKS
-                   || addr_q == ADDR_CAND_WAITS;
+                   || addr_q == ADDR_CAND_WAITS
+                   || addr_q == ADDR_READ_CYCLES;
   assign core_read = !write_q && (is_status || is_counter);
   assign core_clear = write_q && is_status && wdata_clear_q;
 

@@ -51,6 +51,7 @@ module mce_top (
   logic          ev_tile_out;
   logic          ev_raw_block;
   logic          idle;
+  logic [3:0]    read_cycles;
 
   logic          raw_req_valid;
   logic [1:0]    raw_req_slot;
@@ -201,7 +202,8 @@ module mce_top (
     .ev_cand_wait       (ev_cand_wait),
     .ev_tile_out        (ev_tile_out),
     .ev_raw_block       (ev_raw_block),
-    .idle               (idle)
+    .idle               (idle),
+    .read_cycles        (read_cycles)
   );
 
   // staging, read path and candidate planes
@@ -221,6 +223,7 @@ module mce_top (
     .ev_framing_error     (ev_framing_error),
     .ev_cand_wait         (ev_cand_wait),
     .idle                 (idle),
+    .read_cycles          (read_cycles),
     .raw_req_valid        (raw_req_valid),
     .raw_req_slot         (raw_req_slot),
     .raw_req_block        (raw_req_block),

@@ -4,13 +4,14 @@ module tb_regs;
   localparam int REG_HALF_PS = 2500;
   localparam int ACCESS_TIMEOUT_PS = 4_000_000;
 
-  localparam logic [7:0] ADDR_CONFIG     = 8'h00;
-  localparam logic [7:0] ADDR_STATUS     = 8'h04;
-  localparam logic [7:0] ADDR_TILES_IN   = 8'h08;
-  localparam logic [7:0] ADDR_TILES_OUT  = 8'h0C;
-  localparam logic [7:0] ADDR_RAW_BLOCKS = 8'h10;
-  localparam logic [7:0] ADDR_CAND_WAITS = 8'h14;
-  localparam logic [7:0] ADDR_ID         = 8'h18;
+  localparam logic [7:0] ADDR_CONFIG      = 8'h00;
+  localparam logic [7:0] ADDR_STATUS      = 8'h04;
+  localparam logic [7:0] ADDR_TILES_IN    = 8'h08;
+  localparam logic [7:0] ADDR_TILES_OUT   = 8'h0C;
+  localparam logic [7:0] ADDR_RAW_BLOCKS  = 8'h10;
+  localparam logic [7:0] ADDR_CAND_WAITS  = 8'h14;
+  localparam logic [7:0] ADDR_ID          = 8'h18;
+  localparam logic [7:0] ADDR_READ_CYCLES = 8'h1C;
 
   localparam logic [31:0] CONFIG_RESET = 32'h0000_3F03;
   localparam logic [31:0] CONFIG_MASK  = 32'h0000_3F03;
@@ -45,6 +46,7 @@ module tb_regs;
   logic ev_tile_out = 1'b0;
   logic ev_raw_block = 1'b0;
   logic idle = 1'b1;
+  logic [3:0] read_cycles = 4'd0;
 
   // clocks, the register clock at an offset phase
   always #(CLK_HALF_PS) clk = ~clk;
@@ -108,7 +110,8 @@ module tb_regs;
     .ev_cand_wait       (ev_cand_wait),
     .ev_tile_out        (ev_tile_out),
     .ev_raw_block       (ev_raw_block),
-    .idle               (idle)
+    .idle               (idle),
+    .read_cycles        (read_cycles)
   );
 
   // results
@@ -191,6 +194,9 @@ module tb_regs;
     ev_raw_block = events_on && core_rst_n && ($urandom_range(99) < event_percent);
     ev_cand_wait = events_on && core_rst_n && ($urandom_range(99) < event_percent);
     idle = events_on ? 1'($urandom_range(1)) : 1'b1;
+    if (events_on && core_rst_n) begin
+      read_cycles = 4'($urandom_range(15, 1));
+    end
   end
 
   // port rules seen from outside
@@ -354,6 +360,7 @@ module tb_regs;
     read_expect(ADDR_RAW_BLOCKS, raw_blocks_model, {when, ": RAW_BLOCKS"});
     read_expect(ADDR_CAND_WAITS, cand_waits_model, {when, ": CAND_WAITS"});
     read_expect(ADDR_ID, 32'h4D43_4531, {when, ": ID"});
+    read_expect(ADDR_READ_CYCLES, {28'd0, read_cycles}, {when, ": READ_CYCLES"});
   endtask
 
   // pushes seen by the bench
@@ -405,7 +412,8 @@ module tb_regs;
     read_expect(ADDR_ID, 32'h4D43_4531, "ID");
     read_expect(ADDR_STATUS, 32'h0000_0008, "STATUS after reset");
     read_expect(ADDR_TILES_IN, 32'd0, "TILES_IN after reset");
-    read_expect(8'h1C, 32'd0, "unlisted 0x1C");
+    read_expect(ADDR_READ_CYCLES, 32'd0, "READ_CYCLES after reset");
+    read_expect(8'h20, 32'd0, "unlisted 0x20");
     read_expect(8'h01, 32'd0, "unlisted 0x01");
     read_expect(8'hFC, 32'd0, "unlisted 0xFC");
     write_reg(ADDR_ID, 32'hFFFF_FFFF);
@@ -481,6 +489,7 @@ module tb_regs;
     read_expect(ADDR_STATUS, 32'h0000_0002, "STATUS during a core reset");
     read_expect(ADDR_TILES_IN, 32'd0, "TILES_IN during a core reset");
     read_expect(ADDR_CAND_WAITS, 32'd0, "CAND_WAITS during a core reset");
+    read_expect(ADDR_READ_CYCLES, 32'd0, "READ_CYCLES during a core reset");
     write_reg(ADDR_STATUS, 32'h0000_0004);
     check(!core_config_loaded, "core waits for its configuration during reset");
     @(posedge clk);
