@@ -20,7 +20,7 @@ module mce_tb;
   localparam int PERIOD_SLACK = 1;
   localparam int RAW_BLOCK_CYCLES = 4;
   localparam int ALL_RAW_CYCLES = 65;
-  localparam int READ_CYCLES_LIMIT = 4;
+  localparam int READ_PATH_CYCLES = 4;
   // after rst_n rises the core needs two edges of its synchronizer and the
   // configuration's return crossing of two more before flush_ready can rise
   localparam int RELEASE_QUIET = 4;
@@ -1135,11 +1135,12 @@ module mce_tb;
     $display("FIGURE sram_to_tile_cycles %0d", value);
     if (value[31:4] != 28'h0)
       fail($sformatf("READ_CYCLES reads 0x%08h, bits 31:4 must be 0", value));
-    if (value > READ_CYCLES_LIMIT)
+    if (value > READ_PATH_CYCLES)
       fail($sformatf("READ_CYCLES reads %0d cycles from staging read to partition input, limit %0d", value,
-                     READ_CYCLES_LIMIT));
-    if (tiles_sent > 0 && value == 0)
-      fail($sformatf("READ_CYCLES reads 0 after %0d tiles were sent", tiles_sent));
+                     READ_PATH_CYCLES));
+    else if (tiles_sent > 0 && value != READ_PATH_CYCLES)
+      fail($sformatf("READ_CYCLES reads %0d after %0d tiles were sent, the read path takes exactly %0d", value,
+                     tiles_sent, READ_PATH_CYCLES));
   endtask
 
   initial begin : main
