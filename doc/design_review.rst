@@ -13,7 +13,8 @@ mouth, 56 to 60% of the east), the flush pins' reach (67.6 and 65.9 um), the
 four-cycle bus path (up to 290 um from a spine register to a pin, about
 250 ps of the top's 520 ps share) or hold on the longer wires. Each row gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. Bench runs
-are named by their plusargs (``test=...``).
+are named by their plusargs (``test=...``). Rows FP-1 and FP-2 answer two
+findings from a reading of the repository at commit 6193b67.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,27 @@ are named by their plusargs (``test=...``).
      - misleads
      - The specification gives the detailed route of each pin edge.
      - ``runs/top-third-pass.rst``
+   * - FP-1
+     - DR-9 counted wires at the arm boundary only. Each partition has about
+       1,050 pins on one 99 um edge, facing partitions put theirs on the same
+       x, and about 1,300 long nets meet a 12 um channel with about 430
+       horizontal tracks. Global routing at 6193b67 left 8,000 to 15,000
+       routing cell edges short.
+     - blocks sign-off
+     - A track budget by layer and region (specification, "Arm routing"),
+       the pins reached from above (R3-1, R3-4, R3-7), and the findings
+       R3-1 to R3-9 on that plan.
+     - global routes of ``runs/top-third-pass.rst``; the detailed route does
+       not close, ``signoff/pending`` (routing)
+   * - FP-2
+     - The four-cycle bound was held by an RTL assertion from the read issue
+       to the arm bus, and not shown by the testbench from the SRAM read to a
+       partition's input register.
+     - misses a requirement
+     - A monitor in the feeder stamps every bus read and keeps the worst
+       count of cycles up to the partition's input edge in register
+       ``READ_CYCLES``. Every bench run reads it, fails unless it reads
+       exactly 4 once a tile was sent, and prints it as ``FIGURE
+       sram_to_tile_cycles``.
+     - every bench run, and the goal ``bench_sram_to_tile_cycles`` in the
+       top's sign-off

@@ -45,7 +45,7 @@ Figures of release 1.0 come from its `make signoff` run at e819189
 |---|---|---|---|
 | Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.0, e819189 |
 | Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.0, e819189 |
-| Staging SRAM read to partition input register | 4 cycles | not measured by the bench (sign-off's bench may not reach inside the design); RTL assertion in `mce_feeder` holds in every run | `signoff/pending` |
+| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | `signoff run --only design,bench,goals` at 1167558 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.0, e819189 |
 | Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.0, e819189 |
 | Partition utilization | 58% | 57.1% | release 1.0, e819189 |
@@ -93,10 +93,6 @@ Open items
   SPEF, flat timing across the hierarchy and the port clock targets are not
   measured by the own checks (sign-off's own extraction and port skew check
   run).
-- The bench cannot show the four-cycle bound from the staging SRAM read to a
-  partition's input register, because sign-off's bench may not reach inside
-  the design and neither end of that path is at the top's ports. The RTL
-  assertion in `mce_feeder` stands in (`signoff/pending`).
 - The partitions' clock pins are not aimed at the top's register arrival
   less their own insertion; the spread was not measured with extracted
   parasitics.
