@@ -142,6 +142,44 @@ buffer_ports -buffer_cell $port_buffer
 puts "cells joining the spines: [join_spines]"
 global_placement -incremental -routability_driven -density $place_density
 
+# Each bus bit runs from its spine register past all four tiles of the arm,
+# some 50 fF at up to 200 um. Left to electrical repair, the register was
+# given two or three small buffers in the spine channel, so each bit became
+# two wires along the channel and every buffer climbed from M1 to the upper
+# layers among the spine cells, where the detailed router's faults gather.
+# A strong driver beside the register carries the bit past all four tiles
+# on one wire, and repair may neither resize it nor buffer its net.
+set bus_drivers 0
+foreach arm {north east} {
+  foreach inst [[$block findGroup ${arm}_spine] getInsts] {
+    if {![[$inst getMaster] isSequential] || ![string match "u_feeder.u_${arm}_spine.bus_*" [$inst getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set pins {}
+      foreach load [[$term getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq "mce_tile"} {
+          lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+        }
+      }
+      if {[llength $pins] < 2} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set driver [insert_buffer -buffer_cell $bus_driver -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name bus_driver -net_name bus_drive]
+      set_dont_touch $driver
+      set_dont_touch [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+      incr bus_drivers
+    }
+  }
+}
+puts "bus drivers: $bus_drivers"
+puts "cells joining the spines: [join_spines]"
+
 # electrical repair and legal places, then setup repair
 estimate_parasitics -placement
 repair_design

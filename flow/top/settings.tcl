@@ -49,4 +49,5 @@ set register_chains 1
 set scan_chain_length 1000
 set setup_margin 0
 set port_buffer BUFx2_ASAP7_75t_L
+set bus_driver BUFx12f_ASAP7_75t_L
 set routing_adjustment 0.25
