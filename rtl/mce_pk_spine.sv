@@ -39,8 +39,6 @@ module mce_pk_spine #(
   logic [1:0]   mode_n;
   logic [7:0]   length_n;
   logic [111:0] plane_n;
-  logic [3:0]   chosen;
-  logic [111:0] pair_plane [2];
 
   // requests toward the partitions
   always_ff @(posedge clk) begin
@@ -100,26 +98,10 @@ module mce_pk_spine #(
     end
   end
 
-  // Facing partitions stand at the same x on both sides of the channel, so
-  // their header planes are merged at their pins and each pair sends one
-  // plane along the arm. In the north arm partitions k and k + 2 face each
-  // other, in the east arm k and k + 1.
-  for (genvar k = 0; k < 4; k++) begin : g_chosen
-    assign chosen[k] = select_q == 2'(k);
-  end
-
-  for (genvar g = 0; g < 2; g++) begin : g_pair
-    localparam int FIRST = EAST ? 2 * g : g;
-    localparam int SECOND = EAST ? 2 * g + 1 : g + 2;
-
-    assign pair_plane[g] = (pk_hdr_plane[112 * FIRST +: 112] & {112{chosen[FIRST]}})
-                         | (pk_hdr_plane[112 * SECOND +: 112] & {112{chosen[SECOND]}});
-  end
-
   always_ff @(posedge clk) begin
     mode_n   <= ~pk_hdr_mode[2 * select_q +: 2];
     length_n <= ~pk_hdr_length[12 * select_q + 4 +: 8];
-    plane_n  <= ~(pair_plane[0] | pair_plane[1]);
+    plane_n  <= ~pk_hdr_plane[112 * select_q +: 112];
   end
 
   assign hdr_mode   = ~mode_n;
