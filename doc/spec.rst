@@ -661,6 +661,12 @@ buffer left out of a spine would be pushed into the elbow and the words would
 cross the arm boundary twice. A clock buffer joins a spine when the tree
 builder has placed it inside the spine's region.
 
+Each bus register that drives partition pins does so through a BUFx12f
+placed beside it, which repair may neither resize nor buffer. A bus bit is
+about 50 fF at up to 200 um, and without this driver electrical repair split
+each bit into two or three nets with small buffers in the spine channel, so
+that the bit ran twice along the east half of the north arm.
+
 Arm routing
 ~~~~~~~~~~~
 
@@ -738,6 +744,10 @@ at 1.4 tracks a pin. The pins above the core keep the supply whole. None of
 the three closes the route: the north spine channel still carries the
 header-plane select of all four partitions and the repeaters of the wires
 that run above the partitions, since no row stands over a partition.
+The bus drivers above took the detailed route of the release 1.0 layout from
+10,969 violations to 8,497 after five rounds and nearly cleared the east arm,
+and the north channel then kept most of what was left
+(``runs/top-fourth-pass.rst``).
 
 The router counts a short and an end-of-line fault between every pin on the
 notch's two edges and the notch, which it takes as an obstruction (2,219 in
