@@ -159,10 +159,13 @@ findings from a reading of the repository at commit 6193b67.
        the candidate-plane broadcast, and the bus registers spread from
        x = 57 to 234 um.
      - blocks routing
-     - None in this pass. Merging the packer outputs of facing partitions at
-       their pins, or keeping the bus registers at the pocket, is an RTL or
-       floorplan change that was not made.
-     - open, ``signoff/pending`` (routing)
+     - Each bus register drives the arm's partitions through one strong
+       buffer beside it, so that no bus buffer stands in the channel
+       (9be6950). Merging the header planes of facing partitions at their
+       pins was tried and taken back, since its route ended worse (e8107b6,
+       7a0b695).
+     - ``runs/top-fourth-pass.rst``; still open, ``signoff/pending``
+       (routing)
    * - R3-3
      - Partition outputs drive 76 to 112 um of top wire from a BUFx2 sized
        for 5 fF: after the routed repair of c2b59f4, 379 of the 1,735 pins
