@@ -99,8 +99,32 @@ The same flow without it, on the same synthesis, left no global routing
 edge short (946 and 601 on the router's own count) and reached 4,834
 violations after five rounds, 2,615 besides the notch's markers.
 
+Its full passes stopped by themselves after eight rounds at 3,701
+violations, about 1,480 of them besides the notch's markers::
+
+    [WARNING DRT-9910] 3701 violations are left after 8 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1649 to 1819 in 16 passes).
+
+=================== ===========================
+Region              Violations
+=================== ===========================
+north channel       892 (427 at x = 100 to 130
+                    um, 307 at x = 160 to 170)
+north partitions    448, within 7 um of their
+                    pin edges
+east channel        154
+east partitions     about 10
+elbow and trunk     about 65
+=================== ===========================
+
+That layout flow is the one of release 1.1, whose sign-off run follows it
+through the routed repair (``runs/release-1.1.rst``).
+
 Not run
 -------
 
-No sign-off was run on the layouts of this pass, and no routed repair. The
-runs did not change the partition.
+No sign-off was run on the layouts of this pass, and no routed repair; the
+partition did not change. The header-plane merge was judged on one route
+only, and its synthesis differed from the row without it in the monitor's
+placement alone, so part of the difference may be the placement's own
+spread.
