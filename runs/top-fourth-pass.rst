@@ -125,6 +125,6 @@ Not run
 
 No sign-off was run on the layouts of this pass, and no routed repair; the
 partition did not change. The header-plane merge was judged on one route
-only, and its synthesis differed from the row without it in the monitor's
-placement alone, so part of the difference may be the placement's own
-spread.
+only. Its RTL differs from the row after it in the merge alone, but
+synthesis maps unchanged logic differently when anything changes, so part
+of the difference may come from that and not from the merge.
