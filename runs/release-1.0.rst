@@ -27,7 +27,7 @@ Step                           Result   What decided it
 ============================== ======== =====================================
 
 The summary lines of both sign-off runs are kept in
-``runs/signoff/mce_tile.txt`` and ``runs/signoff/mce_top.txt``, and their
+``runs/signoff/mce_tile_e819189.txt`` and ``runs/signoff/mce_top_e819189.txt``, and their
 figures in ``runs/signoff.csv``.
 
 Partition

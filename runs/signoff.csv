@@ -1,6 +1,7 @@
 name,figure,value
-mce_tile,bench_cycles,1280
+mce_tile,bench_cycles,1330
 mce_tile,bench_raw_tile_cycles,65
+mce_tile,bench_sram_to_tile_cycles,4
 mce_tile,bench_tile_cycles,32
 mce_tile,cell_area_um2,5351.81
 mce_tile,core_area_um2,9431.1
@@ -9,24 +10,25 @@ mce_tile,excepted_endpoints,0
 mce_tile,exceptions,2
 mce_tile,hold_slack_ns,0.008958
 mce_tile,period_ns,0.888
-mce_tile,power_mw,12.1624
+mce_tile,power_mw,12.1182
 mce_tile,setup_slack_ns,0.05179
 mce_tile,synth_cells,23647
 mce_tile,timed_endpoints,30574
 mce_tile,wire_length_um,263125
-mce_top,bench_cycles,1280
+mce_top,bench_cycles,1330
 mce_top,bench_raw_tile_cycles,65
+mce_top,bench_sram_to_tile_cycles,4
 mce_top,bench_tile_cycles,32
-mce_top,cell_area_um2,11639.5
+mce_top,cell_area_um2,11682.2
 mce_top,core_area_um2,168713
 mce_top,die_area_um2,168934
 mce_top,excepted_endpoints,204
 mce_top,exceptions,18
-mce_top,hold_slack_ns,0.009369
+mce_top,hold_slack_ns,-0.001571
 mce_top,max_delays_ns,16.095
 mce_top,period_ns,0.888
-mce_top,power_mw,211.727
-mce_top,setup_slack_ns,-0.040859
-mce_top,synth_cells,47573
-mce_top,timed_endpoints,70790
-mce_top,wire_length_um,2.13379e+06
+mce_top,power_mw,211.279
+mce_top,setup_slack_ns,0.016149
+mce_top,synth_cells,47863
+mce_top,timed_endpoints,70958
+mce_top,wire_length_um,2.09977e+06

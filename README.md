@@ -18,16 +18,14 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.0 is commit e819189 (tag `v1.0`). Its `make signoff`, run from a
-clean checkout on an empty build folder, is recorded in
-`runs/release-1.0.rst`. The partition `mce_tile` is signed off: its run ends
-in SIGNOFF PASS. The top `mce_top` is **not signed off**: its detailed route
-does not close, so routing, DRC, LVS and slews fail, and its run also misses
-setup on five scan inputs and the clock slew limit on four register clock
-pins. Every miss stands in `signoff/pending` with its figure and cause. `make
-handoff` builds the partition's views; for the top it stops at the SPEF,
-which the flow cannot extract while the route has shorts, so the top's DEF,
-netlist and merged GDS are taken from `build/mce_top/final/`.
+Release 1.1 is commit 7009155 (tag `v1.1`), recorded in
+`runs/release-1.1.rst`; release 1.0 (e819189) is in `runs/release-1.0.rst`.
+The partition `mce_tile` is signed off (SIGNOFF PASS). The top `mce_top` is
+**not signed off**: its detailed route does not close (1,481 violations at
+sign-off), so routing, DRC, LVS and slews fail, and one scan input misses
+hold by 1.6 ps. Every miss stands in `signoff/pending` with its figure and
+cause. The targets table below still gives release 1.0's figures except
+where a row names 1.1.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
