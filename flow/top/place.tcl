@@ -142,14 +142,38 @@ buffer_ports -buffer_cell $port_buffer
 puts "cells joining the spines: [join_spines]"
 global_placement -incremental -routability_driven -density $place_density
 
-# Each bus bit runs from its spine register past all four tiles of the arm,
-# some 50 fF at up to 200 um. Left to electrical repair, the register was
-# given two or three small buffers in the spine channel, so each bit became
-# two wires along the channel and every buffer climbed from M1 to the upper
-# layers among the spine cells, where the detailed router's faults gather.
-# A strong driver beside the register carries the bit past all four tiles
-# on one wire, and repair may neither resize it nor buffer its net.
+# Each bus bit runs from its spine register past all four tiles of the arm.
+# Left to electrical repair, the register was given two or three small
+# buffers in the spine channel, so each bit became two wires along the
+# channel and every buffer climbed from M1 to the upper layers among the
+# spine cells, where the detailed router's faults gather. A strong driver
+# beside the register, which repair may neither resize nor buffer, carried
+# the bit on one net to all four tiles (release 1.1), but the router gave
+# that net a branch to each pin: up to 518 um of wire and 0.79 ns of slew at
+# the far tiles against their 0.32 ns limit. Facing tiles take a bit at the
+# same x, so each pair of tiles farther than bus_repeat_reach from the
+# driver now takes the bit from a repeater of its own, set at the pair's
+# pins in the channel. Each repeater is fed by that of the next pair towards
+# the driver on the same side, or else by the driver, so that no net of the
+# bit spans much more than one tile's width, and none doubles back past the
+# driver. The driver and the repeaters are protected from repair.
+proc term_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {term} {
+  return [get_pins [string map {[ \\[ ] \\]} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+}
+
+proc protect {buffer} {
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+
+set reach [expr {round($bus_repeat_reach * $dbu)}]
 set bus_drivers 0
+set bus_repeaters 0
 foreach arm {north east} {
   foreach inst [[$block findGroup ${arm}_spine] getInsts] {
     if {![[$inst getMaster] isSequential] || ![string match "u_feeder.u_${arm}_spine.bus_*" [$inst getName]]} {
@@ -159,30 +183,131 @@ foreach arm {north east} {
       if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
         continue
       }
-      set pins {}
+      # the tiles' pins on the net, by their x
+      set pairs [dict create]
       foreach load [[$term getNet] getITerms] {
         if {[[[$load getInst] getMaster] getName] eq "mce_tile"} {
-          lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+          lassign [term_centre $load] px py
+          dict lappend pairs $px $load
         }
       }
-      if {[llength $pins] < 2} {
+      if {[llength [concat {*}[dict values $pairs]]] < 2} {
         continue
       }
-      lassign [$inst getLocation] x y
-      set driver [insert_buffer -buffer_cell $bus_driver -load_pins $pins -location [list [microns $x] [microns $y]] \
-        -buffer_name bus_driver -net_name bus_drive]
-      set_dont_touch $driver
-      set_dont_touch [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+      # The driver stands where the register's x meets the line of the
+      # pins, in the channel: registers of the east arm stand up to 100 um
+      # up the trunk, and their drivers carried the bit down it and along
+      # the channel on one net. The register's own net to the driver is
+      # left to repair.
+      lassign [$inst getLocation] x -
+      set ys 0
+      foreach load [concat {*}[dict values $pairs]] {
+        lassign [term_centre $load] - py
+        incr ys $py
+      }
+      set y [expr {$ys / [llength [concat {*}[dict values $pairs]]]}]
+      # the loads of each pair and of the driver: a pair within reach hangs
+      # on the driver, one beyond it on its own repeater, which hangs on the
+      # next repeater inwards on its side, or on the driver
+      set order [lsort -integer -command [list apply {{x a b} {
+        expr {abs($a - $x) - abs($b - $x)}
+      }} $x] [dict keys $pairs]]
+      set feeder [dict create]
+      set inward [dict create -1 driver 1 driver]
+      foreach px $order {
+        set side [expr {$px < $x ? -1 : 1}]
+        dict set feeder $px [dict get $inward $side]
+        if {abs($px - $x) > $reach} {
+          dict set inward $side $px
+        } else {
+          dict set feeder $px driver
+        }
+      }
+      set hung [dict create driver {}]
+      set repeaters {}
+      foreach px [lreverse $order] {
+        set pins {}
+        foreach load [dict get $pairs $px] {
+          lappend pins [sta_pin $load]
+        }
+        if {abs($px - $x) <= $reach} {
+          dict lappend hung driver {*}$pins
+          continue
+        }
+        if {[dict exists $hung $px]} {
+          lappend pins {*}[dict get $hung $px]
+        }
+        set ys 0
+        foreach load [dict get $pairs $px] {
+          lassign [term_centre $load] - py
+          incr ys $py
+        }
+        set repeater [insert_buffer -buffer_cell $bus_repeater -load_pins $pins \
+          -location [list [microns $px] [microns [expr {$ys / [llength [dict get $pairs $px]]}]]] \
+          -buffer_name bus_repeater -net_name bus_branch]
+        lappend repeaters $repeater
+        dict lappend hung [dict get $feeder $px] [get_pins -of_objects $repeater -filter "direction == input"]
+        incr bus_repeaters
+      }
+      set driver [insert_buffer -buffer_cell $bus_driver -load_pins [dict get $hung driver] \
+        -location [list [microns $x] [microns $y]] -buffer_name bus_driver -net_name bus_drive]
+      # protected only once in place: a net with a protected cell on it
+      # takes no further buffer
+      foreach buffer [concat $repeaters [list $driver]] {
+        protect $buffer
+      }
       incr bus_drivers
     }
   }
 }
+puts "bus repeaters: $bus_repeaters"
+
+# The tiles' packer outputs run back along the arm from a small buffer in
+# each tile. Repair cut those of the far tiles, some 200 um long, into two
+# or three nets with buffers where the far tiles meet the near ones, among
+# the bus spine's registers, and half the detailed router's faults in the
+# north channel stood there (release 1.1). An output whose loads lie
+# farther than source_repeat_reach from its pin gets a repeater at the pin,
+# in the channel's empty stretch before the far tiles, which carries it to
+# its loads on one net that repair leaves alone.
+set reach [expr {round($source_repeat_reach * $dbu)}]
+set source_repeaters 0
+foreach tile $tiles {
+  foreach term [$tile getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [term_centre $term] px py
+    set far 0
+    set load_pins {}
+    foreach load [$net getITerms] {
+      if {$load eq $term} {
+        continue
+      }
+      lassign [term_centre $load] lx ly
+      set far [expr {max($far, abs($lx - $px) + abs($ly - $py))}]
+      lappend load_pins [sta_pin $load]
+    }
+    if {$far <= $reach || [llength [$net getBTerms]] || ![llength $load_pins]} {
+      continue
+    }
+    set repeater [insert_buffer -buffer_cell $source_repeater -load_pins $load_pins \
+      -location [list [microns $px] [microns $py]] -buffer_name source_repeater -net_name source_net]
+    protect $repeater
+    incr source_repeaters
+  }
+}
+puts "source repeaters: $source_repeaters"
 puts "bus drivers: $bus_drivers"
 puts "cells joining the spines: [join_spines]"
 
 # electrical repair and legal places, then setup repair
+# The limits are kept with a margin, since routes in the channels go round:
+# with none, 1,566 pins were over their slew limit after routing on the
+# release 1.1 layout, among them the scan enable of 149 spine registers.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 puts "cells joining the spines: [join_spines]"
 detailed_placement
 estimate_parasitics -placement

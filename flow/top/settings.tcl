@@ -50,4 +50,10 @@ set scan_chain_length 1000
 set setup_margin 0
 set port_buffer BUFx2_ASAP7_75t_L
 set bus_driver BUFx12f_ASAP7_75t_L
+set bus_repeater BUFx8_ASAP7_75t_L
+set bus_repeat_reach 40.0
+set slew_margin 30
+set cap_margin 20
+set source_repeater BUFx6f_ASAP7_75t_L
+set source_repeat_reach 50.0
 set routing_adjustment 0.25
