@@ -26,6 +26,19 @@ set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flav
 # routed repair
 set eco_setup_margin 0
 set eco_hold_margin 12
+# Sign-off times each corner in a run of its own, so that the ports' budgets
+# count from the register nearest that corner's mean clock arrival; the
+# flow, with both corners in one session, takes the register nearest both.
+# On the release 1.1 layout the two lay 17.5 ps apart at FF, and the scan
+# inputs into the tiles met hold by 15 to 20 ps here and by -1.6 to 2.2 ps
+# at sign-off. Port paths therefore keep this much more hold margin.
+set eco_port_hold_margin 32
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_buffer_delay 8
+# rounds of growing the drivers of nets over their slew limit
+set eco_slew_rounds 4
+# reach from a spine region within which a new buffer joins it, in um
+set spine_join_margin 1.0
 set eco_route_seed 1
 
 # extraction rules of the kit give M8 and M9 no resistance
@@ -260,4 +273,75 @@ proc clock_tree_cells {} {
     }
   }
   return [get_cells [lsort -unique $cells]]
+}
+
+# drivers of nets over their slew limit take the next stronger cell of
+# their family, in the same threshold voltage, where one is allowed
+proc stronger_master {master dont_use} {
+  if {![regexp {^(.+?)x(\d+)([a-z]*)_(ASAP7_75t_\w+)$} [$master getName] -> family drive variant flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp {^(.+?)x(\d+)([a-z]*)_(ASAP7_75t_\w+)$} $name -> f d v fl] || $f ne $family || $fl ne $flavour || $d <= $drive} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        set barred [expr {$barred || [string match $pattern $name]}]
+      }
+      if {!$barred && ($best eq "" || $d < $best_drive)} {
+        set best $other
+        set best_drive $d
+      }
+    }
+  }
+  return $best
+}
+
+proc grow_slow_drivers {rounds dont_use} {
+  set block [ord::get_db_block]
+  set grown 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set text [with_output_to_variable report {report_check_types -max_slew -violators}]
+    set drivers [dict create]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set term [$block findITerm $name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set net [$term getNet]
+      if {[$net isDoNotTouch]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [$other getInst] 1
+        }
+      }
+    }
+    set changed 0
+    dict for {inst -} $drivers {
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [stronger_master [$inst getMaster] $dont_use]
+      if {$master ne ""} {
+        $inst swapMaster $master
+        incr changed
+      }
+    }
+    puts "slew round [expr {$round + 1}]: [dict size $drivers] drivers of nets over the limit, $changed grown"
+    incr grown $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $grown
 }

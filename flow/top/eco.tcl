@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] read.tcl]
 source [file join [file dirname [info script]] closing.tcl]
+source [file join [file dirname [info script]] spines.tcl]
 read_corners
 read_db $::env(TOP_BUILD)/route.odb
 set ::clock_tree_built 1
@@ -25,7 +26,50 @@ foreach inst [$block getInsts] {
 # chased the scan enable, which the flow times at the core clock, with 4,922
 # buffers, and the wires of 19,897 nets then had to be routed again.
 global_route -start_incremental
+
+# Slew on the extracted routes: the driver of each net over its limit
+# takes the next stronger cell of its family, a few rounds. Repair of the
+# design here read 5,611 long wires on the layout and put 17,391 buffers
+# into 13,807 nets; on the same layout this took the pins over their limit
+# from 1,242 to 944, the rest being on protected bus nets and on nets that
+# the partitions drive.
+puts "drivers grown: [grow_slow_drivers $eco_slew_rounds $::env(DONT_USE)]"
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+# Port paths short of their own margin get buffers before their endpoint,
+# enough of them at the fast corner's delay of one buffer.
+set port_hold_buffers 0
+foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $eco_port_hold_margin \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  set short [expr {$eco_port_hold_margin - [get_property $path_end slack]}]
+  set count [expr {int(ceil($short / $port_hold_buffer_delay))}]
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]]} {
+    puts "port hold: [get_full_name $endpoint] is a port and takes no buffer, [format %.1f $short] ps short"
+    continue
+  }
+  puts "port hold: [get_full_name [get_property $path_end startpoint]] to [get_full_name $endpoint], [format %.1f $short] ps short, $count buffers"
+  # beside the endpoint, so that the wire before them keeps its driver
+  set box [[sta::sta_to_db_pin $endpoint] getBBox]
+  set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $port_hold_buffer -load_pins $endpoint -location $location \
+      -buffer_name port_hold -net_name port_hold_net
+    incr port_hold_buffers
+  }
+}
+puts "port hold buffers: $port_hold_buffers"
+
+# New buffers join the spines that they serve, or in whose channel they
+# stand, so that the legaliser keeps them there.
+puts "cells joining the spines: [join_spines]"
+set new_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_buffers $inst
+  }
+}
+puts "cells joining the spines where they stand: [join_spines_where_they_stand $new_buffers [expr {round($spine_join_margin * [[ord::get_db_tech] getDbUnitsPerMicron])}]]"
 
 # Cells that the repair left as they were are locked while the new ones are
 # legalised, so that only new and resized cells move. Legalised freely, the

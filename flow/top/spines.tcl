@@ -91,13 +91,26 @@ proc join_spines {} {
 # channel mouth, up to 85 um from where the tree was balanced.
 proc join_spine_clocks {} {
   set block [ord::get_db_block]
-  set joined 0
+  set buffers {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend buffers $inst
+  }
+  return [join_spines_where_they_stand $buffers 0]
+}
+
+# Buffers that join the spine whose region holds them, or comes within
+# margin (database units) of them: the legaliser keeps other cells out of
+# a spine's region, and pushed hold buffers set at a partition's pin in the
+# channel 218 um away, to the elbow.
+proc join_spines_where_they_stand {insts margin} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst $insts {
+    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       continue
     }
     set box [$inst getBBox]
@@ -106,7 +119,8 @@ proc join_spine_clocks {} {
     foreach group [$block getGroups] {
       set inside 0
       foreach bound [[$group getRegion] getBoundaries] {
-        if {$x >= [$bound xMin] && $x <= [$bound xMax] && $y >= [$bound yMin] && $y <= [$bound yMax]} {
+        if {$x >= [$bound xMin] - $margin && $x <= [$bound xMax] + $margin
+            && $y >= [$bound yMin] - $margin && $y <= [$bound yMax] + $margin} {
           set inside 1
         }
       }
