@@ -35,8 +35,9 @@ set eco_hold_margin 12
 set eco_port_hold_margin 32
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_buffer_delay 8
-# rounds of growing the drivers of nets over their slew limit
-set eco_slew_rounds 4
+# rounds of giving the drivers of nets over their slew limit a faster
+# threshold voltage
+set eco_slew_rounds 3
 # reach from a spine region within which a new buffer joins it, in um
 set spine_join_margin 1.0
 set eco_route_seed 1
@@ -275,38 +276,44 @@ proc clock_tree_cells {} {
   return [get_cells [lsort -unique $cells]]
 }
 
-# drivers of nets over their slew limit take the next stronger cell of
-# their family, in the same threshold voltage, where one is allowed
-proc stronger_master {master dont_use} {
-  if {![regexp {^(.+?)x(\d+)([a-z]*)_(ASAP7_75t_\w+)$} [$master getName] -> family drive variant flavour]} {
-    return ""
-  }
-  set best ""
-  set best_drive 0
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      set name [$other getName]
-      if {![regexp {^(.+?)x(\d+)([a-z]*)_(ASAP7_75t_\w+)$} $name -> f d v fl] || $f ne $family || $fl ne $flavour || $d <= $drive} {
-        continue
-      }
-      set barred 0
-      foreach pattern $dont_use {
-        set barred [expr {$barred || [string match $pattern $name]}]
-      }
-      if {!$barred && ($best eq "" || $d < $best_drive)} {
-        set best $other
-        set best_drive $d
-      }
+# drivers of nets over their slew limit take a faster threshold voltage of
+# the same cell, which has the same footprint and pins
+set flavour_order {ASAP7_75t_R ASAP7_75t_L ASAP7_75t_SL}
+# a cell's name less its threshold voltage: cells that share it share their
+# layout but for the implants
+proc footprint {master} {
+  global flavour_order
+  set name [$master getName]
+  foreach flavour $flavour_order {
+    if {[string match *_$flavour $name]} {
+      return [string range $name 0 end-[string length _$flavour]]
     }
   }
-  return $best
+  return $name
 }
 
-proc grow_slow_drivers {rounds dont_use} {
+proc faster_master {master} {
+  global flavour_order
+  if {![regexp {^(.+)_(ASAP7_75t_\w+)$} [$master getName] -> base flavour]} {
+    return ""
+  }
+  set at [lsearch -exact $flavour_order $flavour]
+  if {$at < 0 || $at == [llength $flavour_order] - 1} {
+    return ""
+  }
+  set name ${base}_[lindex $flavour_order [expr {$at + 1}]]
+  set other [[ord::get_db] findMaster $name]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $other
+}
+
+proc quicken_slow_drivers {rounds} {
   set block [ord::get_db_block]
-  set grown 0
+  set quickened 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set text [with_output_to_variable report {report_check_types -max_slew -violators}]
+    with_output_to_variable report {report_check_types -max_slew -violators}
     set drivers [dict create]
     foreach line [split $report \n] {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -316,11 +323,7 @@ proc grow_slow_drivers {rounds dont_use} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} {
         continue
       }
-      set net [$term getNet]
-      if {[$net isDoNotTouch]} {
-        continue
-      }
-      foreach other [$net getITerms] {
+      foreach other [[$term getNet] getITerms] {
         if {[$other isOutputSignal]} {
           dict set drivers [$other getInst] 1
         }
@@ -331,17 +334,17 @@ proc grow_slow_drivers {rounds dont_use} {
       if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
         continue
       }
-      set master [stronger_master [$inst getMaster] $dont_use]
+      set master [faster_master [$inst getMaster]]
       if {$master ne ""} {
         $inst swapMaster $master
         incr changed
       }
     }
-    puts "slew round [expr {$round + 1}]: [dict size $drivers] drivers of nets over the limit, $changed grown"
-    incr grown $changed
+    puts "slew round [expr {$round + 1}]: [dict size $drivers] drivers of nets over the limit, $changed quickened"
+    incr quickened $changed
     if {!$changed} {
       break
     }
   }
-  return $grown
+  return $quickened
 }

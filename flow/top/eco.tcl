@@ -18,7 +18,7 @@ report_closing eco_before
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [footprint [$inst getMaster]]]
 }
 
 # Hold is repaired with the margin that extraction left, without giving up
@@ -28,12 +28,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Slew on the extracted routes: the driver of each net over its limit
-# takes the next stronger cell of its family, a few rounds. Repair of the
-# design here read 5,611 long wires on the layout and put 17,391 buffers
-# into 13,807 nets; on the same layout this took the pins over their limit
-# from 1,242 to 944, the rest being on protected bus nets and on nets that
-# the partitions drive.
-puts "drivers grown: [grow_slow_drivers $eco_slew_rounds $::env(DONT_USE)]"
+# takes a faster threshold voltage of the same cell, a few rounds. Such a
+# cell keeps its footprint and pins, so its wires stay. On one layout this
+# took the pins over their limit from 427 to 294. Stronger cells of the
+# family took them to 171, but their nets, most of them long, had to be
+# routed again, and the route was left with 2,155 violations where it had
+# had 72; repair of the design here read 5,611 long wires on the layout and
+# put 17,391 buffers into 13,807 nets.
+puts "drivers quickened: [quicken_slow_drivers $eco_slew_rounds]"
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
 # Port paths short of their own margin get buffers before their endpoint,
@@ -71,15 +73,16 @@ foreach inst [$block getInsts] {
 }
 puts "cells joining the spines where they stand: [join_spines_where_they_stand $new_buffers [expr {round($spine_join_margin * [[ord::get_db_tech] getDbUnitsPerMicron])}]]"
 
-# Cells that the repair left as they were are locked while the new ones are
-# legalised, so that only new and resized cells move. Legalised freely, the
+# Cells that the repair left as they were, or gave another threshold
+# voltage, are locked while the new ones are legalised, so that only new and
+# resized cells move. Legalised freely, the
 # hold buffers pushed their neighbours aside in the full channels and the
 # wires of 19,897 nets had to be routed again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,11 +92,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets of new, moved or resized cells lose their wires and are routed again
+# nets of new, moved or resized cells lose their wires and are routed again;
+# a cell with a new threshold voltage keeps them
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]]]} {
     continue
   }
   foreach term [$inst getITerms] {
