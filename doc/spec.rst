@@ -662,10 +662,26 @@ cross the arm boundary twice. A clock buffer joins a spine when the tree
 builder has placed it inside the spine's region.
 
 Each bus register that drives partition pins does so through a BUFx12f
-placed beside it, which repair may neither resize nor buffer. A bus bit is
-about 50 fF at up to 200 um, and without this driver electrical repair split
-each bit into two or three nets with small buffers in the spine channel, so
-that the bit ran twice along the east half of the north arm.
+placed where the register's x meets the line of the pins in the channel.
+Facing partitions take a bit at the same x, so each pair of partitions
+whose pins lie more than 40 um from the driver takes the bit from a
+repeater of its own (BUFx8) set at the pair's pins; that repeater is fed by
+the repeater of the next pair towards the driver on the same side, or by
+the driver. Repair may neither resize nor buffer the driver, the repeaters
+or their nets. Without a driver, electrical repair split each bit into two
+or three nets with small buffers in the spine channel, so that the bit ran
+twice along the east half of the north arm. One driver for all four
+partitions (release 1.1) left nets of up to 518 um, since the router gave
+each pin a branch, and 0.79 ns of slew at the far partitions against their
+0.32 ns limit.
+
+Each partition output whose loads lie more than 50 um from its pin gets a
+repeater (BUFx6f) at the pin, which repair leaves alone. Left to repair,
+the far partitions' ``pk_`` outputs were cut into two or three nets with
+buffers where the far partitions meet the near ones, among the bus
+registers, and the north channel's route faults gathered there. With the
+repeaters at the pins the west half of the north channel, nearly empty
+before, holds them.
 
 Arm routing
 ~~~~~~~~~~~
@@ -747,7 +763,10 @@ that run above the partitions, since no row stands over a partition.
 The bus drivers above took the detailed route of the release 1.0 layout from
 10,969 violations to 8,497 after five rounds and nearly cleared the east arm,
 and the north channel then kept most of what was left
-(``runs/top-fourth-pass.rst``).
+(``runs/top-fourth-pass.rst``). The repeaters of the
+buses and of the partitions' outputs took the route from 1,482 violations
+besides the notch's markers (release 1.1) to 72, and the routed repair
+left 67 (``runs/top-fifth-pass.rst``).
 
 The router counts a short and an end-of-line fault between every pin on the
 notch's two edges and the notch, which it takes as an obstruction (2,219 in
@@ -931,7 +950,12 @@ tree builder kept its buffers out of the channels and drove the spine leaves
 from the channel mouths over up to 100 um of wire. A clock buffer that the
 builder places in a spine's region joins that spine afterwards, where it
 stands. Port budgets count from the mean clock arrival at the port registers,
-so the constraints are read again once the tree stands.
+so the constraints are read again once the tree stands. The flow loads both
+corners in one session and so takes the register nearest the mean at both,
+while sign-off takes the one nearest each corner's own mean; on the release
+1.1 layout the two arrived 17.5 ps apart at FF. The routed repair therefore
+gives every path from an input port 32 ps of hold margin, 20 ps more than
+the other paths, with buffers beside the path's endpoint.
 
 The limits set no skew target of their own. After the clock stage at commit
 9db7969 the top's registers' clocks arrive at 411.8 ps on average at SS,
