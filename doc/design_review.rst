@@ -163,18 +163,27 @@ findings from a reading of the repository at commit 6193b67.
        buffer beside it, so that no bus buffer stands in the channel
        (9be6950). Merging the header planes of facing partitions at their
        pins was tried and taken back, since its route ended worse (e8107b6,
-       7a0b695).
-     - ``runs/top-fourth-pass.rst``; still open, ``signoff/pending``
-       (routing)
+       7a0b695). The driver now stands in the channel at the register's x,
+       each pair of partitions beyond 40 um takes the bit from a repeater
+       at its pins, and the far partitions' outputs get repeaters at their
+       pins, in the channel's west half, instead of repair buffers among
+       the bus registers (181cf02).
+     - ``runs/top-fourth-pass.rst``, ``runs/top-fifth-pass.rst``; the
+       route of release 1.2 ends at 38 violations at sign-off (1,481 in
+       release 1.1), ``signoff/pending`` (routing)
    * - R3-3
      - Partition outputs drive 76 to 112 um of top wire from a BUFx2 sized
        for 5 fF: after the routed repair of c2b59f4, 379 of the 1,735 pins
        over the slew limit were partition outputs, up to 571 ps.
      - fails electrical
-     - None in this pass. A larger output buffer and an output load of
-       about 20 fF in the partition's constraints would change the
-       partition and its views.
-     - open, ``signoff/pending`` (electrical)
+     - Each partition output whose loads lie more than 50 um from its pin
+       gets a BUFx6f repeater at the pin at the top, which repair leaves
+       alone (181cf02); the partition is unchanged. Outputs with nearer
+       loads still drive them from the BUFx2.
+     - ``runs/top-fifth-pass.rst``; of the 300 pins over the slew limit in
+       the flow's timing after the routed repair of run I, 46 are fed
+       straight from partition outputs and 13 through the output
+       repeaters, ``signoff/pending`` (electrical)
    * - R3-4
      - The 0.72 um pins stood over the edges of the partition's VSS straps,
        the grid cut those straps back below the pin band, and the partition's
