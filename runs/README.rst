@@ -237,3 +237,51 @@ figure that the stage does not give.
      - 72,813
      - 11,639.5
      - 60.3%
+   * - `release-1.1 <release-1.1.rst>`_
+     - 7009155
+     - top
+     - sign-off, failed
+     - +16.1
+     - 0
+     - -1.6
+     - 0 edges
+     - 1,481
+     - 69,799
+     - 11,680.6
+     - 60.4%
+   * - `top-fifth-pass <top-fifth-pass.rst>`_
+     - 4035424
+     - top
+     - routed repair
+     - +18.3
+     - 0
+     - +10.2
+     - 0 edges
+     - 67
+     - 72,463
+     - 12,217.1
+     - 60.7%
+   * - `release-1.2 <release-1.2.rst>`_
+     - df61554
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.2 <release-1.2.rst>`_
+     - df61554
+     - top
+     - sign-off, open
+     - +25.8
+     - 0
+     - +10.1
+     - 0 edges
+     - 38
+     - 72,463
+     - 12,217.1
+     - 60.7%

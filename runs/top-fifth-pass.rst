@@ -112,3 +112,11 @@ shorts where nets reach the pins of two stacked staging SRAMs at the line
 where they abut (x = 242.7, 262.8, 293.8 and 313.8 um). Taking the wires of
 the 42 nets in those markers off and routing them again, in a scratch run,
 left 54 nets in markers and the router's count at 2,294 against 2,286.
+
+The flow's own timing after the routed repair of run I, the layout of
+release 1.2, counts 300 pins over the slew limit at SS (sign-off counts
+268): 73 scan enables of the north spine's bus registers and 13 of its
+plane registers, on long fanout nets; 39 data inputs of the north bus
+registers; 46 logic pins fed straight from partition outputs, and 13 from
+the output repeaters; 34 loads of one AND2x6 select; 21 bus repeater
+inputs.

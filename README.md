@@ -18,14 +18,14 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.1 is commit 7009155 (tag `v1.1`), recorded in
-`runs/release-1.1.rst`; release 1.0 (e819189) is in `runs/release-1.0.rst`.
-The partition `mce_tile` is signed off (SIGNOFF PASS). The top `mce_top` is
-**not signed off**: its detailed route does not close (1,481 violations at
-sign-off), so routing, DRC, LVS and slews fail, and one scan input misses
-hold by 1.6 ps. Every miss stands in `signoff/pending` with its figure and
-cause. The targets table below still gives release 1.0's figures except
-where a row names 1.1.
+Release 1.2 is commit df61554 (tag `v1.2`), recorded in
+`runs/release-1.2.rst`; releases 1.1 (7009155) and 1.0 (e819189) are in
+`runs/release-1.1.rst` and `runs/release-1.0.rst`. The partition `mce_tile`
+is signed off (SIGNOFF PASS). The top `mce_top` is **not signed off**: its
+sign-off ends in SIGNOFF OPEN, since its detailed route does not close (38
+violations at sign-off), so routing, DRC (2 markers), LVS (11 shorts) and
+slews (268 pins at SS) stay open; setup and hold meet. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -36,35 +36,36 @@ the partition's RTL has not changed.
 Targets and measured results
 ----------------------------
 
-Figures of release 1.0 come from its `make signoff` run at e819189
-(`runs/release-1.0.rst`).
+Figures of release 1.2 come from its `make signoff` run of df61554
+(`runs/release-1.2.rst`); rows that name release 1.0 (e819189) come from
+`runs/release-1.0.rst`, since release 1.2 did not change what they measure
+or its run does not give them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.0, e819189 |
 | Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.0, e819189 |
 | Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | `signoff run --only design,bench,goals` at 1167558 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.0, e819189 |
-| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.0, e819189 |
-| Partition utilization | 58% | 57.1% | release 1.0, e819189 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.2, df61554 |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.2, df61554 |
+| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.2, df61554 |
 | Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.157% | release 1.0, e819189 |
-| Partition power at TT, workload | none | 12.16 mW | release 1.0, e819189 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed | release 1.0, e819189 |
-| Top setup at SS, functional paths | 0 ps | met | release 1.0, e819189 |
-| Top setup at SS, all paths | 0 ps | -40.9 ps on 5 scan inputs of partition 3 | release 1.0, e819189 |
-| Top hold at FF | 0 ps | +9.4 ps | release 1.0, e819189 |
-| Top routing, DRC, LVS | no violation; no class beyond a stock block's | 11,414 router violations, 1,754 DRC markers, 756 shorts | release 1.0, e819189 |
-| Top slew | 320 ps | 1,849 pins over at SS | release 1.0, e819189 |
-| Top register clock slew | 60 ps | 60.173 ps on 4 pins at TT | release 1.0, e819189 |
-| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS | release 1.0, e819189 |
-| Top port skew | sign-off's | 21.4 ps, passes | release 1.0, e819189 |
+| Partition power at TT, workload | none | 12.12 mW | release 1.2, df61554 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; routing, DRC, LVS and slews open | release 1.2, df61554 |
+| Top setup at SS, all paths | 0 ps | +25.8 ps | release 1.2, df61554 |
+| Top hold at FF | 0 ps | +10.1 ps | release 1.2, df61554 |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | 38 router violations, 2 DRC markers (on the 345 of 1,722 windows that the deck ran on), 11 shorts | release 1.2, df61554 |
+| Top slew | 320 ps | 268 pins over at SS, worst 0.492 ns | release 1.2, df61554 |
+| Top register clock slew | 60 ps | 40.5 ps at TT | release 1.2, df61554 |
+| Top static IR drop | 2% | 1.795% VDD, 1.648% VSS | release 1.2, df61554 |
+| Top port skew | sign-off's | 12.5 ps at SS, passes | release 1.2, df61554 |
 | Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the registers) | none | 413 ps / 62 ps | release 1.0, e819189 |
-| Partition clock pins against the top's registers | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.0, e819189 |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.2, df61554 |
 | Top global route at the clock tree stage | no edge short of tracks | 13 edges short | release 1.0, e819189 |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.0, e819189 |
-| SLVT share, partition / top / all | at most 35% | 8.9% / 12.0% / 9.6% | `make check-targets`, release 1.0, e819189 |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.0, e819189 |
-| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.0, e819189 |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.2, df61554 |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 9.6% / 9.0% | `make check-targets`, release 1.2, df61554 |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.2, df61554 |
+| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.2, df61554 |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | release 1.0, e819189 |
 | Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.0, e819189 |
 | Line and branch coverage | 90% | 100% / 100% | release 1.0, e819189 |
@@ -76,29 +77,24 @@ timing views at the top are estimates.
 Open items
 ----------
 
-- The top's detailed route does not close. Each arm's some 1,750 nets must
-  run along it above the partitions on M6, come down to the partitions' pins
-  on M7, and find repeaters in the 12 um spine channel, the only rows of the
-  arm. Three pin edges were routed (`runs/top-third-pass.rst`); the best left
-  2,954 violations and failed the partition's drop, the one of record leaves
-  the counts above. The north channel also holds the header-plane select of
-  four partitions (design review R3-2). Closing it needs a change to the arm
-  buses or the floorplan, such as merging the packer outputs of facing
-  partitions at their pins.
-- Partition outputs drive up to 112 um of top wire from a small buffer sized
-  for 5 fF (design review R3-3).
-- The flow cannot extract the top while its layout has shorts, so the top's
-  SPEF, flat timing across the hierarchy and the port clock targets are not
+- The top's detailed route does not close: 38 violations at sign-off of
+  release 1.2, shorts and spacing faults in the east trunk and on M4 where
+  nets reach the pins of two abutting staging SRAMs
+  (`runs/top-fifth-pass.rst`). Routing the nets of those markers again did
+  not clear them.
+- 268 pins are over the slew limit at SS. Of the 300 that the flow's own
+  timing counts on the same layout, 86 are scan enables of the north
+  spine's registers on long fanout nets, 39 the data inputs of its bus
+  registers, 46 logic pins fed straight from partition outputs through the
+  partition's small output buffer (design review R3-3), 34 the loads of one
+  select gate and 21 bus repeater inputs (`runs/top-fifth-pass.rst`).
+- The flow cannot extract the top while its layout has faults (25 in
+  release 1.2), so the top's SPEF, flat timing across the hierarchy and the port clock targets are not
   measured by the own checks (sign-off's own extraction and port skew check
   run).
 - The partitions' clock pins are not aimed at the top's register arrival
   less their own insertion; the spread was not measured with extracted
   parasitics.
-- Release 1.0's flow estimated the drop with each memory at the
-  requirements' figure and each partition at 40 mW. From the commit after
-  it, the flow reads the powers that sign-off takes from a committed file
-  (specification, "Static drop"); that flow has not been run through
-  `make signoff`.
 - Two mutants survive the benches: `tail_phase` in the partition and
   `buffer_coded` in the top; the equivalence checker did not decide either
   (`tests/cases/README.rst`).
