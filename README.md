@@ -43,13 +43,13 @@ or its run does not give them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.0, e819189 |
-| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.0, e819189 |
-| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | `signoff run --only design,bench,goals` at 1167558 |
+| Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.2, df61554 |
+| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.2, df61554 |
+| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.2, df61554 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.2, df61554 |
 | Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.2, df61554 |
 | Partition utilization | 58% | 57.1% | `make check-targets`, release 1.2, df61554 |
-| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.157% | release 1.0, e819189 |
+| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.2, df61554 |
 | Partition power at TT, workload | none | 12.12 mW | release 1.2, df61554 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; routing, DRC, LVS and slews open | release 1.2, df61554 |
 | Top setup at SS, all paths | 0 ps | +25.8 ps | release 1.2, df61554 |
@@ -59,16 +59,16 @@ or its run does not give them.
 | Top register clock slew | 60 ps | 40.5 ps at TT | release 1.2, df61554 |
 | Top static IR drop | 2% | 1.795% VDD, 1.648% VSS | release 1.2, df61554 |
 | Top port skew | sign-off's | 12.5 ps at SS, passes | release 1.2, df61554 |
-| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the registers) | none | 413 ps / 62 ps | release 1.0, e819189 |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 390 ps / 58 ps | release 1.2, df61554 |
 | Partition clock pins against the top's registers | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.2, df61554 |
-| Top global route at the clock tree stage | no edge short of tracks | 13 edges short | release 1.0, e819189 |
+| Top global route | no edge short of tracks | 0 edges short at the global route stage | release 1.2, df61554 |
 | Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.2, df61554 |
 | SLVT share, partition / top / all | at most 35% | 8.9% / 9.6% / 9.0% | `make check-targets`, release 1.2, df61554 |
 | Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.2, df61554 |
 | No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.2, df61554 |
-| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | release 1.0, e819189 |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.0, e819189 |
-| Line and branch coverage | 90% | 100% / 100% | release 1.0, e819189 |
+| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | release 1.2, df61554 |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.2, df61554 |
+| Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.2, df61554 |
 | Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.0, e819189 |
 
 Figures that rest on the SRAMs' typical-only model or on the partition's
