@@ -1,4 +1,5 @@
-.PHONY: check-flat-timing check-flat-timing-fails check-targets check-targets-fails check-scan-top check-scan-tile-routed
+.PHONY: check-flat-timing check-flat-timing-fails check-targets check-targets-fails check-scan-top check-scan-tile-routed \
+	check-mutant-proofs check-mutant-proofs-fails
 
 CHECKS_BUILD ?= build/checks
 
@@ -46,3 +47,14 @@ check-scan-top:
 
 check-scan-tile-routed:
 	$(PYTHON) checks/scan/run.py $(CHECK_TILE_DIR)/mce_tile.v --chains 8 --build $(CHECKS_BUILD)/scan/mce_tile_routed
+
+# proofs that surviving mutants change nothing
+check-mutant-proofs:
+	$(PYTHON) checks/mutants/run.py --build $(CHECKS_BUILD)/mutants
+
+# a false invariant must fail with a run from reset
+check-mutant-proofs-fails:
+	@mkdir -p $(CHECKS_BUILD)/mutants_fails
+	! $(PYTHON) checks/mutants/run.py --tasks wrong --build $(CHECKS_BUILD)/mutants_fails > $(CHECKS_BUILD)/mutants_fails/result.txt
+	cat $(CHECKS_BUILD)/mutants_fails/result.txt
+	grep -q 'returned FAIL for basecase' $(CHECKS_BUILD)/mutants_fails/result.txt

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Formal proofs that surviving mutants of the sign-off draw cannot change the design's behaviour."""
+
+import argparse
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+FOLDER = pathlib.Path("checks/mutants")
+TASKS = ["proof", "reach", "wrong"]
+
+
+def run_task(proof, task, build):
+    work = build / f"{proof}_{task}"
+    log = build / f"{proof}_{task}.log"
+    started = time.monotonic()
+    result = subprocess.run(["sby", "-f", "-d", str(work), str(FOLDER / f"{proof}.sby"), task],
+                            cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    seconds = time.monotonic() - started
+    log.write_text(result.stdout)
+    done = re.search(r"DONE \((\w+), rc=(\d+)\)", result.stdout)
+    status = done.group(1) if done else "ERROR"
+    details = [line.split("summary: ", 1)[1] for line in result.stdout.splitlines() if "summary: " in line
+               and re.search(r"successful proof|returned FAIL|failed assertion|reached cover|unreached", line)]
+    return status, details, seconds, log
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--proof", default="tail_phase", help="name of an .sby file in checks/mutants")
+    parser.add_argument("--tasks", nargs="+", default=["proof", "reach"], choices=TASKS)
+    parser.add_argument("--build", help="folder for the solver runs and logs")
+    args = parser.parse_args()
+    build = pathlib.Path(args.build).resolve() if args.build else ROOT / "build/checks/mutants"
+    build.mkdir(parents=True, exist_ok=True)
+
+    if shutil.which("sby") is None or not (ROOT / FOLDER / f"{args.proof}.sby").is_file():
+        print(f"mutants: sby or {FOLDER / args.proof}.sby is missing")
+        print("MUTANT PROOFS FAIL")
+        return 1
+
+    # the task wrong asserts a false invariant, to see the script fail
+    failed = False
+    for task in args.tasks:
+        status, details, seconds, log = run_task(args.proof, task, build)
+        passed = status == "PASS"
+        print(f"{'PASS' if passed else 'FAIL'}  {args.proof} {task}  sby {status} in {seconds:.0f} s, log {log}")
+        for line in details:
+            print(f"      {line.strip()}")
+        failed |= not passed
+    print("MUTANT PROOFS FAIL" if failed else "MUTANT PROOFS PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
