@@ -95,9 +95,12 @@ Open items
 - The partitions' clock pins are not aimed at the top's register arrival
   less their own insertion; the spread was not measured with extracted
   parasitics.
-- Two mutants survive the benches: `tail_phase` in the partition and
-  `buffer_coded` in the top; the equivalence checker did not decide either
-  (`tests/cases/README.rst`).
+- Two mutants survive the benches, and sign-off's prover decides neither.
+  `tail_phase` in the partition is proved equal to the design through an
+  invariant by an open prover (`make check-mutant-proofs`). `buffer_coded` in
+  the top has no proof, because its extra plane write stays unseen only
+  through the order of candidate reads and plane writes across the top and
+  the partitions (`tests/cases/README.rst`).
 - The top's RTL before and after its arrays were packed was not proved
   equivalent: the proof ran out of its budget twice with no counterexample.
 
