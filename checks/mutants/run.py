@@ -2,9 +2,11 @@
 """Formal proofs that surviving mutants of the sign-off draw cannot change the design's behaviour."""
 
 import argparse
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -12,19 +14,27 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FOLDER = pathlib.Path("checks/mutants")
 TASKS = ["proof", "reach", "wrong"]
+TIMEOUT_S = 1200
 
 
 def run_task(proof, task, build):
     work = build / f"{proof}_{task}"
     log = build / f"{proof}_{task}.log"
     started = time.monotonic()
-    result = subprocess.run(["sby", "-f", "-d", str(work), str(FOLDER / f"{proof}.sby"), task],
-                            cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    # sby starts solvers of its own, so a run past its time is stopped with its whole group
+    process = subprocess.Popen(["sby", "-f", "-d", str(work), str(FOLDER / f"{proof}.sby"), task], cwd=ROOT,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        output += f"\nrun.py: stopped after {TIMEOUT_S} s\n"
     seconds = time.monotonic() - started
-    log.write_text(result.stdout)
-    done = re.search(r"DONE \((\w+), rc=(\d+)\)", result.stdout)
+    log.write_text(output)
+    done = re.search(r"DONE \((\w+), rc=(\d+)\)", output)
     status = done.group(1) if done else "ERROR"
-    details = [line.split("summary: ", 1)[1] for line in result.stdout.splitlines() if "summary: " in line
+    details = [line.split("summary: ", 1)[1] for line in output.splitlines() if "summary: " in line
                and re.search(r"successful proof|returned FAIL|failed assertion|reached cover|unreached", line)]
     return status, details, seconds, log
 
