@@ -146,18 +146,25 @@ set east_left [expr {$trunk_axis - $bank_channel / 2 - $bank_width}]
 set north_left [expr {$corner_x + round($north_bank_inset / $site_width) * $site_width}]
 # bank pins are on M4, so banks stand on whole M4 tracks
 set bank_step [microns [[[$db getTech] findLayer M4] getPitch]]
-set north_bottom [step_down [expr {$die_height - $row - 2 * $bank_height}] $bank_step]
+# The upper bank of each stack is turned upside down, so that the two banks
+# meet with their control pins 0.17 um off the joint. Upright, the upper
+# bank's lowest read data pin stood 48 nm above the lower bank's M4
+# obstruction, short of the 72 nm that wide M4 wants, and the router shorted
+# its way in there on every stack. The banks' obstructions need that 72 nm
+# between them too, which also sets the turned bank's pins back on track.
+set stack_gap [expr {1.5 * $bank_step}]
+set north_bottom [step_down [expr {$die_height - $row - 2 * $bank_height - $stack_gap}] $bank_step]
 # The east banks keep a margin off the tiles below, so that the grid's M5
 # straps reach their lowest supply pins past the tiles' obstructions.
 set east_bottom [step_up [expr {$corner_y + $macro_halo}] $bank_step]
-foreach {word x y} [list \
-    0 $north_left $north_bottom \
-    1 $north_left [expr {$north_bottom + $bank_height}] \
-    2 $east_left $east_bottom \
-    3 $east_left [expr {$east_bottom + $bank_height}]] {
-  place_fixed [lindex $banks $word] $x $y MY
+foreach {word x y west east} [list \
+    0 $north_left $north_bottom MY R0 \
+    1 $north_left [expr {$north_bottom + $bank_height + $stack_gap}] R180 MX \
+    2 $east_left $east_bottom MY R0 \
+    3 $east_left [expr {$east_bottom + $bank_height + $stack_gap}] R180 MX] {
+  place_fixed [lindex $banks $word] $x $y $west
   place_fixed [lindex $banks [expr {$word + 4}]] \
-    [expr {$x + $bank_width + $bank_channel}] $y R0
+    [expr {$x + $bank_width + $bank_channel}] $y $east
 }
 
 # plane memories, pins toward the packer

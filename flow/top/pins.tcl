@@ -35,13 +35,18 @@ proc lay_pins {pins layer edge position inward start direction spacing} {
   set along [expr {$edge eq "horizontal" ? "x" : "y"}]
   set tracks [expr {$along eq "x" ? [$grid getGridX] : [$grid getGridY]}]
 
-  # the pins' own strip, and as far into the die again, must be clear
+  # The pins' own strip, and as far into the die again, must be clear of
+  # straps. Via pads of the grid block only the strip itself: they stand on
+  # every rail near the west edge, and counted as far in, they left too few
+  # tracks for the tile scan pins.
   set edge_at [expr {round($position * $dbu)}]
-  set body_low [expr {min($edge_at, $edge_at + 2 * $inward * $length)}]
-  set body_high [expr {max($edge_at, $edge_at + 2 * $inward * $length)}]
+  set pad_size [expr {round(0.2 * $dbu)}]
   set spans {}
   foreach box [fixed_metal $layer] {
     lassign $box x0 y0 x1 y1
+    set reach [expr {$x1 - $x0 <= $pad_size && $y1 - $y0 <= $pad_size ? $length + $clearance : 2 * $length}]
+    set body_low [expr {min($edge_at, $edge_at + $inward * $reach)}]
+    set body_high [expr {max($edge_at, $edge_at + $inward * $reach)}]
     if {$along eq "x" && $y1 >= $body_low && $y0 <= $body_high} {
       lappend spans [list $x0 $x1]
     }
@@ -131,7 +136,13 @@ foreach {partitions x below above} [list {2 6 0 4} 0.0 u_tile0 u_tile4 {3 1 7 5}
     lappend pins {*}[bits scan_in 8 [expr {8 * $partition}]] {*}[bits scan_out 8 [expr {8 * $partition}]]
   }
   lassign [channel_between $below $above] low high
-  set end [lay_pins $pins $tile_scan_layer vertical $x 1 [expr {$low + 1.0}] 1 2]
+  foreach spacing {2 1} {
+    set end [lay_pins $pins $tile_scan_layer vertical $x 1 [expr {$low + 1.0}] 1 $spacing]
+    if {$end <= $high - 1.0} {
+      break
+    }
+  }
+  puts [format "tile scan pins at x = %.1f from %.1f to %.1f um, every %d tracks" $x [expr {$low + 1.0}] $end $spacing]
   if {$end > $high - 1.0} {
     error "tile scan pins run past their channel at x = $x"
   }

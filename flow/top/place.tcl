@@ -195,17 +195,21 @@ foreach arm {north east} {
         continue
       }
       # The driver stands where the register's x meets the line of the
-      # pins, in the channel: registers of the east arm stand up to 100 um
-      # up the trunk, and their drivers carried the bit down it and along
-      # the channel on one net. The register's own net to the driver is
-      # left to repair.
-      lassign [$inst getLocation] x -
+      # pins, in the channel, and the register's own net to it is left to
+      # repair. Registers that stand more than bus_driver_drop up the east
+      # trunk keep their drivers beside them: dropped to the channel, some
+      # 400 drivers filled the rows where the trunk meets the channel, and
+      # the router's last faults stood there (release 1.2).
+      lassign [$inst getLocation] x register_y
       set ys 0
       foreach load [concat {*}[dict values $pairs]] {
         lassign [term_centre $load] - py
         incr ys $py
       }
       set y [expr {$ys / [llength [concat {*}[dict values $pairs]]]}]
+      if {abs($register_y - $y) > $bus_driver_drop * $dbu} {
+        set y $register_y
+      }
       # the loads of each pair and of the driver: a pair within reach hangs
       # on the driver, one beyond it on its own repeater, which hangs on the
       # next repeater inwards on its side, or on the driver

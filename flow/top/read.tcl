@@ -23,9 +23,16 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Fixed metal on one layer, as boxes in database units: the grid's wires,
-# and the supply pins and obstructions of the macros where they stand.
+# Fixed metal on one layer, as boxes in database units: the grid's wires
+# and the landing pads of its vias, and the supply pins and obstructions of
+# the macros where they stand. The pads count because the M5 straps drop a
+# via stack onto every rail: pins laid against the stack's M4 pads at the
+# die's west edge were shorted to VSS by the router.
 proc fixed_metal {layer} {
+  global fixed_metal_of
+  if {[info exists fixed_metal_of($layer)]} {
+    return $fixed_metal_of($layer)
+  }
   set block [ord::get_db_block]
   set boxes {}
   foreach net [$block getNets] {
@@ -34,8 +41,16 @@ proc fixed_metal {layer} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq $layer} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        foreach shape [$box getViaBoxes] {
+          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
         }
       }
     }
@@ -72,6 +87,7 @@ proc fixed_metal {layer} {
                           [expr {$x1 + [$place xMin]}] [expr {$y1 + [$place yMin]}]]
     }
   }
+  set fixed_metal_of($layer) $boxes
   return $boxes
 }
 

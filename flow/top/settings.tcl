@@ -7,7 +7,7 @@ set north_bank_inset 10.8
 set macro_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set macro_orientations {R0 MX MY}
+set macro_orientations {R0 MX MY R180}
 
 # pins
 set flush_reach 70.0
@@ -50,6 +50,7 @@ set scan_chain_length 1000
 set setup_margin 0
 set port_buffer BUFx2_ASAP7_75t_L
 set bus_driver BUFx12f_ASAP7_75t_L
+set bus_driver_drop 20.0
 set bus_repeater BUFx8_ASAP7_75t_L
 set bus_repeat_reach 40.0
 set slew_margin 30
