@@ -297,7 +297,7 @@ group in one cycle                re-read goes first, unless a block read has st
                                   waits in the write data registers and ``flush_ready``
                                   falls behind it.
 candidate read and plane write    The read of block ``i`` of tile ``n + 1`` waits until
-on one plane memory entry         the plane of block ``i`` of tile ``n`` is written, and
+on one plane memory entry         the entry of block ``i`` of tile ``n`` is updated, and
                                   each wait cycle counts in ``CAND_WAITS``. Writes take
                                   the cycles that no read needs.
 ================================= ======================================================

@@ -265,12 +265,13 @@ Candidate planes
 
 The four plane SRAMs hold one channel each (28 bits) at address
 ``{n mod 4, block}`` for tile ``n``. A valid bit for each of the 64 entries is
-cleared by a core reset and set or cleared when the entry is written (set for
-a coded block, clear for a raw one).
+cleared by a core reset. A coded block writes its plane into its entry and
+sets the valid bit. A raw block only clears the valid bit and leaves the
+SRAM word as it was.
 
 The candidate for block ``i`` of tile ``n + 1`` is read from slot ``n mod 4``
-and travels on the bus with its block. A read waits until the plane of the
-same block of tile ``n`` has been written, so the coding never depends on
+and travels on the bus with its block. A read waits until the entry of the
+same block of tile ``n`` has been updated, so the coding never depends on
 timing. Reads keep a fixed phase beside the block reads (cycles 0 and 1 of
 each pair), and writes take every other cycle through a two-entry write
 buffer.
@@ -575,17 +576,28 @@ the two groups of banks, with their pins toward the packer. Every macro keeps
 a halo of 1.08 um (four rows) free of rows, so that wires can reach the
 partitions' pins from the spines past the ends of the straps there.
 
+The banks of each word pair stand one above the other, and the upper bank
+is turned upside down, so that the two banks meet with their ``clk``,
+``ce_in``, ``we_in`` and address pins. Each bank's M4 obstruction covers the
+whole macro and counts as wide metal, which wants 72 nm of spacing. Upright
+and abutted, the upper bank's ``rd_out[0]`` stood 48 nm above the lower
+bank's obstruction, and the router left a short or a spacing fault at that
+pin on every stack (release 1.2). Turned over, the nearest pins stand
+0.17 um off the joint, and the upper bank stands 72 nm above the lower one,
+which meets the obstructions' spacing and puts its pins back on the M4
+tracks.
+
 ==================== ============== ======================= ===========
 Macros               Size (um)      Origin (um)             Orientation
 ==================== ============== ======================= ===========
-banks 0 and 1        33.25 x 46.80  209.520, 319.200 and    MY
-                                    366.000
-banks 4 and 5        33.25 x 46.80  262.750, 319.200 and    R0
-                                    366.000
-banks 2 and 3        33.25 x 46.80  260.591, 207.648 and    MY
-                                    254.448
-banks 6 and 7        33.25 x 46.80  313.821, 207.648 and    R0
-                                    254.448
+bank 0               33.25 x 46.80  209.520, 319.152        MY
+bank 1               33.25 x 46.80  209.520, 366.024        R180
+bank 4               33.25 x 46.80  262.750, 319.152        R0
+bank 5               33.25 x 46.80  262.750, 366.024        MX
+bank 2               33.25 x 46.80  260.591, 207.648        MY
+bank 3               33.25 x 46.80  260.591, 254.520        R180
+bank 6               33.25 x 46.80  313.821, 207.648        R0
+bank 7               33.25 x 46.80  313.821, 254.520        MX
 planes 0 to 3        14.63 x 6.00   298.160, 306.144 to     MY
                                     330.624, 8.16 apart
 ==================== ============== ======================= ===========
@@ -614,7 +626,7 @@ flush controls, ``flush_data`` words 2 and 3     notch, right edge M6    y = 140
 ``stream_*``                                     east edge         M4    y = 306.59 to 382.91
 ``reg_*``                                        north edge        M5    x = 319.12 to 330.78
 ``scan_en``, chains 64 to 80                     north edge        M5    x = 332.80 to 338.03
-chains of partitions 0, 2, 4 and 6               west edge         M4    y = 304.76 to 310.81
+chains of partitions 0, 2, 4 and 6               west edge         M4    y = 304.94 to 310.39
 chains of partitions 1, 3, 5 and 7               notch, right edge M4    y = 98.51 to 104.56
 ================================================ ================= ===== ===================
 
@@ -622,9 +634,15 @@ The flush pins must lie within 70 um of the inner corner. At every second
 track (0.128 um on M6 and M7) the 529 pins of the top edge reach 67.6 um from
 the corner and the 516 pins of the right edge 65.9 um, which leaves 2.4 um.
 The stream port's 531 pins and the north edge's pins take every third M4 or
-M5 track (0.144 um). Each arm's 64 partition scan pins take every second M4
-track, 1 um into their spine channel, and fill 6.0 um of its 11.88 um. The
-spans were read from the pins stage at commit 9cbdb84.
+M5 track (0.144 um). Each arm's 64 partition scan pins start 1 um into
+their spine channel. No pin stands within 0.112 um of fixed metal on its
+layer along its own 0.256 um, nor of a strap over twice that depth. The
+grid's via stacks count: the M5 straps at x = 0.3 um drop a via onto every
+rail, and pins laid against those M4 pads at the west edge were shorted to
+VSS by the router (release 1.2). The east arm's pins take every second M4
+track and fill 6.0 um of their channel's 11.88 um; at the west edge the
+pads leave room for every track only, and the pins fill 5.4 um. The spans
+were read from the pins stage at commit a8cce91.
 
 Spines
 ~~~~~~
@@ -663,6 +681,10 @@ builder has placed it inside the spine's region.
 
 Each bus register that drives partition pins does so through a BUFx12f
 placed where the register's x meets the line of the pins in the channel.
+Registers that stand more than 20 um from that line, which are those up
+the east trunk, keep the driver beside them. Dropped to the channel, some
+400 drivers of the east arm filled the rows where the trunk meets the
+channel, and the router's last faults of release 1.2 stood there.
 Facing partitions take a bit at the same x, so each pair of partitions
 whose pins lie more than 40 um from the driver takes the bit from a
 repeater of its own (BUFx8) set at the pair's pins; that repeater is fed by
