@@ -196,10 +196,12 @@ foreach arm {north east} {
       }
       # The driver stands where the register's x meets the line of the
       # pins, in the channel, and the register's own net to it is left to
-      # repair. Registers that stand more than bus_driver_drop up the east
-      # trunk keep their drivers beside them: dropped to the channel, some
+      # repair. For registers more than bus_driver_drop up the east trunk
+      # it stands halfway down to the channel. Dropped to the channel, some
       # 400 drivers filled the rows where the trunk meets the channel, and
-      # the router's last faults stood there (release 1.2).
+      # the router's last faults stood there (release 1.2); beside the
+      # registers, their nets ran 250 to 470 um and 170 partition and
+      # repeater pins broke the slew limit.
       lassign [$inst getLocation] x register_y
       set ys 0
       foreach load [concat {*}[dict values $pairs]] {
@@ -208,7 +210,7 @@ foreach arm {north east} {
       }
       set y [expr {$ys / [llength [concat {*}[dict values $pairs]]]}]
       if {abs($register_y - $y) > $bus_driver_drop * $dbu} {
-        set y $register_y
+        set y [expr {($register_y + $y) / 2}]
       }
       # the loads of each pair and of the driver: a pair within reach hangs
       # on the driver, one beyond it on its own repeater, which hangs on the
@@ -312,6 +314,45 @@ puts "cells joining the spines: [join_spines]"
 # release 1.1 layout, among them the scan enable of 149 spine registers.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+puts "cells joining the spines: [join_spines]"
+
+# The scan enables of the north spine's registers came out of routing with
+# up to 0.49 ns of slew where this repair had met the limit with its margin:
+# each net ran along the full channel, over about twice its estimated
+# length (release 1.2). Scan enable nets into spine registers that are
+# longer than scan_enable_reach are cut to that length, every other net
+# held as it is. Few are that long here: most grow later in this stage.
+proc spine_scan_enables {limit} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach arm {north east} {
+    foreach inst [[$block findGroup ${arm}_spine] getInsts] {
+      set term [$inst findITerm SE]
+      if {![[$inst getMaster] isSequential] || $term eq "NULL" || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set net [$term getNet]
+      set box [$net getTermBBox]
+      if {![$net isDoNotTouch] && [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $limit} {
+        dict set found $net 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set long_nets [spine_scan_enables [expr {round($scan_enable_reach * $dbu)}]]
+set held {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && $net ni $long_nets} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "long scan enable nets in the spines: [llength $long_nets]"
+repair_design -max_wire_length $scan_enable_reach -slew_margin $slew_margin -cap_margin $cap_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
 puts "cells joining the spines: [join_spines]"
 detailed_placement
 estimate_parasitics -placement

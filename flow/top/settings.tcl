@@ -54,6 +54,7 @@ set bus_driver_drop 20.0
 set bus_repeater BUFx8_ASAP7_75t_L
 set bus_repeat_reach 40.0
 set slew_margin 30
+set scan_enable_reach 40.0
 set cap_margin 20
 set source_repeater BUFx6f_ASAP7_75t_L
 set source_repeat_reach 50.0
