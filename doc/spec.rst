@@ -681,10 +681,13 @@ builder has placed it inside the spine's region.
 
 Each bus register that drives partition pins does so through a BUFx12f
 placed where the register's x meets the line of the pins in the channel.
-Registers that stand more than 20 um from that line, which are those up
-the east trunk, keep the driver beside them. Dropped to the channel, some
-400 drivers of the east arm filled the rows where the trunk meets the
-channel, and the router's last faults of release 1.2 stood there.
+For a register that stands more than 20 um from that line, which is one up
+the east trunk, the driver stands halfway between the register and the
+line. Dropped to the channel, some 400 drivers of the east arm filled the
+rows where the trunk meets the channel, and the router's last faults of
+release 1.2 stood there. Beside their registers, up to 100 um up the trunk,
+the drivers' nets ran 250 to 470 um, and 170 partition and repeater pins
+broke the slew limit.
 Facing partitions take a bit at the same x, so each pair of partitions
 whose pins lie more than 40 um from the driver takes the bit from a
 repeater of its own (BUFx8) set at the pair's pins; that repeater is fed by
