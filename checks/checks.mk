@@ -1,4 +1,4 @@
-.PHONY: check-flat-timing check-flat-timing-fails check-targets check-targets-fails check-scan-top check-scan-tile-routed \
+.PHONY: check-flat-timing check-flat-timing-fails check-flat-timing-parasitics-fails check-targets check-targets-fails check-scan-top check-scan-tile-routed \
 	check-mutant-proofs check-mutant-proofs-fails
 
 CHECKS_BUILD ?= build/checks
@@ -25,6 +25,19 @@ check-flat-timing-fails:
 		$(FLAT_OPTIONS) > $(CHECKS_BUILD)/flat_timing_fails/result.txt
 	cat $(CHECKS_BUILD)/flat_timing_fails/result.txt
 	grep -q '^FAIL  setup func SS .*at least 900' $(CHECKS_BUILD)/flat_timing_fails/result.txt
+
+# the top's parasitics cut short after their first 2,000 nets must fail the annotation item
+check-flat-timing-parasitics-fails:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing_parasitics_fails
+	awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' $(subst CORNER,slow,$(CHECK_TOP_SPEF)) \
+		> $(CHECKS_BUILD)/flat_timing_parasitics_fails/mce_top_slow.spef
+	! $(PYTHON) checks/flat_timing/run.py --top-netlist $(CHECK_TOP_NETLIST) \
+		--top-spef $(CHECKS_BUILD)/flat_timing_parasitics_fails/mce_top_CORNER.spef \
+		--tile-netlist $(CHECK_TILE_DIR)/mce_tile.v --tile-spef $(CHECK_TILE_DIR)/mce_tile_CORNER.spef \
+		--tile-lib $(CHECK_TILE_DIR)/mce_tile_CORNER.lib --build $(CHECKS_BUILD)/flat_timing_parasitics_fails \
+		--modes func --corners slow > $(CHECKS_BUILD)/flat_timing_parasitics_fails/result.txt
+	cat $(CHECKS_BUILD)/flat_timing_parasitics_fails/result.txt
+	grep -q '^FAIL  flat func SS parasitics .*[1-9][0-9]* loaded drivers without' $(CHECKS_BUILD)/flat_timing_parasitics_fails/result.txt
 
 # targets that sign-off does not measure
 targets = $(PYTHON) checks/targets/run.py --tile-def $(CHECK_TILE_DIR)/mce_tile.def --tile-lef $(CHECK_TILE_DIR)/mce_tile.lef \

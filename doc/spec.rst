@@ -637,9 +637,9 @@ The stream port's 531 pins and the north edge's pins take every third M4 or
 M5 track (0.144 um). Each arm's 64 partition scan pins start 1 um into
 their spine channel. No pin stands within 0.112 um of fixed metal on its
 layer along its own 0.256 um, nor of a strap over twice that depth. The
-grid's via stacks count: the M5 straps at x = 0.3 um drop a via onto every
-rail, and pins laid against those M4 pads at the west edge were shorted to
-VSS by the router (release 1.2). The east arm's pins take every second M4
+grid's via stacks count: the VSS strap on M5 at x = 0.3 um drops a via onto
+every VSS rail, and pins laid against those M4 pads at the west edge were
+shorted to VSS by the router (release 1.2). The east arm's pins take every second M4
 track and fill 6.0 um of their channel's 11.88 um; at the west edge the
 pads leave room for every track only, and the pins fill 5.4 um. The spans
 were read from the pins stage at commit a8cce91.

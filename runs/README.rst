@@ -285,3 +285,15 @@ figure that the stage does not give.
      - 72,463
      - 12,217.1
      - 60.7%
+   * - `top-sixth-pass <top-sixth-pass.rst>`_
+     - e1b5d91
+     - top
+     - routed repair
+     - +25.5
+     - 0
+     - +7.1
+     - 0 edges
+     - 0
+     - 70,446
+     - 12,147.1
+     - 60.6%

@@ -58,14 +58,45 @@ if {$env(FLAT_TILE_NETLIST) ne ""} {
   }
 }
 report "parasitics" report_parasitic_annotation -report_unannotated
-with_output_to_variable annotation { report_parasitic_annotation }
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 foreach kind {unannotated partially} pattern {{Found (\d+) unannotated drivers} {Found (\d+) partially unannotated drivers}} {
-  if {[regexp $pattern $annotation -> count]} {
-    summary $kind $count
-  } else {
+  if {![regexp $pattern $annotation -> count]} {
     summary unparsed annotation [string map {\n " "} $annotation]
   }
 }
+
+# A driver whose net has no load has no wire, so it has no parasitics
+# either (the unused carry outputs of full adders); only loaded drivers count.
+set loaded [dict create]
+set dangling 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    set section [string map {" " _} $section]
+    continue
+  }
+  if {$section eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    summary unparsed driver $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] : 0}]
+  if {$loads} {
+    dict incr loaded $section
+  } else {
+    incr dangling
+  }
+}
+summary unannotated [expr {[dict exists $loaded unannotated] ? [dict get $loaded unannotated] : 0}]
+summary partially [expr {[dict exists $loaded partially_unannotated] ? [dict get $loaded partially_unannotated] : 0}]
+summary dangling $dangling
 elapsed parasitics
 
 # constraints after the tree

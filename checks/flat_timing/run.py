@@ -43,7 +43,7 @@ def read_summary(path):
         try:
             if words[0] in ("setup", "hold"):
                 found[words[0]] = float(words[1])
-            elif words[0] in ("unannotated", "partially", "arrivals"):
+            elif words[0] in ("unannotated", "partially", "dangling", "arrivals"):
                 found[words[0]] = int(words[1])
             elif words[0] == "tiles":
                 found["tiles"] = words[2:]
@@ -105,7 +105,8 @@ def judge_session(results, name, summary, tiles, needs_annotation):
     unannotated, partial = summary.get("unannotated"), summary.get("partially")
     if needs_annotation:
         results.line(unannotated == 0 and partial == 0, f"{name} parasitics",
-                     f"{unannotated} drivers without parasitics, {partial} partly without")
+                     f"{unannotated} loaded drivers without parasitics, {partial} partly without"
+                     f" ({summary.get('dangling')} drivers without a load, and so without wire, not counted)")
     return True
 
 
