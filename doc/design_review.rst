@@ -167,10 +167,15 @@ findings from a reading of the repository at commit 6193b67.
        each pair of partitions beyond 40 um takes the bit from a repeater
        at its pins, and the far partitions' outputs get repeaters at their
        pins, in the channel's west half, instead of repair buffers among
-       the bus registers (181cf02).
-     - ``runs/top-fourth-pass.rst``, ``runs/top-fifth-pass.rst``; the
-       route of release 1.2 ends at 38 violations at sign-off (1,481 in
-       release 1.1), ``signoff/pending`` (routing)
+       the bus registers (181cf02). The east arm's drivers of registers far
+       up the trunk stand halfway down to the channel, which empties the
+       rows where the trunk meets it; the upper staging bank of each stack
+       is turned over and stands 72 nm off the lower one, and pins keep
+       clear of the grid's via pads (a8cce91, e1b5d91).
+     - ``runs/top-fourth-pass.rst``, ``runs/top-fifth-pass.rst``,
+       ``runs/top-sixth-pass.rst``; the route of release 1.2 ended at 38
+       violations at sign-off (1,481 in release 1.1), that of e1b5d91
+       passes sign-off's routing, DRC and LVS checks
    * - R3-3
      - Partition outputs drive 76 to 112 um of top wire from a BUFx2 sized
        for 5 fF: after the routed repair of c2b59f4, 379 of the 1,735 pins
@@ -183,7 +188,10 @@ findings from a reading of the repository at commit 6193b67.
      - ``runs/top-fifth-pass.rst``; of the 300 pins over the slew limit in
        the flow's timing after the routed repair of run I, 46 are fed
        straight from partition outputs and 13 through the output
-       repeaters, ``signoff/pending`` (electrical)
+       repeaters. After the routed repair of e1b5d91 (353 pins), 17 logic pins are fed
+       straight and 50 through the repeaters, whose nets route about 2.8
+       times their placed length (``runs/top-sixth-pass.rst``),
+       ``signoff/pending`` (electrical)
    * - R3-4
      - The 0.72 um pins stood over the edges of the partition's VSS straps,
        the grid cut those straps back below the pin band, and the partition's

@@ -297,3 +297,27 @@ figure that the stage does not give.
      - 70,446
      - 12,147.1
      - 60.6%
+   * - `release-1.3 <release-1.3.rst>`_
+     - 2635eab
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.3 <release-1.3.rst>`_
+     - 2635eab
+     - top
+     - sign-off, open
+     - +33.3
+     - 0
+     - +5.8
+     - 0 edges
+     - 0
+     - 70,484
+     - 12,148.8
+     - 60.6%

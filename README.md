@@ -18,14 +18,15 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.2 is commit df61554 (tag `v1.2`), recorded in
-`runs/release-1.2.rst`; releases 1.1 (7009155) and 1.0 (e819189) are in
-`runs/release-1.1.rst` and `runs/release-1.0.rst`. The partition `mce_tile`
-is signed off (SIGNOFF PASS). The top `mce_top` is **not signed off**: its
-sign-off ends in SIGNOFF OPEN, since its detailed route does not close (38
-violations at sign-off), so routing, DRC (2 markers), LVS (11 shorts) and
-slews (268 pins at SS) stay open; setup and hold meet. Every miss stands in
-`signoff/pending` with its figure and cause.
+Release 1.3 is commit 2635eab (tag `v1.3`), recorded in
+`runs/release-1.3.rst`; releases 1.2 (df61554), 1.1 (7009155) and 1.0
+(e819189) are in `runs/release-1.2.rst`, `runs/release-1.1.rst` and
+`runs/release-1.0.rst`. The partition `mce_tile` is signed off (SIGNOFF
+PASS). The top `mce_top` is **not signed off**: its sign-off ends in
+SIGNOFF OPEN, because 307 pins are over the slew limit at SS. Its routing,
+DRC and LVS checks pass, as do setup, hold, clocks and drop, and flat
+timing across the hierarchy and the port clock targets pass on the flow's
+SPEF. The slews stand in `signoff/pending` with their figure and cause.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -36,39 +37,40 @@ the partition's RTL has not changed.
 Targets and measured results
 ----------------------------
 
-Figures of release 1.2 come from its `make signoff` run of df61554
-(`runs/release-1.2.rst`); rows that name release 1.0 (e819189) come from
-`runs/release-1.0.rst`, since release 1.2 did not change what they measure
-or its run does not give them.
+Figures of release 1.3 come from its `make signoff` run of 2635eab
+(`runs/release-1.3.rst`); rows that name release 1.0 (e819189) come from
+`runs/release-1.0.rst`, since later releases did not change what they
+measure or their runs do not give them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.2, df61554 |
-| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.2, df61554 |
-| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.2, df61554 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.2, df61554 |
-| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.2, df61554 |
-| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.2, df61554 |
-| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.2, df61554 |
-| Partition power at TT, workload | none | 12.12 mW | release 1.2, df61554 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; routing, DRC, LVS and slews open | release 1.2, df61554 |
-| Top setup at SS, all paths | 0 ps | +25.8 ps | release 1.2, df61554 |
-| Top hold at FF | 0 ps | +10.1 ps | release 1.2, df61554 |
-| Top routing, DRC, LVS | no violation; no class beyond a stock block's | 38 router violations, 2 DRC markers (on the 345 of 1,722 windows that the deck ran on), 11 shorts | release 1.2, df61554 |
-| Top slew | 320 ps | 268 pins over at SS, worst 0.492 ns | release 1.2, df61554 |
-| Top register clock slew | 60 ps | 40.5 ps at TT | release 1.2, df61554 |
-| Top static IR drop | 2% | 1.795% VDD, 1.648% VSS | release 1.2, df61554 |
-| Top port skew | sign-off's | 12.5 ps at SS, passes | release 1.2, df61554 |
-| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 390 ps / 58 ps | release 1.2, df61554 |
-| Partition clock pins against the top's registers | within 44.4 ps of the mean | not measured (no SPEF of the top) | `make check-targets`, release 1.2, df61554 |
-| Top global route | no edge short of tracks | 0 edges short at the global route stage | release 1.2, df61554 |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.2, df61554 |
-| SLVT share, partition / top / all | at most 35% | 8.9% / 9.6% / 9.0% | `make check-targets`, release 1.2, df61554 |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.2, df61554 |
-| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.2, df61554 |
-| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20 | release 1.2, df61554 |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.2, df61554 |
-| Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.2, df61554 |
+| Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.3, 2635eab |
+| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.3, 2635eab |
+| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.3, 2635eab |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.3, 2635eab |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.3, 2635eab |
+| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.3, 2635eab |
+| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.3, 2635eab |
+| Partition power at TT, workload | none | 12.12 mW | release 1.3, 2635eab |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; slews open | release 1.3, 2635eab |
+| Top setup at SS, all paths | 0 ps | +33.3 ps | release 1.3, 2635eab |
+| Top hold at FF | 0 ps | +5.8 ps | release 1.3, 2635eab |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | 0 router violations, 0 DRC markers beyond a stock block's (on the 345 of 1,722 windows that the deck ran on), no open or short | release 1.3, 2635eab |
+| Top slew | 320 ps | 307 pins over at SS, worst 0.556 ns | release 1.3, 2635eab |
+| Top register clock slew | 60 ps | 53.1 ps at TT | release 1.3, 2635eab |
+| Top static IR drop | 2% | 1.797% VDD, 1.649% VSS | release 1.3, 2635eab |
+| Top port skew | sign-off's | 15.5 ps at SS, passes | release 1.3, 2635eab |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 382 ps / 63 ps | release 1.3, 2635eab |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | worst +41.4 ps at SS and +18.2 ps at FF, on the flow's SPEF | `make check-targets`, release 1.3, 2635eab |
+| Flat timing across the hierarchy, `func` | 0 ps | setup +19.8 ps at SS, hold +7.1 ps at FF | `make check-flat-timing`, release 1.3, 2635eab |
+| Top global route | no edge short of tracks | 0 edges short at the global route stage | release 1.3, 2635eab |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.3, 2635eab |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 10.1% / 9.2% | `make check-targets`, release 1.3, 2635eab |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.3, 2635eab |
+| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.3, 2635eab |
+| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.3, 2635eab |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.3, 2635eab |
+| Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.3, 2635eab |
 | Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.0, e819189 |
 
 Figures that rest on the SRAMs' typical-only model or on the partition's
@@ -77,24 +79,21 @@ timing views at the top are estimates.
 Open items
 ----------
 
-- The top's detailed route does not close: 38 violations at sign-off of
-  release 1.2, shorts and spacing faults in the east trunk and on M4 where
-  nets reach the pins of two abutting staging SRAMs
-  (`runs/top-fifth-pass.rst`). Routing the nets of those markers again did
-  not clear them.
-- 268 pins are over the slew limit at SS. Of the 300 that the flow's own
-  timing counts on the same layout, 86 are scan enables of the north
-  spine's registers on long fanout nets, 39 the data inputs of its bus
-  registers, 46 logic pins fed straight from partition outputs through the
-  partition's small output buffer (design review R3-3), 34 the loads of one
-  select gate and 21 bus repeater inputs (`runs/top-fifth-pass.rst`).
-- The flow cannot extract the top while its layout has faults (25 in
-  release 1.2), so the top's SPEF, flat timing across the hierarchy and the port clock targets are not
-  measured by the own checks (sign-off's own extraction and port skew check
-  run).
+- 307 pins are over the slew limit at SS (268 in release 1.2). The long
+  nets of both arms route two to three times their placed length, so that
+  repair at placement meets a limit that the routed nets break. Of the 353
+  that the flow's own timing counts after the routed repair, 118 are scan
+  enables and 44 data inputs of the north spine's registers, and 67 are
+  logic pins fed from partition outputs, 50 through the output repeaters
+  and 17 straight through the partition's small output buffer (design
+  review R3-3). Cutting long spine nets at placement and splitting the
+  slow nets on the routed layout both left the route open
+  (`runs/top-sixth-pass.rst`).
+- The register clock slew of the top is 53.1 ps against 60 ps, and its
+  hold at FF +5.8 ps; both pass, with less margin than in release 1.2.
 - The partitions' clock pins are not aimed at the top's register arrival
-  less their own insertion; the spread was not measured with extracted
-  parasitics.
+  less their own insertion by the flow; measured on the flow's SPEF, they
+  lie within 41.4 ps of the mean at SS, against 44.4 ps.
 - Two mutants survive the benches, and sign-off's prover decides neither.
   `tail_phase` in the partition is proved equal to the design through an
   invariant by an open prover (`make check-mutant-proofs`). `buffer_coded` in
