@@ -6,6 +6,7 @@ synthesize = $(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.lo
 # place and route, which takes OpenROAD's commands
 PNR := laypnr
 PNR_THREADS := 8
+export PNR_HOOKS := tools/pnr_hooks.tcl
 place_and_route = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1) > /dev/null || (tail -20 $(2); exit 1)
 
 # equivalence of a netlist with the RTL
