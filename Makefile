@@ -41,7 +41,7 @@ mce_top_clocks := clk reg_clk
 
 flow_env = LEVEL=$(call level,$*) DESIGN=$* SDC_FILE=constraints/$*.func.sdc DONT_USE="$(flow_dont_use)"
 level_scripts := settings.tcl outline.tcl pins.tcl grid.tcl
-flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl \
+flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl $(PNR_HOOKS) \
 	$(wildcard $(addprefix flow/$(call level,$*)/,$(level_scripts))) constraints/$*.func.sdc
 closing_env = $(flow_env) CORNERS="slow fast"
 

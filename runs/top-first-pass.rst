@@ -26,8 +26,8 @@ routed repair   -317.8    -36,313    +10.4      +20.6      +3.5       228,891 vi
 The router's violations after the repair are mostly shorts (99,900),
 end-of-line keep-outs (55,025) and cut spacing (32,085), in the north spine
 channel and over the tiles on either side of it. The flow's extraction
-refuses the layout (``[ERROR RCX-0577] 19260 faults of the layout; no
-parasitics are kept``), so no SPEF was written for the top.
+refuses the layout, on 19,260 faults, and keeps no parasitics, so no SPEF
+was written for the top (``tools/log_excerpts.rst``, "First pass").
 
 The clock tree balances the tiles against the registers as planned: at SS
 the registers' clocks arrive at 372.0 ps on average and the tiles' at 364.0 ps

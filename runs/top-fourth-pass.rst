@@ -100,10 +100,9 @@ edge short (946 and 601 on the router's own count) and reached 4,834
 violations after five rounds, 2,615 besides the notch's markers.
 
 Its full passes stopped by themselves after eight rounds at 3,701
-violations, about 1,480 of them besides the notch's markers::
-
-    [WARNING DRT-9910] 3701 violations are left after 8 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1649 to 1819 in 16 passes).
+violations, about 1,480 of them besides the notch's markers, because the
+count fell too slowly, from 1,649 to 1,819 in 16 passes
+(``tools/log_excerpts.rst``, "Fourth pass").
 
 =================== ===========================
 Region              Violations

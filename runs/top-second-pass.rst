@@ -143,10 +143,9 @@ and 17,248 over the north partitions next to it, 32,429 in the east channel,
 15,688 over the east partitions, 10,195 in the east trunk, 13,609 in the
 elbow and 242 in the pocket. A detailed route of the same global route
 allowed 64 passes (outside the flow) stopped by itself after nine with
-113,172 violations::
-
-    [WARNING DRT-9910] 113172 violations are left after 9 rounds; this layout does not close.
-    [INFO DRT-9984] Why: the count falls too little from its peak (161538 to 150424 in 12 passes).
+113,172 violations, because the count fell too little from its peak, from
+161,538 to 150,424 in 12 passes (``tools/log_excerpts.rst``, "Second
+pass").
 
 More passes do not close this layout. Both channels need more room or fewer
 wires, which is a change to the floorplan, the partitions' pin edge or the

@@ -39,11 +39,10 @@ no buffers (fa6e210) -126.3      -15,095.3   237,078    62% / 56%
 The boundaries now carry about what the plan expected (1,901 nets with pins
 on both sides at the north boundary). What is left is inside the north spine
 channel, as the map in ``doc/pictures/top_congestion_spines.png`` shows (the
-placed floorplan is ``doc/pictures/mce_top_placed.png``)::
-
-    [WARNING GRT-9012] 15% of the die asks for more than detailed routing can
-    fill, up to 402% near (134.5, 301.0) um. With 142453 tracks over 115% and
-    37480 gcell edges short of free tracks (1.9 tracks a crowded gcell) ...
+placed floorplan is ``doc/pictures/mce_top_placed.png``). The global
+router found 15% of the die asking for more than detailed routing can
+fill, up to 402% near (134.5, 301.0) um, and 37,480 gcell edges short of
+free tracks (``tools/log_excerpts.rst``, "Spines at placement").
 
 The tightest spot is over tile 0's pin edge, under its ``bus_data`` pins.
 Each bus bit joins a pin of tile 0 and one of tile 4 at the same x across the

@@ -60,10 +60,9 @@ stopped.
 A uniform reserve of 10% on M6 and M7 in place of 25% moved the shortage
 around and was dropped. The 0.72 um pins with the partition's M6 straps
 stopped 4.41 um short of the edge gave the first global route with no edge
-short. Its detailed route stopped by itself after six rounds::
-
-    [WARNING DRT-9910] 4816 violations are left after 6 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (2910 to 2813 in 16 passes).
+short. Its detailed route stopped by itself after six rounds at 4,816
+violations, because the count fell too slowly, from 2,910 to 2,813 in 16
+passes (``tools/log_excerpts.rst``, "Third pass").
 
 Of the 2,597 violations that the router could mend, 1,295 were in the north
 channel and 851 over the north partitions next to it. Its routed repair
@@ -112,9 +111,8 @@ Notch pins
 ----------
 
 The router counts a short and an end-of-line fault between each pin on the
-notch's two edges and the notch, 2,219 in every layout::
-
-    [WARNING DRT-9950] 2219 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: clk). No wire mends them.
+notch's two edges and the notch, 2,219 in every layout, and says that no
+wire mends them (``tools/log_excerpts.rst``, "Third pass").
 
 ``signoff run signoff/mce_top.toml --only routing`` on the c2b59f4 layout
 counted none of them, so the pins stay on the notch's edges, where the tile
@@ -140,10 +138,9 @@ buffers, and its incremental global route stopped on ``GRT-0232`` with 207
 edges short; it now keeps the overflow (cbe23d9). Its setup repair then
 chased the scan enable, which the flow times at the core clock, with 4,922
 buffers and 2,641 resized cells, so the wires of 19,897 nets were routed
-again and the router gave up after its first start::
-
-    [WARNING DRT-9910] 247841 violations are left after 0 rounds; this layout does not close.
-    [WARNING DRT-9976] 2 start(s) in a row left 10969 violations or more, and the router rests.
+again and the router gave up after its first start, with 247,841
+violations, since two starts in a row had left 10,969 or more
+(``tools/log_excerpts.rst``, "Third pass").
 
 Locking the unchanged cells while the new ones were legalised and a seed of
 the repair's own did not change that (e161c75). With hold repair alone

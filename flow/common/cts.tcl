@@ -5,7 +5,7 @@ estimate_parasitics -placement
 
 # the tree, its wires priced on the layer they will be routed on
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+bounded_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # Port budgets count from the mean clock arrival, so the constraints are read again now
 # that the tree stands, and the scan enable is freed again with them.

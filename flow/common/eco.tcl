@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 # timing on the extracted routes, as sign-off reads it
 set block [ord::get_db_block]
 remove_fillers
-extract_parasitics -ext_model_file $env(KIT_RCX) -for_timing
+extract_for_timing $env(KIT_RCX)
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -55,7 +55,7 @@ write_db $env(STAGE_DIR)/$env(DESIGN).odb
 write_def $env(STAGE_DIR)/$env(DESIGN).def
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $env(STAGE_DIR)/$env(DESIGN).v
 
-extract_parasitics -ext_model_file $env(KIT_RCX) -for_timing
+extract_for_timing $env(KIT_RCX)
 check_endpoints
 report_checks -path_delay max -group_path_count 20 -format end > $env(STAGE_DIR)/$env(DESIGN).paths.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $env(STAGE_DIR)/$env(DESIGN).paths.txt

@@ -4,7 +4,7 @@ source flow/common/load.tcl
 # layout, netlist and abstract of the last routed database
 write_def $env(STAGE_DIR)/$env(DESIGN).def
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $env(STAGE_DIR)/$env(DESIGN).v
-write_abstract_lef -edge_detail 1 $env(STAGE_DIR)/$env(DESIGN).lef
+write_block_abstract $env(STAGE_DIR)/$env(DESIGN).lef
 
 # cells stay instances of the kit's own layouts
-write_gds -tech $env(KIT_LYT) -cells $env(KIT_GDS) $env(STAGE_DIR)/$env(DESIGN).gds
+write_layout_gds $env(KIT_LYT) $env(KIT_GDS) $env(STAGE_DIR)/$env(DESIGN).gds

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/$env(LEVEL)/grid.tcl
 pdngen
 
-check_supplies -floorplanning
+check_floorplan_supplies
 report_stage grid
 write_db $env(STAGE_DIR)/$env(DESIGN).odb
 write_def $env(STAGE_DIR)/$env(DESIGN).def

@@ -26,6 +26,7 @@ if {[file extension $env(STAGE_INPUT)] eq ".odb"} {
 }
 
 source flow/common/checks.tcl
+source $env(PNR_HOOKS)
 source flow/$env(LEVEL)/settings.tcl
 
 read_constraints $env(SDC_FILE)

@@ -175,32 +175,6 @@ proc report_closing {stage} {
   report_corners $stage
 }
 
-# Gcell edges short of free tracks after the last global route, from its
-# closing message. Edges over the adjusted capacity that still have free
-# tracks are left to detailed routing, as in the tile.
-proc route_overflow {messages} {
-  set last -1
-  set edges ""
-  foreach {code pattern} {
-    GRT-9010 {}
-    GRT-9012 {(\d+) gcell edges short of free tracks}
-    GRT-9014 {(\d+) gcell edges have more wires than free tracks}
-  } {
-    set at [string last $code $messages]
-    if {$at > $last} {
-      set last $at
-      set edges 0
-      if {$pattern ne "" && ![regexp -start $at $pattern $messages -> edges]} {
-        error "the message $code of the global route could not be read"
-      }
-    }
-  }
-  if {$edges eq ""} {
-    error "the global route gave no overflow figure"
-  }
-  return $edges
-}
-
 # a figure that an earlier stage wrote into its report
 proc stage_figure {stage name} {
   set file [open $::env(STAGE_DIR)/$::env(DESIGN).$stage.txt]

@@ -31,7 +31,7 @@ foreach group [$block getGroups] {
     $group removeInst $inst
   }
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+bounded_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -balance_levels
 foreach {group inst} $members {
   $group addInst $inst

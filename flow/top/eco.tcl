@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # timing on the extracted routes
 remove_fillers
-extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
+extract_for_timing $::env(KIT_RCX)
 report_closing eco_before
 
 set before [dict create]
@@ -122,9 +122,9 @@ puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 
 lassign [split $route_layers -] bottom_layer top_layer
-# The router rests on a layout whose last two starts left as many
-# violations as the route before (DRT-9976), so the repair's route draws
-# with a seed of its own.
+# The router stops on a layout whose last two starts left as many
+# violations as the route before, so the repair's route draws with a seed
+# of its own.
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_iterations -or_seed $eco_route_seed -output_drc $::env(TOP_BUILD)/eco.drc.rpt
 
@@ -136,7 +136,7 @@ check_supplies
 save_stage eco
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $::env(TOP_BUILD)/eco.v
 
-extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
+extract_for_timing $::env(KIT_RCX)
 report_tree $::env(TOP_BUILD)/eco.tree.txt
 report_closing eco
 estimate_drop eco

@@ -27,6 +27,6 @@ if {[info exists ::env(TOP_CORNER)]} {
   # Cells and tiles stay instances of their own layouts. The kit's memories
   # have no layout, so their cells stay empty and sign-off takes them as
   # black boxes by their LEF pins.
-  write_gds -tech $::env(KIT_LYT) -cells [concat $::env(KIT_GDS) $::env(TOP_TILE_GDS)] \
-    -allow_empty [join $memory_masters |] $final/mce_top.gds
+  write_layout_gds $::env(KIT_LYT) [concat $::env(KIT_GDS) $::env(TOP_TILE_GDS)] \
+    $final/mce_top.gds [join $memory_masters |]
 }

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 utl::teeStringBegin
-global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
+global_route_on_tracks -allow_congestion -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
 set messages [utl::teeStringEnd]
 
 # antennas, where the technology has rules
@@ -45,7 +45,7 @@ global_route -end_incremental
 # incremental route left 16,309 edges short of tracks where the first had
 # 3,290.
 utl::teeStringBegin
-global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
+global_route_on_tracks -allow_congestion -verbose -congestion_report_file $::env(TOP_BUILD)/congestion.rpt
 append messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 

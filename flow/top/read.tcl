@@ -1,4 +1,5 @@
 source flow/common/checks.tcl
+source $::env(PNR_HOOKS)
 source flow/top/settings.tcl
 
 proc read_views {} {

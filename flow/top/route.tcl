@@ -36,6 +36,6 @@ check_supplies
 save_stage route
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $::env(TOP_BUILD)/route.v
 
-extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
+extract_for_timing $::env(KIT_RCX)
 report_tree $::env(TOP_BUILD)/route.tree.txt
 report_closing route

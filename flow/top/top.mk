@@ -27,7 +27,7 @@ TOP_TILE_GDS ?= build/mce_tile/final/mce_tile.gds
 TOP_SRAM_LIBS = $(kit)/lib/NLDM/fakeram7_64x256.lib $(kit)/lib/NLDM/fakeram7_64x28.lib
 TOP_CLOSING_ENV = $(TOP_ENV) TOP_SLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" TOP_FAST_MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_TILE_FAST_LIB)" \
   TOP_TYPICAL_MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_TILE_TYPICAL_LIB)"
-TOP_CLOSING_SCRIPTS = flow/top/read.tcl flow/top/settings.tcl flow/top/macro_power.tcl flow/top/closing.tcl flow/top/spines.tcl flow/common/checks.tcl
+TOP_CLOSING_SCRIPTS = flow/top/read.tcl flow/top/settings.tcl flow/top/macro_power.tcl flow/top/closing.tcl flow/top/spines.tcl flow/common/checks.tcl $(PNR_HOOKS)
 
 # the views that sign-off reads
 TOP_FINAL ?= build/mce_top/final
@@ -59,7 +59,7 @@ $(TOP_TILE_ABSTRACT): flow/top/abstract.tcl flow/tile/settings.tcl
 # covers its scripts and the digest of the stage before, and is only
 # rewritten when that changes.
 top_digest = @$(PYTHON) flow/common/digest.py $@ $(1) -- $(TOP_ENV)
-top_common := flow/top/read.tcl flow/top/settings.tcl flow/top/macro_power.tcl flow/common/checks.tcl
+top_common := flow/top/read.tcl flow/top/settings.tcl flow/top/macro_power.tcl flow/common/checks.tcl $(PNR_HOOKS)
 
 $(TOP_BUILD)/floorplan.digest: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 	$(call top_digest,flow/top/floorplan.tcl $(top_common) $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB))
