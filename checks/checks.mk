@@ -65,9 +65,9 @@ check-scan-tile-routed:
 check-mutant-proofs:
 	$(PYTHON) checks/mutants/run.py --build $(CHECKS_BUILD)/mutants
 
-# a false invariant must fail with a run from reset
+# each proof with a false invariant or without what it rests on must fail with a run from reset
 check-mutant-proofs-fails:
 	@mkdir -p $(CHECKS_BUILD)/mutants_fails
 	! $(PYTHON) checks/mutants/run.py --tasks wrong --build $(CHECKS_BUILD)/mutants_fails > $(CHECKS_BUILD)/mutants_fails/result.txt
 	cat $(CHECKS_BUILD)/mutants_fails/result.txt
-	grep -q 'returned FAIL for basecase' $(CHECKS_BUILD)/mutants_fails/result.txt
+	test "$$(grep -c 'returned FAIL for basecase' $(CHECKS_BUILD)/mutants_fails/result.txt)" = 2
