@@ -70,4 +70,4 @@ check-mutant-proofs-fails:
 	@mkdir -p $(CHECKS_BUILD)/mutants_fails
 	! $(PYTHON) checks/mutants/run.py --tasks wrong --build $(CHECKS_BUILD)/mutants_fails > $(CHECKS_BUILD)/mutants_fails/result.txt
 	cat $(CHECKS_BUILD)/mutants_fails/result.txt
-	test "$$(grep -c 'returned FAIL for basecase' $(CHECKS_BUILD)/mutants_fails/result.txt)" = 2
+	test "$$(grep -c 'returned FAIL for basecase' $(CHECKS_BUILD)/mutants_fails/result.txt)" = 3

@@ -13,12 +13,16 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FOLDER = pathlib.Path("checks/mutants")
-PROOFS = ["tail_phase", "plane_order"]
+PROOFS = ["tail_phase", "buffer_coded", "plane_order"]
 TASKS = ["proof", "reach", "wrong"]
 TIMEOUT_S = 1200
 
 # copies of the RTL with one expression replaced, which the .sby files read from $MUTANT_SOURCES
 COPIES = {
+    "mce_plane_store_mutant.sv": ("rtl/mce_plane_store.sv", [
+        ("module mce_plane_store (", "module mce_plane_store_mutant ("),
+        ("plane_ce <= cand_read | (pop & buffer_coded[pop_index]);", "plane_ce <= cand_read | (pop & 1'b1);"),
+    ]),
     "mce_read_seq_nowait.sv": ("rtl/mce_read_seq.sv", [
         ("assign pair_req   = !active & tile_ready & credit_ok & cand_ok;",
          "assign pair_req   = !active & tile_ready & credit_ok;"),
