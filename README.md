@@ -69,7 +69,7 @@ measure or their runs do not give them.
 | Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.3, 2635eab |
 | No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.3, 2635eab |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.3, 2635eab |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20 | release 1.3, 2635eab |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`) | release 1.3, 2635eab |
 | Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.3, 2635eab |
 | Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.0, e819189 |
 
@@ -94,12 +94,17 @@ Open items
 - The partitions' clock pins are not aimed at the top's register arrival
   less their own insertion by the flow; measured on the flow's SPEF, they
   lie within 41.4 ps of the mean at SS, against 44.4 ps.
-- Two mutants survive the benches, and sign-off's prover decides neither.
-  `tail_phase` in the partition is proved equal to the design through an
-  invariant by an open prover (`make check-mutant-proofs`). `buffer_coded` in
-  the top has no proof, because its extra plane write stays unseen only
-  through the order of candidate reads and plane writes across the top and
-  the partitions (`tests/cases/README.rst`).
+- Two mutants survive the benches, and sign-off's prover decides neither,
+  so its mutant check still counts them. An open prover proves both equal to
+  the design (`make check-mutant-proofs`). `tail_phase` in the partition is
+  proved through an invariant. `buffer_coded` in the top writes a raw
+  block's plane into the plane SRAM, which no port shows. A comparison of
+  the plane store with its mutant proves their valid bits equal, and their
+  candidate planes equal wherever the valid bit is set, given that no
+  candidate read meets its entry in the write buffer. A second proof shows
+  that order at the top with the partitions cut out. That a clear valid bit
+  keeps the plane out of the partition's choice is read from the RTL and not
+  proved (`tests/cases/README.rst`, `checks/README.rst`).
 - The top's RTL before and after its arrays were packed was not proved
   equivalent: the proof ran out of its budget twice with no counterexample.
 
