@@ -190,8 +190,11 @@ findings from a reading of the repository at commit 6193b67.
        straight from partition outputs and 13 through the output
        repeaters. After the routed repair of e1b5d91 (353 pins), 17 logic pins are fed
        straight and 50 through the repeaters, whose nets route about 2.8
-       times their placed length (``runs/top-sixth-pass.rst``),
-       ``signoff/pending`` (electrical)
+       times their placed length (``runs/top-sixth-pass.rst``). The routed
+       repair now routes slow nets again after the rest, which leaves 4 pins
+       on output repeaters and none fed straight among the 49 over the
+       limit (``runs/top-seventh-pass.rst``), ``signoff/pending``
+       (electrical)
    * - R3-4
      - The 0.72 um pins stood over the edges of the partition's VSS straps,
        the grid cut those straps back below the pin band, and the partition's

@@ -797,6 +797,42 @@ The router counts a short and an end-of-line fault between every pin on the
 notch's two edges and the notch, which it takes as an obstruction (2,219 in
 all). Sign-off's routing check does not count them.
 
+Slew on the routes
+~~~~~~~~~~~~~~~~~~
+
+The arms' long wires route two to three times their placed length, because
+a net that runs along a channel climbs onto M6 and M7 over the partitions
+and drops back to its pins, and the global route sends some nets round full
+gcells over a partition. Their resistance, not their drivers, sets their
+slew: 275 um of routed wire with 30 scan enable pins reads 0.53 ns at SS
+from a BUFx16f. Placement's repair meets the 0.32 ns limit with a 30% margin
+on placed lengths, and the routed layout of release 1.3 still had 353 pins
+over it at SS in the flow's timing.
+
+The routed repair takes these nets on in passes, each on extracted wires.
+The first gives each driver of a net over the limit a faster threshold
+voltage of the same cell, which keeps its wires. A scan enable net still
+over the limit is then split into a small tree over its loads, halved along
+the longer side of their box down to eight loads within 20 um, with each
+buffer at the load nearest the middle of its part. Every other net over the
+limit loses its wires and is routed again, after the rest of the layout is
+routed, under a rule of double width on M4 to M7. The router draws such
+wires at the least width and says so in its log, so the rule changes only
+the routes chosen, and with it the passes closed their route where without
+it the first left 4,718 violations. Nets that a pass leaves over the limit
+go to the next pass, and the repair makes two. On the layout of release 1.3
+they took the pins over the limit in the flow's timing at SS from 353 to
+49, with setup and hold unchanged (``runs/top-seventh-pass.rst``). The rest
+are nets of two pins, 130 to 180 um apart, between the north packer and bus
+spines' registers in the channel's west half and the staging registers and
+header-plane logic at its mouth. A repeater on the routed layout, among
+cells that are already routed, left the route open in every trial.
+
+The splits add levels to the scan enable tree, which the flow times at the
+core clock to give it a tree and hold repair, and which shifts at 10 ns.
+The routed repair therefore reports its timing with the scan enable held
+constant, as sign-off's modes hold it.
+
 Power grid
 ~~~~~~~~~~
 

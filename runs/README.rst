@@ -321,3 +321,15 @@ figure that the stage does not give.
      - 70,484
      - 12,148.8
      - 60.6%
+   * - `top-seventh-pass <top-seventh-pass.rst>`_
+     - this record's commit
+     - top
+     - routed repair
+     - +25.5
+     - 0
+     - +7.1
+     - 0 edges
+     - 0
+     - 70,520
+     - 12,161.5
+     - 60.7%
