@@ -322,7 +322,7 @@ figure that the stage does not give.
      - 12,148.8
      - 60.6%
    * - `top-seventh-pass <top-seventh-pass.rst>`_
-     - this record's commit
+     - 7701a75
      - top
      - routed repair
      - +25.5
@@ -332,4 +332,28 @@ figure that the stage does not give.
      - 0
      - 70,520
      - 12,161.5
+     - 60.7%
+   * - `release-1.4 <release-1.4.rst>`_
+     - 7701a75
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.4 <release-1.4.rst>`_
+     - 7701a75
+     - top
+     - sign-off, open
+     - +33.3
+     - 0
+     - +5.8
+     - 0 edges
+     - 0
+     - 70,558
+     - 12,163.1
      - 60.7%

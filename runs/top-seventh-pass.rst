@@ -104,7 +104,8 @@ shorter path: in run F the 142 nets so treated took the count from 218 to
 those wires at the least width and says so in its log (``tools/log_excerpts.rst``), so the rule only
 changes how the nets are routed. Without it the first pass left the route at
 4,718 violations (run H), with it the route closed in both passes (run I).
-Run I is the routed repair of the commit that adds this record.
+Run I is the routed repair of commit 7701a75, whose sign-off counts 46 pins
+over the limit at SS (``runs/release-1.4.rst``).
 
 What is left
 ------------
