@@ -54,3 +54,10 @@ proc route_overflow {messages} {
   }
   return $edges
 }
+
+# A net that the router is to keep short: its layers and greatest length,
+# which the global and detailed routers keep to as far as they can, routing
+# such nets first
+proc bound_net_route {net layers max_length} {
+  set_net_routing -layers $layers -max_length $max_length [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
