@@ -283,7 +283,7 @@ proc faster_master {master} {
   return $other
 }
 
-proc quicken_slow_drivers {rounds} {
+proc quicken_slow_drivers {rounds {protected 0}} {
   set block [ord::get_db_block]
   set quickened 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -305,12 +305,16 @@ proc quicken_slow_drivers {rounds} {
     }
     set changed 0
     dict for {inst -} $drivers {
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      if {([$inst isDoNotTouch] && !$protected) || [[$inst getMaster] isBlock]} {
         continue
       }
       set master [faster_master [$inst getMaster]]
       if {$master ne ""} {
+        # a protected cell is freed for the swap, which keeps its pins
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster $master
+        $inst setDoNotTouch $held
         incr changed
       }
     }

@@ -13,13 +13,22 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # slew repair on the routes
-set eco_slew_passes 2
+set eco_slew_passes 4
 set eco_leaf_size 8
 set eco_leaf_span 20.0
 set eco_wide_span 60.0
 set eco_split_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set eco_wide_rule slew_wide
 set eco_wide_width {M4:M7 *2}
+# from this pass on, the nets routed again keep to the upper layers
+set eco_bound_pass 3
+set eco_bound_layers M6-M7
+set eco_bound_stretch 1.2
+set eco_bound_reach 15.0
+# in this pass, protected drivers take a faster threshold voltage too, and
+# buffers that drive slow nets the strong buffer
+set eco_strengthen_pass 4
+set eco_strong_buffer BUFx12f
 
 proc term_centre {term} {
   set box [$term getBBox]
@@ -28,6 +37,33 @@ proc term_centre {term} {
 
 proc sta_pin {term} {
   return [get_pins [string map {[ \\[ ] \\]} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+}
+
+# A buffer that drives a net over its limit takes the strong buffer of its
+# own threshold voltage. The footprint grows, so the cell is legalised and
+# its nets are routed again.
+proc strengthen_slow_buffers {strong} {
+  set changed 0
+  foreach net [slow_nets] {
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![regexp {^BUFx[0-9]+f?_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavour]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${strong}_$flavour]
+      if {$master ne "NULL" && $master ne [$inst getMaster] && [$master getWidth] > [[$inst getMaster] getWidth]} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+        incr changed
+      }
+    }
+  }
+  return $changed
 }
 
 # nets with a pin over its slew limit
@@ -80,9 +116,12 @@ proc split_loads {loads leaf_size leaf_span cells wide_span} {
 
 # Each net over the limit that a cell or an input port drives and no
 # output port takes: a scan enable net is split over its loads, and any
-# other net is routed again under the wide rule.
-proc mend_slow_nets {} {
+# other net is routed again under the wide rule, from the bound pass on
+# also on M6 and M7 alone, and with a greatest length a little over its
+# pins' span, which the routers take first.
+proc mend_slow_nets {pass} {
   global eco_leaf_size eco_leaf_span eco_split_buffers eco_wide_span eco_wide_rule dbu
+  global eco_bound_pass eco_bound_layers eco_bound_stretch eco_bound_reach
   set nets [slow_nets]
   set split 0
   set rerouted {}
@@ -122,6 +161,11 @@ proc mend_slow_nets {} {
     $net setDoNotTouch 0
     if {!$enable} {
       assign_ndr -ndr $eco_wide_rule -net [$net getName]
+      if {$pass >= $eco_bound_pass} {
+        set box [$net getTermBBox]
+        set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        bound_net_route $net $eco_bound_layers [format %.1f [expr {$span * $eco_bound_stretch + $eco_bound_reach}]]
+      }
       lappend rerouted $net
     } elseif {[llength $loads] > 1} {
       split_loads $loads $eco_leaf_size [expr {round($eco_leaf_span * $dbu)}] $eco_split_buffers \
@@ -169,6 +213,14 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
     # put 17,391 buffers into 13,807 nets.
     puts "drivers quickened: [quicken_slow_drivers $eco_slew_rounds]"
   }
+  if {$pass == $eco_strengthen_pass} {
+    # A faster threshold voltage keeps a cell's footprint and wires, so the
+    # protected bus drivers and repeaters take one too, and the buffers of
+    # slow nets grow. On the layout after three passes, the swaps took the
+    # slow nets from 23 to 19 and the buffers to 15.
+    puts "drivers quickened: [quicken_slow_drivers $eco_slew_rounds 1]"
+    puts "buffers strengthened: [strengthen_slow_buffers $eco_strong_buffer]"
+  }
 
   # Nets still over the limit are long wires, routed two to three times
   # their placed length along the channels. Each pass splits the scan
@@ -178,8 +230,14 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
   # 49. Repeaters halfway on 125 of the nets left the route at 3,446
   # violations besides the notch's, repeaters on the 11 longest in a third
   # pass at 3, and a third pass of new routes at 42, with more pins over
-  # the limit than two passes (runs/top-seventh-pass.rst).
-  set rerouted [mend_slow_nets]
+  # the limit than two passes (runs/top-seventh-pass.rst). Such a net has
+  # about 24 ohm and 0.25 fF a micron once extracted, and its new route
+  # still climbs onto M6 and M7 and runs down M2 to M5 near its pins; a
+  # third pass that keeps the new routes to M6 and M7 took the 49 to 26
+  # with the route closed. The same bound from the first pass left the
+  # route open with 1,277 violations besides the notch's, and one to M4 to
+  # M7 in both passes gave 52 (runs/top-eighth-pass.rst).
+  set rerouted [mend_slow_nets $pass]
 
   if {$pass == 1} {
     # Hold is repaired with the margin that extraction left, without giving up
@@ -289,6 +347,14 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
   # of its own.
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter $route_iterations -or_seed $eco_route_seed -output_drc $::env(TOP_BUILD)/eco.drc.rpt
+  if {$pass == $eco_slew_passes} {
+    # The router stops once its count falls slowly, and a further call goes
+    # on from the wires it left: after the last pass of the trial that
+    # strengthened the buffers, the first call left 3 violations besides
+    # the notch's, and a second closed the route.
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -droute_end_iter $route_iterations -or_seed $eco_route_seed -output_drc $::env(TOP_BUILD)/eco.drc.rpt
+  }
 }
 
 filler_placement $filler_cells

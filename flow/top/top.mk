@@ -34,7 +34,7 @@ TOP_FINAL ?= build/mce_top/final
 TOP_FINAL_VIEWS = $(TOP_FINAL)/mce_top.def $(TOP_FINAL)/mce_top.v $(TOP_FINAL)/mce_top.gds
 TOP_SPEF_CORNERS = slow typical fast
 
-.PHONY: top-views top-routed-picture top-placed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-final top-pictures
+.PHONY: top-views top-routed-picture top-placed-picture top-abstract top-floorplan top-pdn top-pins top-place top-cts top-route top-droute top-eco top-slew top-final top-pictures
 
 top-abstract: $(TOP_TILE_ABSTRACT)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -45,6 +45,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/groute.odb
 top-droute: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-slew: $(TOP_BUILD)/slew.odb
 top-final: $(TOP_FINAL_VIEWS) $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_FINAL)/mce_top_$(corner).spef)
 
 # sign-off extracts the layout itself, so it needs the views alone
@@ -85,7 +86,10 @@ $(TOP_BUILD)/route.digest: $(TOP_BUILD)/groute.digest FORCE
 $(TOP_BUILD)/eco.digest: $(TOP_BUILD)/route.digest FORCE
 	$(call top_digest,flow/top/eco.tcl $(TOP_CLOSING_SCRIPTS) $<)
 
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/eco.digest FORCE
+$(TOP_BUILD)/slew.digest: $(TOP_BUILD)/eco.digest FORCE
+	$(call top_digest,flow/top/slew.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/slew.digest FORCE
 	$(call top_digest,flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_GDS) $<)
 
 # the digests that read the partition's views wait for them
@@ -119,8 +123,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/groute.odb
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.odb
 	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/eco.log)
 
+# the last slew repair on the routed repair's layout
+$(TOP_BUILD)/slew.odb: $(TOP_BUILD)/slew.digest | $(TOP_BUILD)/eco.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/slew.tcl,$(TOP_BUILD)/slew.log)
+
 # layout, netlist and merged GDS, then the parasitics of each corner in a session of its own
-$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/eco.odb
+$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/slew.odb
 	mkdir -p $(TOP_FINAL)
 	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,flow/top/final.tcl,$(TOP_FINAL)/final.log)
 
