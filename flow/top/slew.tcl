@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] read.tcl]
 source [file join [file dirname [info script]] closing.tcl]
 source [file join [file dirname [info script]] spines.tcl]
 read_corners
-read_db $::env(TOP_BUILD)/eco.odb
-set stage slew
+read_db $::env(TOP_BUILD)/$::env(SLEW_INPUT).odb
+set stage $::env(SLEW_STAGE)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(KIT_RC)
@@ -13,7 +13,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The last slew repair, on the routed repair's layout. Its four passes leave
+# The last slew repair, on the routed repair's layout, in three rounds, each
+# a stage of its own that reads the database of the one before (SLEW_INPUT)
+# and saves its own (SLEW_STAGE). The routed repair's four passes leave
 # some 20 nets over the limit, most of them driven by small cells: buffers
 # of placement's repair, and-or gates, small flip-flops, and the protected
 # bus drivers and source repeaters at their first threshold voltage. Here
@@ -22,9 +24,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # buffer for a buffer); what is still over the limit is routed again on M6
 # and M7 alone under the wide rule. On the layout after the routed repair's
 # fourth pass in a trial, the swaps took the slow nets from 17 to 5, and
-# with their new routes 9 pins were left over the limit. A second round on
-# that layout took the 7 slow nets left to 2, but rerouted a scan enable
-# net whose 16 leaves then read 0.40 ns, and left 21 (runs/top-eighth-pass.rst).
+# with their new routes 9 pins were left over the limit; a second round on
+# that layout rerouted a scan enable net whose 16 leaves then read 0.40 ns,
+# and left 21. On the layout of release 1.5, after one round, a second took
+# the 4 pins over the limit to 1 and a third, with one swap of threshold
+# voltage, to none (runs/top-eighth-pass.rst).
 set slew_strong_buffer BUFx12f
 set slew_sizes {16 12 10 8 6 5 4 3 2}
 set slew_layers M6-M7
