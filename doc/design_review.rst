@@ -193,8 +193,11 @@ findings from a reading of the repository at commit 6193b67.
        times their placed length (``runs/top-sixth-pass.rst``). The routed
        repair now routes slow nets again after the rest, which leaves 4 pins
        on output repeaters and none fed straight among the 49 over the
-       limit (``runs/top-seventh-pass.rst``), ``signoff/pending``
-       (electrical)
+       limit (``runs/top-seventh-pass.rst``). With the routed repair's
+       third and fourth passes and the last slew stage of 67ab70b, none of
+       the 4 pins left over the limit in the flow's timing is fed from a
+       partition output or an output repeater (``runs/top-eighth-pass.rst``,
+       run U), ``signoff/pending`` (electrical)
    * - R3-4
      - The 0.72 um pins stood over the edges of the partition's VSS straps,
        the grid cut those straps back below the pin band, and the partition's

@@ -820,13 +820,36 @@ routed, under a rule of double width on M4 to M7. The router draws such
 wires at the least width and says so in its log, so the rule changes only
 the routes chosen, and with it the passes closed their route where without
 it the first left 4,718 violations. Nets that a pass leaves over the limit
-go to the next pass, and the repair makes two. On the layout of release 1.3
-they took the pins over the limit in the flow's timing at SS from 353 to
-49, with setup and hold unchanged (``runs/top-seventh-pass.rst``). The rest
-are nets of two pins, 130 to 180 um apart, between the north packer and bus
-spines' registers in the channel's west half and the staging registers and
-header-plane logic at its mouth. A repeater on the routed layout, among
-cells that are already routed, left the route open in every trial.
+go to the next pass, and the repair makes four. On the layout of release
+1.3 the first two took the pins over the limit in the flow's timing at SS
+from 353 to 49, with setup and hold unchanged (``runs/top-seventh-pass.rst``).
+
+What the first two passes leave are nets of two or three pins, 80 to 180 um
+apart, between the north packer and bus spines' registers in the channel's
+west half and the staging registers and header-plane logic at its mouth.
+Extracted, their new routes have about 24 ohm and 0.25 fF a micron, since
+they still run 40 to 100 um on M2 to M5 near their pins, at two to four
+times the resistance of M6 and M7. From the third pass on, a net routed
+again keeps to M6 and M7, with ways down to its pins, and the routers take
+it first; on the layout of release 1.4 the third pass took the 49 pins to
+26 with the route closed. The fourth gives the protected bus drivers and
+source repeaters of slow nets a faster threshold voltage too, and the
+buffers that drive slow nets the strong buffer of their threshold voltage,
+before the nets are routed again; the router is then called a second time,
+since it stops once its count falls slowly and a further call goes on from
+the wires it left. A last stage after the repair (``flow/top/slew.tcl``),
+run three times, each round on the database of the one before, gives each
+remaining slow net's driver a faster threshold voltage, the protected ones
+too, and then the strongest cell of its family, and routes what is still
+over the limit again on M6 and M7. On the layout of release 1.4 the first
+round left 4 pins over the limit in sign-off's count at SS, and in trials
+the second and third took the flow's count to none
+(``runs/top-eighth-pass.rst``).
+A repeater on the routed
+layout, among cells that are already routed, left the route open in every
+trial, and repeaters on the long register outputs at placement moved the
+clock tree and timing elsewhere: setup at -125.8 ps after the detailed
+route.
 
 The splits add levels to the scan enable tree, which the flow times at the
 core clock to give it a tree and hold repair, and which shifts at 10 ns.

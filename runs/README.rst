@@ -357,3 +357,39 @@ figure that the stage does not give.
      - 70,558
      - 12,163.1
      - 60.7%
+   * - `top-eighth-pass <top-eighth-pass.rst>`_
+     - 67ab70b
+     - top
+     - last slew repair
+     - +25.5
+     - 0
+     - +7.1
+     - 0 edges
+     - 0
+     - 70,527
+     - 12,164.5
+     - 60.7%
+   * - `release-1.5 <release-1.5.rst>`_
+     - 67ab70b
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.5 <release-1.5.rst>`_
+     - 67ab70b
+     - top
+     - sign-off, open
+     - +33.3
+     - 0
+     - +5.8
+     - 0 edges
+     - 0
+     - 70,565
+     - 12,166.2
+     - 60.7%

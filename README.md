@@ -18,15 +18,20 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.4 is commit 7701a75 (tag `v1.4`), recorded in
-`runs/release-1.4.rst`; releases 1.3 (2635eab), 1.2 (df61554), 1.1 (7009155)
-and 1.0 (e819189) are in the run records of the same names. The partition
-`mce_tile` is signed off (SIGNOFF PASS). The top `mce_top` is **not signed
-off**: its sign-off ends in SIGNOFF OPEN, because 46 pins are over the slew
-limit at SS. Its routing,
+Release 1.5 is commit 67ab70b (tag `v1.5`), recorded in
+`runs/release-1.5.rst`; releases 1.4 (7701a75), 1.3 (2635eab), 1.2
+(df61554), 1.1 (7009155) and 1.0 (e819189) are in the run records of the
+same names. The partition `mce_tile` is signed off (SIGNOFF PASS). The top
+`mce_top` is **not signed off**: its sign-off ends in SIGNOFF OPEN, because
+4 pins are over the slew limit at SS (the worst 0.335 ns against 0.32 ns)
+and 1 at TT. Its routing,
 DRC and LVS checks pass, as do setup, hold, clocks and drop, and flat
 timing across the hierarchy and the port clock targets pass on the flow's
 SPEF. The slews stand in `signoff/pending` with their figure and cause.
+Commit 1007a21, after the release, runs the last slew repair in three
+rounds, which in trials on the release's layout left no pin over the limit
+in the flow's timing; its sign-off has not been recorded
+(`runs/top-eighth-pass.rst`).
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -37,10 +42,12 @@ the partition's RTL has not changed.
 Targets and measured results
 ----------------------------
 
-Figures of release 1.4 come from its `make signoff` run of 7701a75
-(`runs/release-1.4.rst`), and rows that name release 1.3 from that of 2635eab
-(`runs/release-1.3.rst`), since release 1.4 changed only the top's routed
-repair and the run's summary does not give those figures; rows that name release 1.0 (e819189) come from
+Figures of release 1.5 come from the steps of `make signoff` run one by one
+at 67ab70b (`runs/release-1.5.rst`), rows that name release 1.4 from its
+`make signoff` run of 7701a75 (`runs/release-1.4.rst`), and rows that name
+release 1.3 from that of 2635eab (`runs/release-1.3.rst`), since releases
+1.4 and 1.5 changed only the top's slew repair on the routes and their
+records do not give those figures; rows that name release 1.0 (e819189) come from
 `runs/release-1.0.rst`, since later releases did not change what they
 measure or their runs do not give them.
 
@@ -49,27 +56,27 @@ measure or their runs do not give them.
 | Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.3, 2635eab |
 | Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.3, 2635eab |
 | Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.3, 2635eab |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.4, 7701a75 |
-| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.4, 7701a75 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.5, 67ab70b |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.5, 67ab70b |
 | Partition utilization | 58% | 57.1% | `make check-targets`, release 1.3, 2635eab |
 | Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.3, 2635eab |
 | Partition power at TT, workload | none | 12.12 mW | release 1.3, 2635eab |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; slews open | release 1.4, 7701a75 |
-| Top setup at SS, all paths | 0 ps | +33.3 ps | release 1.4, 7701a75 |
-| Top hold at FF | 0 ps | +5.8 ps | release 1.4, 7701a75 |
-| Top routing, DRC, LVS | no violation; no class beyond a stock block's | routing, DRC and LVS checks pass (0 router violations, no DRC class beyond a stock block's, no open or short) | release 1.4, 7701a75 |
-| Top slew | 320 ps | 46 pins over at SS, worst 0.635 ns (307 and 0.556 ns in release 1.3) | release 1.4, 7701a75 |
-| Top register clock slew | 60 ps | 53.1 ps at TT | release 1.3, 2635eab |
-| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS | release 1.4, 7701a75 |
-| Top port skew | sign-off's | 15.5 ps at SS, passes | release 1.3, 2635eab |
-| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 382 ps / 63 ps | release 1.3, 2635eab |
-| Partition clock pins against the top's registers | within 44.4 ps of the mean | worst +42.6 ps at SS and +18.9 ps at FF, on the flow's SPEF | `make check-targets`, release 1.4, 7701a75 |
-| Flat timing across the hierarchy, `func` | 0 ps | setup +19.8 ps at SS, hold +7.1 ps at FF | `make check-flat-timing`, release 1.4, 7701a75 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; slews open | release 1.5, 67ab70b |
+| Top setup at SS, all paths | 0 ps | +33.3 ps | release 1.5, 67ab70b |
+| Top hold at FF | 0 ps | +5.8 ps | release 1.5, 67ab70b |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | routing, DRC and LVS checks pass (0 router violations, no DRC class beyond a stock block's, no open or short) | release 1.5, 67ab70b |
+| Top slew | 320 ps | 4 pins over at SS and 1 at TT, worst 0.335 ns (46 and 0.635 ns in release 1.4) | release 1.5, 67ab70b |
+| Top register clock slew | 60 ps | 53.2 ps at TT | release 1.5, 67ab70b |
+| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS | release 1.5, 67ab70b |
+| Top port skew | sign-off's | 18.8 ps at SS against 44.4 ps, passes | release 1.5, 67ab70b |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 382 ps / 63 ps | release 1.5, 67ab70b |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | worst +43.8 ps at SS and +19.8 ps at FF, on the flow's SPEF | `make check-targets`, release 1.5, 67ab70b |
+| Flat timing across the hierarchy, `func` | 0 ps | setup +19.8 ps at SS, hold +7.1 ps at FF | `make check-flat-timing`, release 1.5, 67ab70b |
 | Top global route | no edge short of tracks | 0 edges short at the global route stage | release 1.3, 2635eab |
 | Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.3, 2635eab |
-| SLVT share, partition / top / all | at most 35% | 8.9% / 10.0% / 9.1% | `make check-targets`, release 1.4, 7701a75 |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.3, 2635eab |
-| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.3, 2635eab |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 10.1% / 9.2% | `make check-targets`, release 1.5, 67ab70b |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.5, 67ab70b |
+| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.5, 67ab70b |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.3, 2635eab |
 | Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`) | release 1.3, 2635eab |
 | Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.3, 2635eab |
@@ -81,24 +88,23 @@ timing views at the top are estimates.
 Open items
 ----------
 
-- 46 pins are over the slew limit at SS (307 in release 1.3), the worst at
-  0.635 ns. The arms' long nets route two to three times their placed
-  length. The routed repair splits slow scan enable nets and routes the
-  other slow nets again after the rest, in two passes
-  (`runs/top-seventh-pass.rst`). What is left are nets of two pins, 130 to
-  180 um apart, between the north packer and bus spines' registers in the
-  channel's west half and the staging registers and header-plane logic at
-  its mouth, from the kit's strongest scan flip-flops. Repeaters on the
-  routed layout left the route open in every trial, and changes before
-  routing moved timing and slews elsewhere; placing those registers nearer
-  the elbow was not tried.
-- The register clock slew of the top was 53.1 ps against 60 ps in release
-  1.3, and its hold at FF is +5.8 ps; both pass, with less margin than in
-  release 1.2.
+- 4 pins are over the slew limit at SS and 1 at TT (46 at SS in release
+  1.4), the worst 0.335 ns against 0.32 ns. They are nets along the north
+  channel, routed over 1.3 to 2.8 times their span. The routed repair
+  splits slow scan enable nets and routes the other slow nets again, from
+  its third pass on M6 and M7 alone, and a last stage gives slow nets'
+  drivers faster and stronger cells (`runs/top-seventh-pass.rst`,
+  `runs/top-eighth-pass.rst`). Commit 1007a21 runs that stage three times,
+  which took the flow's count to none in trials; its sign-off has not been
+  recorded. Repeaters on the routed layout left the route open in every
+  trial, and repeaters on long register outputs at placement moved the
+  clock tree and timing elsewhere.
+- The register clock slew of the top is 53.2 ps against 60 ps, and its
+  hold at FF +5.8 ps; both pass, with less margin than in release 1.2.
 - The partitions' clock pins are not aimed at the top's register arrival
   less their own insertion by the flow; measured on the flow's SPEF, they
-  lie within 42.6 ps of the mean at SS, against 44.4 ps (41.4 ps in
-  release 1.3).
+  lie within 43.8 ps of the mean at SS, against 44.4 ps (42.6 ps in
+  release 1.4).
 - Two mutants survive the benches, and sign-off's prover decides neither,
   so its mutant check still counts them. An open prover proves both equal to
   the design (`make check-mutant-proofs`). `tail_phase` in the partition is
@@ -120,8 +126,9 @@ The flow is make-driven Tcl, one script a stage with a saved database each.
 `make tile-final` takes the partition from RTL to GDS, LEF, Liberty at SS, TT
 and FF (each written in a session of its own corner), netlist and SPEF in
 `build/mce_tile/final/`. `make top-final` takes the top from its synthesis
-and the partition's views through placement, clock tree, routing and the
-routed repair (`flow/top/top.mk`, databases in `build/top/`) to its DEF,
+and the partition's views through placement, clock tree, routing, the
+routed repair and the last slew repair (`flow/top/top.mk`, databases in
+`build/top/`) to its DEF,
 netlist, GDS and SPEF in `build/mce_top/final/`. `make top-routed-picture`
 and `make top-placed-picture` draw the routed and the placed top. The project needs the ASAP7 platform of
 OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Python 3, and the synthesis,
