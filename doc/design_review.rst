@@ -197,7 +197,9 @@ findings from a reading of the repository at commit 6193b67.
        third and fourth passes and the last slew stage of 67ab70b, none of
        the 4 pins left over the limit in the flow's timing is fed from a
        partition output or an output repeater (``runs/top-eighth-pass.rst``,
-       run U), ``signoff/pending`` (electrical)
+       run U); with its three rounds at 1007a21, sign-off's electrical check
+       passes (``runs/top-eighth-pass.rst``, "Sign-off of the three
+       rounds")
    * - R3-4
      - The 0.72 um pins stood over the edges of the partition's VSS straps,
        the grid cut those straps back below the pin band, and the partition's

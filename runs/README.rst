@@ -393,3 +393,15 @@ figure that the stage does not give.
      - 70,565
      - 12,166.2
      - 60.7%
+   * - `top-eighth-pass <top-eighth-pass.rst>`_
+     - f037537
+     - top
+     - sign-off, failed on levels
+     - +33.3
+     - 0
+     - +5.8
+     - 0 edges
+     - 0
+     - 70,565
+     - 12,166.3
+     - 60.7%

@@ -132,5 +132,34 @@ Runs Y and Z repeat the last stage on U's layout. Y quickened 2 drivers,
 strengthened 1 and routed 3 nets again, which left one pin over the limit,
 a bus register's D input at 0.330 ns; Z quickened its driver and changed
 nothing else. Unlike run X, neither rerouted a scan enable net. Commit
-1007a21 makes the stage three rounds; its sign-off was not recorded in
-this pass.
+1007a21 makes the stage three rounds.
+
+Sign-off of the three rounds
+----------------------------
+
+At 1007a21 the top was built in a build folder of its own, copied from
+release 1.5's up to the routed repair with the digests and dates, so that
+``make top-final`` ran only the three rounds and the final views; they
+reproduced runs U, Y and Z (4, 1 and no pins over the limit in the flow's
+timing; route closed; setup +25.5 ps, hold +7.1 ps). ``check-scan-top``,
+``check-flat-timing`` (setup +19.8 ps at SS, hold +7.1 ps at FF) and
+``check-targets`` (partition clock pins within 43.9 ps of the mean at SS
+against 44.4 ps) passed there. A first ``make signoff-top`` was stopped
+once its electrical check had found every slew and capacitance item met and
+failed only on the pending row, which f037537 removes. ``make signoff-top``
+at f037537 then ran in full (3,685 s, ``runs/signoff/mce_top_f037537.txt``)::
+
+    SIGNOFF FAIL mce_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+            fail mce_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+Every check of the layout passed: no pin over the slew limit at any corner,
+the worst 0.3194 ns at SS at the B input of ``_055580_`` against 0.32 ns;
+setup +33.3 ps at SS, hold +5.8 ps at FF, register clock slew 53.4 ps at TT,
+port skew 18.8 ps at SS, drop 1.797%, 70,565 cells of 12,166.3 um2, routing,
+DRC and LVS. ``levels`` failed because the partition's own sign-off ran in
+release 1.5's build folder (on the same partition GDS, copied), not in this
+one; for the same reason the run counted each partition's power as nothing
+(114.4 mW for the top against 211.4 mW). ``make signoff-tile`` and then
+``make signoff-top`` were started again in that folder at the end of the
+session; their result is not recorded. The top is not signed off until one
+run with the partition's own run beside it gives SIGNOFF PASS.

@@ -27,11 +27,14 @@ same names. The partition `mce_tile` is signed off (SIGNOFF PASS). The top
 and 1 at TT. Its routing,
 DRC and LVS checks pass, as do setup, hold, clocks and drop, and flat
 timing across the hierarchy and the port clock targets pass on the flow's
-SPEF. The slews stand in `signoff/pending` with their figure and cause.
-Commit 1007a21, after the release, runs the last slew repair in three
-rounds, which in trials on the release's layout left no pin over the limit
-in the flow's timing; its sign-off has not been recorded
-(`runs/top-eighth-pass.rst`).
+SPEF. Commit 1007a21, after the release, runs the last slew repair in three
+rounds. Its top's sign-off, at f037537 in a build folder of its own, passed
+every check of the layout, slews included (the worst 0.3194 ns at SS against
+0.32 ns), and failed only on `levels`, because the partition's own sign-off
+had run in another build folder; `signoff/pending` is empty from f037537 on.
+The top is signed off only once a run with the partition's run beside it
+gives SIGNOFF PASS (`runs/top-eighth-pass.rst`, "Sign-off of the three
+rounds").
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -94,9 +97,9 @@ Open items
   splits slow scan enable nets and routes the other slow nets again, from
   its third pass on M6 and M7 alone, and a last stage gives slow nets'
   drivers faster and stronger cells (`runs/top-seventh-pass.rst`,
-  `runs/top-eighth-pass.rst`). Commit 1007a21 runs that stage three times,
-  which took the flow's count to none in trials; its sign-off has not been
-  recorded. Repeaters on the routed layout left the route open in every
+  `runs/top-eighth-pass.rst`). Commit 1007a21 runs that stage three times;
+  sign-off then found no pin over the limit, the worst 0.6 ps under it, but
+  its run failed on `levels` (see Release). Repeaters on the routed layout left the route open in every
   trial, and repeaters on long register outputs at placement moved the
   clock tree and timing elsewhere.
 - The register clock slew of the top is 53.2 ps against 60 ps, and its
