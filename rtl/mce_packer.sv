@@ -41,68 +41,73 @@ module mce_packer (
 
   localparam logic [1:0] RAW = 2'd3;
 
-  // Positions are stream bits modulo 8,192. The window holds bits modulo
+  localparam int CONTEXTS = 6;
+
+  // Positions are stream bits modulo 16,384. The window holds bits modulo
   // 4,096, and a word is asked for only when it ends within 4,096 bits of
   // the oldest unsent beat. Every block length is 2 modulo 16, so the next
   // block starts 2(i mod 8) bits past a multiple of 16, i being its index,
   // and the offset loop keeps only the bits above those four.
-  logic [12:4]  offset_high;
-  logic [12:0]  offset;
-  logic [3:0]   oldest;
-  logic [3:0]   oldest_plus;
-  logic [3:0]   oldest_next;
+  logic [13:4]  offset_high;
+  logic [13:0]  offset;
+  logic [4:0]   oldest;
+  logic [4:0]   oldest_plus;
+  logic [4:0]   oldest_next;
   logic         complete;
   logic         send;
 
   // block contexts, oldest first
-  logic [3:0]       ctx_valid;
-  logic [3:0][2:0]  ctx_partition;
-  logic [3:0][2:0]  ctx_word;
-  logic [3:0][2:0]  ctx_left;
-  logic [3:0][12:0] ctx_position;
-  logic [3:0][12:0] ctx_end;
-  logic [3:0][12:0] ctx_block_end;
+  logic [CONTEXTS-1:0]       ctx_valid;
+  logic [CONTEXTS-1:0][2:0]  ctx_partition;
+  logic [CONTEXTS-1:0][2:0]  ctx_word;
+  logic [CONTEXTS-1:0][2:0]  ctx_left;
+  logic [CONTEXTS-1:0][13:0] ctx_position;
+  logic [CONTEXTS-1:0][13:0] ctx_end;
+  logic [CONTEXTS-1:0][13:0] ctx_block_end;
 
-  logic         next_valid     [4];
-  logic [2:0]   next_partition [4];
-  logic [2:0]   next_word      [4];
-  logic [2:0]   next_left      [4];
-  logic [12:0]  next_position  [4];
-  logic [12:0]  next_end       [4];
-  logic [12:0]  next_block_end [4];
-  logic         shift          [4];
-  logic         kept           [4];
-  logic         held           [4];
-  logic         entry          [4];
-  logic [2:0]   moved_word     [4];
-  logic [2:0]   moved_left     [4];
-  logic [12:0]  moved_position [4];
-  logic [12:0]  moved_end      [4];
+  logic         next_valid     [CONTEXTS];
+  logic [2:0]   next_partition [CONTEXTS];
+  logic [2:0]   next_word      [CONTEXTS];
+  logic [2:0]   next_left      [CONTEXTS];
+  logic [13:0]  next_position  [CONTEXTS];
+  logic [13:0]  next_end       [CONTEXTS];
+  logic [13:0]  next_block_end [CONTEXTS];
+  logic         shift          [CONTEXTS];
+  logic         kept           [CONTEXTS];
+  logic         held           [CONTEXTS];
+  logic         entry          [CONTEXTS];
+  logic [2:0]   moved_word     [CONTEXTS];
+  logic [2:0]   moved_left     [CONTEXTS];
+  logic [13:0]  moved_position [CONTEXTS];
+  logic [13:0]  moved_end      [CONTEXTS];
 
   // header pop and offset loop
   logic         pop;
   logic         pop_room;
+  logic         partition_busy;
   logic [2:0]   words;
-  logic [12:4]  sum_high;
-  logic [12:0]  sum;
-  logic [12:4]  rounded_high;
-  logic [12:4]  offset_next;
+  logic [13:4]  sum_high;
+  logic [13:0]  sum;
+  logic [13:4]  rounded_high;
+  logic [13:4]  offset_next;
   logic         tile_end;
-  logic [12:0]  new_block_end;
-  logic [12:0]  new_end;
+  logic [13:0]  new_block_end;
+  logic [13:0]  new_end;
 
   // word requests
   logic         reserve;
-  logic         room_now   [4];
-  logic         room_sent  [4];
+  logic         room_now   [CONTEXTS];
+  logic         room_sent  [CONTEXTS];
   logic         row_now    [3];
   logic         row_sent   [3];
-  logic         eligible   [4];
-  logic         issue      [4];
-  logic         second_arm [4];
-  logic         second     [4];
-  logic         lane       [4];
-  logic [1:0]   writer     [4];
+  logic [4:0]   urgency    [CONTEXTS];
+  logic         ahead      [CONTEXTS][CONTEXTS];
+  logic         eligible   [CONTEXTS];
+  logic         issue      [CONTEXTS];
+  logic         second_arm [CONTEXTS];
+  logic         second     [CONTEXTS];
+  logic         lane       [CONTEXTS];
+  logic [1:0]   writer     [CONTEXTS];
   logic [7:0]   req_valid;
   logic [2:0]   req_word   [8];
   logic [7:0]   req_lane;
@@ -113,22 +118,22 @@ module mce_packer (
   logic [1:0][1:0]  job_slot;
   logic [1:0][3:0]  job_block;
   logic [1:0][1:0]  job_row;
-  logic [1:0][12:0] job_position;
+  logic [1:0][13:0] job_position;
 
   logic         grant;
   logic         front_valid;
   logic [1:0]   front_slot;
   logic [3:0]   front_block;
   logic [1:0]   front_row;
-  logic [12:0]  front_position;
+  logic [13:0]  front_position;
   logic         front_next_valid;
   logic         row_fits;
 
   // placement frontiers, delayed to the cycle before their words land
-  logic [12:0]      first_position;
-  logic [2:0][12:0] coded_front;
+  logic [13:0]      first_position;
+  logic [2:0][13:0] coded_front;
   logic [1:0]       raw_front_valid;
-  logic [1:0][12:0] raw_front;
+  logic [1:0][13:0] raw_front;
 
   // writer tags, delayed to the cycle in which the lane carries the word
   logic [2:0][2:0]       coded_tag_valid;
@@ -150,28 +155,29 @@ module mce_packer (
   logic [767:0]  write_word;
 
   // releases of the last cycle, decoded to partitions a cycle later
-  logic [3:0]      release_valid;
-  logic [3:0][2:0] release_partition;
+  logic [CONTEXTS-1:0]      release_valid;
+  logic [CONTEXTS-1:0][2:0] release_partition;
+  logic [7:0]               released;
 
   // tiles on the stream
   logic [3:0]      tile_end_valid;
-  logic [3:0][3:0] tile_end_beat;
+  logic [3:0][4:0] tile_end_beat;
   logic [1:0]      out_slot;
 
   // A word fits when it ends within eight beats of the oldest unsent beat.
   // The second bit is the same test after this edge's send, from the same
   // distance, so the send only picks between the two.
-  function automatic logic [1:0] fits(logic [12:0] word_end, logic [3:0] first_beat);
-    logic [3:0] distance;
+  function automatic logic [1:0] fits(logic [13:0] word_end, logic [4:0] first_beat);
+    logic [4:0] distance;
     logic       whole;
-    distance = word_end[12:9] - first_beat;
+    distance = word_end[13:9] - first_beat;
     whole    = word_end[8:0] == 9'd0;
-    fits[0]  = !distance[3] | ((distance == 4'd8) & whole);
-    fits[1]  = ((distance != 4'd0) & ((distance <= 4'd8))) | ((distance == 4'd9) & whole);
+    fits[0]  = (distance < 5'd8) | ((distance == 5'd8) & whole);
+    fits[1]  = ((distance != 5'd0) & (distance <= 5'd8)) | ((distance == 5'd9) & whole);
   endfunction
 
   // beat send
-  assign oldest_plus = oldest + 4'd1;
+  assign oldest_plus = oldest + 5'd1;
   assign send        = complete & beat_free;
   assign oldest_next = send ? oldest_plus : oldest;
 
@@ -181,33 +187,42 @@ module mce_packer (
 
   // header pop and offset loop
   assign offset        = {offset_high, head_block[2:0], 1'b0};
-  assign pop           = head_valid & !(ctx_valid[0] & ctx_valid[1] & ctx_valid[2] & ctx_valid[3]) & ((head_mode != RAW) | !job_valid[1]) & pop_room;
+  assign pop           = head_valid & !(&ctx_valid) & !partition_busy & ((head_mode != RAW) | !job_valid[1]) & pop_room;
   assign head_pop      = pop;
   assign words         = (head_mode == RAW) ? 3'd1 : 3'(head_length[11:8]) + 3'd1;
-  assign sum_high      = offset_high + 9'(head_length[11:4]) + 9'(head_block[2:0] == 3'd7);
+  assign sum_high      = offset_high + 10'(head_length[11:4]) + 10'(head_block[2:0] == 3'd7);
   assign sum           = {sum_high, head_block[2:0] + 3'd1, 1'b0};
-  assign rounded_high  = {sum_high[12:9] + 4'(|sum_high[8:4]), 5'd0};
+  assign rounded_high  = {sum_high[13:9] + 5'(|sum_high[8:4]), 5'd0};
   assign tile_end      = head_block == 4'd15;
-  assign new_block_end = (head_mode == RAW) ? offset + 13'd2 : sum;
-  assign new_end       = (words == 3'd1) ? new_block_end : offset + 13'd256;
+  assign new_block_end = (head_mode == RAW) ? offset + 14'd2 : sum;
+  assign new_end       = (words == 3'd1) ? new_block_end : offset + 14'd256;
   assign offset_next   = pop ? (tile_end ? rounded_high : sum_high) : offset_high;
+
+  // A block waits while a context still holds its partition, whose words
+  // would otherwise answer the younger block's requests.
+  always_comb begin
+    partition_busy = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      partition_busy = partition_busy | (ctx_valid[i] & (ctx_partition[i] == head_block[2:0]));
+    end
+  end
 
   // Whether a word or row fits is found for both outcomes of this edge's
   // send, which then picks one, to keep the send off the longest paths.
   always_comb begin
     logic [1:0] room;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       room         = fits(ctx_end[i], oldest);
       room_now[i]  = room[0];
       room_sent[i] = room[1];
     end
-    room        = fits({job_position[0][12:9] + 4'd1, job_position[0][8:0]}, oldest);
+    room        = fits({job_position[0][13:9] + 5'd1, job_position[0][8:0]}, oldest);
     row_now[0]  = room[0];
     row_sent[0] = room[1];
-    room        = fits({job_position[0][12:9] + 4'd2, job_position[0][8:0]}, oldest);
+    room        = fits({job_position[0][13:9] + 5'd2, job_position[0][8:0]}, oldest);
     row_now[1]  = room[0];
     row_sent[1] = room[1];
-    room        = fits({job_position[1][12:9] + 4'd1, job_position[1][8:0]}, oldest);
+    room        = fits({job_position[1][13:9] + 5'd1, job_position[1][8:0]}, oldest);
     row_now[2]  = room[0];
     row_sent[2] = room[1];
   end
@@ -216,45 +231,57 @@ module mce_packer (
   // a word asked for at this one, and takes writers 0 and 1.
   assign reserve = raw_req_valid | (job_valid[0] & (send ? row_sent[0] : row_now[0]));
 
-  // word requests, oldest block first, at most two an arm and three in all
+  // A partition sends one word a cycle, so a block's words must start in
+  // time for its last one. Each context is ranked by the beat of its last
+  // word's start less the words it has left, counted from the oldest unsent
+  // beat, and ties go to the older block.
   always_comb begin
-    logic same [4][4];
-    logic mate [3];
-    for (int i = 0; i < 4; i++) begin
-      eligible[i] = ctx_valid[i] & (send ? room_sent[i] : room_now[i]);
-      for (int j = 0; j < 4; j++) begin
-        same[j][i] = ctx_partition[j][0] == ctx_partition[i][0];
+    logic [5:0] last_word;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      last_word  = ctx_position[i][13:8] - {oldest, 1'b0} + 6'(ctx_left[i]) - 6'd1;
+      urgency[i] = 5'(last_word >> 1) + 5'd8 - 5'(ctx_left[i]);
+    end
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        ahead[j][i] = (urgency[j] < urgency[i]) | ((urgency[j] == urgency[i]) & (j < i));
       end
     end
+  end
 
-    issue[0] = eligible[0];
-    issue[1] = eligible[1] & !(reserve & eligible[0]);
-    if (reserve) begin
-      issue[2] = eligible[2] & !eligible[0] & !eligible[1];
-    end else begin
-      issue[2] = eligible[2] & !(eligible[0] & eligible[1] & same[0][2] & same[1][2]);
+  // word requests in rank order, at most two an arm and three in all, or one
+  // while a raw row holds two writers
+  always_comb begin
+    logic [1:0] same_ahead;
+    logic [1:0] other_ahead;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      eligible[i] = ctx_valid[i] & (send ? room_sent[i] : room_now[i]);
     end
-    for (int j = 0; j < 3; j++) begin
-      mate[j] = issue[j] & same[j][3];
+    for (int i = 0; i < CONTEXTS; i++) begin
+      same_ahead  = 2'd0;
+      other_ahead = 2'd0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if ((j != i) & ahead[j][i] & eligible[j]) begin
+          if (ctx_partition[j][0] == ctx_partition[i][0]) begin
+            same_ahead = (same_ahead == 2'd2) ? 2'd2 : same_ahead + 2'd1;
+          end else begin
+            other_ahead = (other_ahead == 2'd2) ? 2'd2 : other_ahead + 2'd1;
+          end
+        end
+      end
+      if (reserve) begin
+        issue[i] = eligible[i] & (same_ahead == 2'd0) & (other_ahead == 2'd0);
+      end else begin
+        issue[i] = eligible[i] & (same_ahead != 2'd2) & !((same_ahead == 2'd1) & (other_ahead == 2'd2));
+      end
+      second_arm[i] = same_ahead != 2'd0;
     end
-    if (reserve) begin
-      issue[3] = eligible[3] & !eligible[0] & !eligible[1] & !eligible[2];
-    end else begin
-      issue[3] = eligible[3] & !(issue[0] & issue[1] & issue[2]) & !(mate[0] & mate[1]) & !(mate[0] & mate[2]) & !(mate[1] & mate[2]);
-    end
-
-    // an arm's second word in this cycle
-    second_arm[0] = 1'b0;
-    second_arm[1] = issue[0] & same[0][1];
-    second_arm[2] = (issue[0] & same[0][2]) | (issue[1] & same[1][2]);
-    second_arm[3] = mate[0] | mate[1] | mate[2];
   end
 
   // Each arm's first word goes to its own writer (0 north, 1 east) and a
   // second to writer 2, which takes words of both arms. While raw rows hold
   // writers 0 and 1, the one word goes to writer 2.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       second[i] = reserve | second_arm[i];
       if (second[i]) begin
         writer[i] = 2'd2;
@@ -269,9 +296,9 @@ module mce_packer (
   // partition 6 + a, or partition 4 + a (k = 2) to lane 1 beside partition a.
   always_comb begin
     logic moved;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       moved = 1'b0;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
         if ((j != i) & issue[j] & (ctx_partition[j] == (ctx_partition[i] ^ 3'd4))) begin
           moved = (ctx_partition[i][2:1] == 2'd1) | (ctx_partition[i][2:1] == 2'd2);
         end
@@ -286,7 +313,7 @@ module mce_packer (
     req_release = 8'b0;
     for (int p = 0; p < 8; p++) begin
       req_word[p] = 3'd0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
         if (issue[i] & (ctx_partition[i] == 3'(p))) begin
           req_valid[p]   = 1'b1;
           req_word[p]    = ctx_word[i];
@@ -315,7 +342,7 @@ module mce_packer (
       tag_valid[w]    = 1'b0;
       tag_lane[w]     = 2'd0;
       tag_position[w] = 11'd0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
         if (issue[i] & (writer[i] == 2'(w))) begin
           tag_valid[w]    = 1'b1;
           tag_lane[w]     = {ctx_partition[i][0], lane[i]};
@@ -332,25 +359,25 @@ module mce_packer (
     logic gap;
     logic above;
     gap = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       gap               = gap | !ctx_valid[i];
       shift[i]          = gap;
       kept[i]           = ctx_valid[i] & !(issue[i] & (ctx_left[i] == 3'd1));
       moved_word[i]     = issue[i] ? ctx_word[i] + 3'd1 : ctx_word[i];
       moved_left[i]     = issue[i] ? ctx_left[i] - 3'd1 : ctx_left[i];
-      moved_position[i] = issue[i] ? ctx_position[i] + 13'd256 : ctx_position[i];
-      moved_end[i]      = issue[i] ? ((ctx_left[i] == 3'd2) ? ctx_block_end[i] : ctx_end[i] + 13'd256) : ctx_end[i];
+      moved_position[i] = issue[i] ? ctx_position[i] + 14'd256 : ctx_position[i];
+      moved_end[i]      = issue[i] ? ((ctx_left[i] == 3'd2) ? ctx_block_end[i] : ctx_end[i] + 14'd256) : ctx_end[i];
     end
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < CONTEXTS - 1; k++) begin
       held[k] = shift[k] ? ctx_valid[k + 1] : ctx_valid[k];
     end
-    held[3] = !shift[3] & ctx_valid[3];
+    held[CONTEXTS - 1] = !shift[CONTEXTS - 1] & ctx_valid[CONTEXTS - 1];
     above   = 1'b0;
-    for (int k = 3; k >= 0; k--) begin
-      entry[k] = !above & !held[k] & ((k == 0) || held[(k + 3) % 4]);
+    for (int k = CONTEXTS - 1; k >= 0; k--) begin
+      entry[k] = !above & !held[k] & ((k == 0) || held[(k + CONTEXTS - 1) % CONTEXTS]);
       above    = above | held[k];
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
       if (pop & entry[k]) begin
         next_valid[k]     = 1'b1;
         next_partition[k] = head_block[2:0];
@@ -360,13 +387,13 @@ module mce_packer (
         next_end[k]       = new_end;
         next_block_end[k] = new_block_end;
       end else if (shift[k]) begin
-        next_valid[k]     = (k < 3) & kept[(k + 1) % 4];
-        next_partition[k] = ctx_partition[(k + 1) % 4];
-        next_word[k]      = moved_word[(k + 1) % 4];
-        next_left[k]      = moved_left[(k + 1) % 4];
-        next_position[k]  = moved_position[(k + 1) % 4];
-        next_end[k]       = moved_end[(k + 1) % 4];
-        next_block_end[k] = ctx_block_end[(k + 1) % 4];
+        next_valid[k]     = (k < CONTEXTS - 1) & kept[(k + 1) % CONTEXTS];
+        next_partition[k] = ctx_partition[(k + 1) % CONTEXTS];
+        next_word[k]      = moved_word[(k + 1) % CONTEXTS];
+        next_left[k]      = moved_left[(k + 1) % CONTEXTS];
+        next_position[k]  = moved_position[(k + 1) % CONTEXTS];
+        next_end[k]       = moved_end[(k + 1) % CONTEXTS];
+        next_block_end[k] = ctx_block_end[(k + 1) % CONTEXTS];
       end else begin
         next_valid[k]     = kept[k];
         next_partition[k] = ctx_partition[k];
@@ -381,24 +408,24 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
         ctx_valid[i] <= 1'b0;
       end
-      offset_high <= 9'd0;
+      offset_high <= 10'd0;
       pop_room    <= 1'b1;
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
         ctx_valid[i] <= next_valid[i];
       end
       offset_high <= offset_next;
       // a block is taken only while it starts within ten beats of the
       // oldest unsent beat, tested a cycle ahead
-      pop_room <= (offset_next[12:9] - oldest_next) < 4'd10;
+      pop_room <= (offset_next[13:9] - oldest_next) < 5'd12;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       ctx_partition[i] <= next_partition[i];
       ctx_word[i]      <= next_word[i];
       ctx_left[i]      <= next_left[i];
@@ -423,7 +450,7 @@ module mce_packer (
       front_slot     = job_slot[0];
       front_block    = job_block[0];
       front_row      = grant ? job_row[0] + 2'd1 : job_row[0];
-      front_position = grant ? job_position[0] + 13'd512 : job_position[0];
+      front_position = grant ? job_position[0] + 14'd512 : job_position[0];
     end
     front_next_valid = (grant & (job_row[0] == 2'd3)) ? 1'b0 : job_valid[1];
   end
@@ -462,13 +489,13 @@ module mce_packer (
       job_slot[0]     <= head_slot;
       job_block[0]    <= head_block;
       job_row[0]      <= 2'd0;
-      job_position[0] <= offset + 13'd2;
+      job_position[0] <= offset + 14'd2;
     end
     if (pop & (head_mode == RAW) & front_valid) begin
       job_slot[1]     <= head_slot;
       job_block[1]    <= head_block;
       job_row[1]      <= 2'd0;
-      job_position[1] <= offset + 13'd2;
+      job_position[1] <= offset + 14'd2;
     end
     if (!(raw_req_valid & !grant)) begin
       raw_req_slot  <= front_slot;
@@ -480,7 +507,7 @@ module mce_packer (
   // frontiers: every bit before them has been asked for
   always_comb begin
     first_position = offset;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
       if (ctx_valid[i]) begin
         first_position = ctx_position[i];
       end
@@ -493,7 +520,7 @@ module mce_packer (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       for (int d = 0; d < 3; d++) begin
-        coded_front[d] <= 13'd0;
+        coded_front[d] <= 14'd0;
       end
       for (int d = 0; d < 2; d++) begin
         raw_front_valid[d] <= 1'b0;
@@ -506,7 +533,7 @@ module mce_packer (
         coded_front[d] <= coded_front[d - 1];
       end
       raw_front_valid[1] <= raw_front_valid[0];
-      complete           <= (coded_front[2][12:9] != oldest_next) & (!raw_front_valid[1] | (raw_front[1][12:9] != oldest_next));
+      complete           <= (coded_front[2][13:9] != oldest_next) & (!raw_front_valid[1] | (raw_front[1][13:9] != oldest_next));
     end
   end
 
@@ -597,24 +624,32 @@ module mce_packer (
     .beat_data      (beat_data)
   );
 
+  always_comb begin
+    released = 8'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      released = released | ({7'b0, release_valid[i]} << release_partition[i]);
+    end
+  end
+
   // tiles on the stream and credits back to the staging
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      oldest       <= 4'd0;
+      oldest       <= 5'd0;
       out_slot     <= 2'd0;
       tile_release <= 8'b0;
       for (int s = 0; s < 4; s++) begin
         tile_end_valid[s] <= 1'b0;
-        release_valid[s]  <= 1'b0;
+      end
+      for (int i = 0; i < CONTEXTS; i++) begin
+        release_valid[i] <= 1'b0;
       end
     end else begin
       oldest <= oldest_next;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
         release_valid[i] <= issue[i] & (ctx_left[i] == 3'd1);
       end
       for (int p = 0; p < 8; p++) begin
-        tile_release[p] <= (release_valid[0] & (release_partition[0] == 3'(p))) | (release_valid[1] & (release_partition[1] == 3'(p)))
-                         | (release_valid[2] & (release_partition[2] == 3'(p))) | (release_valid[3] & (release_partition[3] == 3'(p)));
+        tile_release[p] <= released[p];
       end
       if (send & beat_last) begin
         tile_end_valid[out_slot] <= 1'b0;
@@ -628,9 +663,9 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     if (pop & tile_end) begin
-      tile_end_beat[head_slot] <= rounded_high[12:9];
+      tile_end_beat[head_slot] <= rounded_high[13:9];
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       release_partition[i] <= ctx_partition[i];
     end
   end
@@ -641,14 +676,10 @@ module mce_packer (
       assert (row_landing == raw_row_valid);
       assert (!raw_req_valid | (job_valid[0] & (raw_req_row == job_row[0]) & (raw_req_block == job_block[0])));
       assert (!(pop & tile_end & tile_end_valid[head_slot]));
-      assert (!pop | $onehot({entry[3], entry[2], entry[1], entry[0]}));
+      assert (!pop | $onehot({entry[5], entry[4], entry[3], entry[2], entry[1], entry[0]}));
       assert (!pop | (head_length[3:0] == 4'd2));
-      // A block enters eight places after the last block of its partition,
-      // and with four contexts at least five blocks in between have asked for
-      // their last words by then. Those words end past the older block, which
-      // has had priority for all of its own, so it has finished, and a request
-      // always names the partition's oldest unreleased block.
-      for (int i = 0; i < 4; i++) begin
+      // a request always names the partition's oldest unreleased block
+      for (int i = 0; i < CONTEXTS; i++) begin
         for (int j = 0; j < i; j++) begin
           assert (!(ctx_valid[i] & ctx_valid[j] & (ctx_partition[i] == ctx_partition[j])));
         end

@@ -29,11 +29,14 @@ class Latency:
     header_delay: int = 20
     writers: int = 3
     # blocks held for requests, each asking for one word a cycle
-    contexts: int = 4
+    contexts: int = 6
     # 1 when a request may use the space of the beat sent at the same edge
     early_free: int = 1
     # a block is given to a writer once its start is this close to the oldest unsent bit
-    pop_reach: int = 5120
+    pop_reach: int = 6144
+    # 1 when blocks ask in order of the beat their last word must start by,
+    # 0 when the oldest block asks first
+    ranked: int = 1
     # 1 when a block may be taken from the queue into the space of the beat sent at the same edge
     pop_after_send: int = 0
     # 1 when the spine steers any partition of an arm onto either data lane
@@ -265,6 +268,8 @@ class Model:
         block = self.tiles[sequence // 16].blocks[sequence % 16]
         if len(self.contexts) >= self.lat.contexts:
             return
+        if any(c.block.partition == block.partition for c in self.contexts):
+            return
         if block.mode == RAW and len(self.raw_jobs) >= 2:
             return
         oldest = self.oldest_before if not self.lat.pop_after_send else self.oldest
@@ -287,6 +292,14 @@ class Model:
             self.tile_ends[block.tile] = self.offset
         self.pop_next += 1
 
+    def urgency(self, context):
+        # beat by which the last word must start, less the words left
+        if not self.lat.ranked:
+            return 0
+        left = context.block.words - context.next_word
+        start = context.start + WORD * context.next_word - (self.oldest // BEAT) * BEAT
+        return (start // WORD + left - 1) // 2 - (left - 1)
+
     def issue(self, t, raw_pending):
         if self.lat.coded_place - self.lat.raw_place != 1:
             raw_pending = bool(self.raw_jobs)
@@ -294,7 +307,7 @@ class Model:
         lanes = set()
         partitions = set()
         done = []
-        for context in sorted(self.contexts, key=lambda c: c.age):
+        for context in sorted(self.contexts, key=lambda c: (self.urgency(c), c.age)):
             block = context.block
             lane = (block.partition % 2, (block.partition // 2) % 2)
             if self.lat.steered_lanes:
@@ -400,13 +413,18 @@ WORKLOADS = {
     "edge 1218, uniform 3,9,15": edge_tile((3, 9, 15), 16),
     "edge 1218, uniform 0,6,12": edge_tile((0, 6, 12), 16),
     "edge 1218, uniform 13,14,15": edge_tile((13, 14, 15), 16),
+    "edge 1218, uniform 0,1,2": edge_tile((0, 1, 2), 16),
+    "edge 1218, uniform 5,6,7": edge_tile((5, 6, 7), 16),
+    "edge 1218, uniform 10,11,12": edge_tile((10, 11, 12), 16),
+    "edge 1218, uniform 0,1 (34 beats)": edge_tile((0, 1), 16),
     "edge 1090, uniform odd": edge_tile(range(1, 16, 2), 12),
     "all raw": lambda n, i: (RAW, RAW_LENGTH),
     "raw 1 of 16": lambda n, i: (RAW, RAW_LENGTH) if i == 5 else (1, 642),
     "raw 4 of 16": lambda n, i: (RAW, RAW_LENGTH) if i % 4 == 1 else (1, 642),
 }
 
-BRIEF = dict(request_register=1, output_stage=1, early_free=0, pop_reach=4096, contexts=3, steered_lanes=0)
+BRIEF = dict(request_register=1, output_stage=1, early_free=0, pop_reach=4096, contexts=3, steered_lanes=0, ranked=0)
+FOUR = dict(contexts=4, pop_reach=5120, ranked=0)
 
 VARIANTS = {
     "as first planned": Latency(**BRIEF),
@@ -415,7 +433,9 @@ VARIANTS = {
     "+ send frees space at once": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_after_send=1)),
     "+ blocks taken within 5,120 bits": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120)),
     "+ four blocks held": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120, contexts=4)),
-    "+ steered lanes (chosen)": Latency(),
+    "+ steered lanes": Latency(**FOUR),
+    "+ six blocks, taken within 6,144 bits": Latency(ranked=0),
+    "+ ranked requests (chosen)": Latency(),
     "chosen, lane register at elbow": Latency(lane_register=1),
     "chosen, 2,048-bit window": Latency(window=2048, pop_reach=2048 + 1024),
     "chosen, staging takes no re-read cycles": Latency(free_raw=1),

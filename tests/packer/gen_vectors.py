@@ -73,6 +73,11 @@ def case_tiles(name, rng):
     if name == "rate_edge":
         patterns = ((3, 9, 15), (0, 6, 12), (13, 14, 15))
         return [edge_pattern(rng, patterns[n // 12]) for n in range(36)]
+    if name == "rate_short":
+        patterns = ((0, 1, 2), (13, 14, 15), (5, 6, 7), (8, 9, 10), (0, 1, 15), (10, 11, 12))
+        return [edge_pattern(rng, patterns[n // 12]) for n in range(72)]
+    if name == "rate_short34":
+        return [edge_pattern(rng, (0, 1)) for n in range(12)]
     if name == "rate_raw":
         return [[raw(rng) for _ in range(16)] for _ in range(12)]
     if name == "rate_plane":

@@ -19,7 +19,7 @@ for top in mce_pk_spine mce_hdr_collect mce_packer mce_stream_out; do
 done
 
 # vectors
-for case in boundary random rate_edge rate_raw rate_plane; do
+for case in boundary random rate_edge rate_short rate_short34 rate_raw rate_plane; do
   python3 tests/packer/gen_vectors.py $case "$build/vectors/$case" --seed 7 > /dev/null
 done
 
@@ -50,9 +50,11 @@ run random_2        +vectors="$build/vectors/random" +stall +seed=2 +header_dela
 run random_fast     +vectors="$build/vectors/random" +header_delay=10
 run random_hold     +vectors="$build/vectors/random" +stall +long_hold +seed=5
 run reset           +vectors="$build/vectors/random" +stall +seed=4 +reset_at=700
-run rate_edge       +vectors="$build/vectors/rate_edge" +group=12
+run rate_edge       +vectors="$build/vectors/rate_edge" +group=12 +period_limit=32
+run rate_short      +vectors="$build/vectors/rate_short" +group=12 +period_limit=32
+run rate_short34    +vectors="$build/vectors/rate_short34" +group=12 +period_limit=34
 run rate_raw        +vectors="$build/vectors/rate_raw" +group=12
-run rate_plane      +vectors="$build/vectors/rate_plane" +group=12
+run rate_plane      +vectors="$build/vectors/rate_plane" +group=12 +period_limit=32
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -4,10 +4,11 @@
 // and gaps), +long_hold (stream_ready low for 20 to 200 cycles now and then),
 // +seed=N, +header_delay=N, +reset_at=N (core reset at that cycle,
 // then the whole case again from its first tile), +group=N (print the tile
-// period of each group of N like tiles).
+// period of each group of N like tiles), +period_limit=N (fail a group whose
+// period exceeds N).
 module tb_packer;
 
-  localparam int MAX_BLOCKS = 1024;
+  localparam int MAX_BLOCKS = 2048;
   localparam int MAX_BEATS  = 4400;
 
   logic clk = 1'b0;
@@ -21,7 +22,7 @@ module tb_packer;
   logic [111:0] plane [MAX_BLOCKS];
   logic [511:0] rows  [4 * MAX_BLOCKS];
   logic [519:0] beats [MAX_BEATS];
-  logic [15:0]  tags  [64];
+  logic [15:0]  tags  [MAX_BLOCKS / 16];
   string        directory;
   int           tile_count;
   int           beat_count;
@@ -272,9 +273,11 @@ module tb_packer;
   int     planes_written;
   int     plane_block;
   int     group;
+  int     period_limit;
+  real    period;
   int     slot_tile [4];
   bit     written [MAX_BLOCKS];
-  longint last_at [64];
+  longint last_at [MAX_BLOCKS / 16];
   bit     stream_ready_q;
 
   // staging: block pairs every four cycles, credits and four resident tiles
@@ -476,9 +479,16 @@ module tb_packer;
     if (!$value$plusargs("group=%d", group)) begin
       group = 0;
     end
+    if (!$value$plusargs("period_limit=%d", period_limit)) begin
+      period_limit = 0;
+    end
     for (int g = 0; group > 8 && g + group <= tile_count; g += group) begin
-      $display("FIGURE tile_cycles %0.2f (tiles %0d to %0d)", real'(last_at[g + group - 1] - last_at[g + 3]) / real'(group - 4),
-               g + 4, g + group - 1);
+      period = real'(last_at[g + group - 1] - last_at[g + 3]) / real'(group - 4);
+      $display("FIGURE tile_cycles %0.2f (tiles %0d to %0d)", period, g + 4, g + group - 1);
+      if (period_limit > 0 && period > real'(period_limit)) begin
+        $display("Error: tiles %0d to %0d: %0.2f cycles a tile, limit %0d", g + 4, g + group - 1, period, period_limit);
+        errors++;
+      end
     end
     if (errors == 0) begin
       $display("PASS %s", directory);
