@@ -78,7 +78,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=framing"
+      "+test=framing",
+      "+test=short_runs"
     ]
   },
   "spec": "doc/spec.rst",

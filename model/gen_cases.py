@@ -317,6 +317,22 @@ def case_boundary(case):
         assert len(edge_pattern_tile(case, (13, 14, 15), 16).beats) == 32
 
 
+# A tile of sixteen uniform blocks goes ahead of each later group, so that
+# the first two tiles of a group, which follow another order of block
+# lengths, are not held to the steady-state bound.
+SHORT_BLOCK_GROUPS = ((0, 1, 2), (13, 14, 15), (5, 6, 7), (8, 9, 10), (0, 1, 15), (0, 1))
+
+
+def case_short_runs(case):
+    for index, uniform_blocks in enumerate(SHORT_BLOCK_GROUPS):
+        if index:
+            tile = case.tile([uniform_block(random_color(case.rng)) for _ in range(16)])
+            assert len(tile.beats) == 2
+        beats = 34 if len(uniform_blocks) == 2 else 32
+        for _ in range(6):
+            assert len(edge_pattern_tile(case, uniform_blocks, 16).beats) == beats
+
+
 # A single-color pixel that differs from the block's first color makes a
 # plane block, and must not be taken for uniform at any pixel column.
 def odd_pixel_block(rng, position):
@@ -453,6 +469,7 @@ CASES = (
     ("core_reset", case_core_reset),
     ("reg_reset", case_reg_reset),
     ("framing", case_framing),
+    ("short_runs", case_short_runs),
 )
 
 

@@ -229,6 +229,14 @@ module mce_tb;
     return bound;
   endfunction
 
+  // the cycle of slack covers the arbitration of raw re-reads against flush
+  // writes, so a tile without raw blocks gets none
+  function automatic int period_slack(input int t);
+    if (tile_raw(t) > 0)
+      return PERIOD_SLACK;
+    return 0;
+  endfunction
+
   function automatic bit tiles_alike(input int a, input int b);
     return tile_raw(a) == tile_raw(b) && tile_expect(a) == tile_expect(b);
   endfunction
@@ -973,7 +981,9 @@ module mce_tb;
 
   // the sum of the bounds over the longest window after the fill whose two
   // ends have the same raw counts, so that re-read costs carried in and out
-  // of it cancel
+  // of it cancel; every tile keeps its cycle of slack here, raw or not,
+  // because a window that ends in longer tiles than it starts with ends later
+  // by the growth of the latency to the last beat
   task automatic check_window(input int order [MAX_TILES], input int count, input int first);
     int start;
     int from;
@@ -1076,7 +1086,7 @@ module mce_tb;
           note = ", checked";
         $display("tile %0d tag 0x%04h: %0d raw blocks, %0d beats, period %0d cycles, bound %0d%s", order[k],
                  tile_tag(order[k]), tile_raw(order[k]), tile_expect(order[k]), period, tile_bound(order[k]), note);
-        if (steady && period > tile_bound(order[k]) + PERIOD_SLACK)
+        if (steady && period > tile_bound(order[k]) + period_slack(order[k]))
           fail($sformatf("tile %0d took %0d cycles after tiles like it, bound %0d", order[k], period,
                          tile_bound(order[k])));
       end
@@ -1155,7 +1165,7 @@ module mce_tb;
     measure_tile_cycles = test_name == "workload";
     require_cand_waits_zero = test_name == "workload";
     measure_raw_cycles = test_name == "raw";
-    check_periods = test_name == "rawmix" || test_name == "boundary";
+    check_periods = test_name == "rawmix" || test_name == "boundary" || test_name == "short_runs";
     measure_latency = test_name == "boundary";
     random_traffic = test_name == "random1" || test_name == "random2";
     stall_traffic = test_name == "stall";
