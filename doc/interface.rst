@@ -54,9 +54,12 @@ A beat is taken at each rising edge of ``clk`` at which ``flush_valid`` and
 ``flush_ready`` are both high. ``flush_ready`` is a registered output, and
 no input reaches it within the cycle. Once ``flush_valid`` is high, the
 sender holds the beat until it is taken. ``flush_ready`` may fall between
-any two beats: for a cycle or more while staging serves an older tile, from
-a core reset until the core holds its configuration, and while four
-complete tiles are resident.
+any two beats: for a cycle or more while a beat waits to be written (a raw
+re-read of an older tile holds its bank group, or the first beat of tile
+``m`` waits for the end of the block read of tile ``m - 2``), from a core
+reset until the core holds its configuration, and while four complete
+tiles are resident. No beat of a fifth tile is taken while four complete
+tiles are resident.
 
 Stream port
 ~~~~~~~~~~~
@@ -66,8 +69,7 @@ at each rising edge. ``stream_valid`` is high in the cycle after an edge only
 if ``stream_ready`` was high at that edge, and each beat sent is taken by the
 L2 path at the end of its cycle. When ``stream_ready`` stays high the encoder
 can send a beat in every cycle. ``stream_data``, ``stream_last`` and
-``stream_tag`` keep the values of the last beat while ``stream_valid`` is
-low.
+``stream_tag`` are valid only while ``stream_valid`` is high.
 
 Register port
 ~~~~~~~~~~~~~
@@ -86,7 +88,8 @@ clear of ``STATUS``. The other accesses go through the core over a request
 and acknowledge handshake with two-stage synchronizers each way, and take
 several cycles of both clocks more. ``reg_ack`` falls at the edge after the
 first edge that samples ``reg_req`` low. ``reg_rdata`` is 0 after a write
-and keeps its value until the next access is acknowledged.
+and keeps its value until the next access is acknowledged or a register
+reset clears it to 0.
 
 Registers
 ---------
@@ -96,23 +99,27 @@ bits. An address not listed reads 0, ignores writes and is acknowledged. A
 write to a read-only register, or to ``STATUS`` with bit 2 clear, changes
 nothing and is acknowledged.
 
-======= ============== ====== ============ ===============================================
-Address Name           Access Reset        Fields
-======= ============== ====== ============ ===============================================
-0x00    ``CONFIG``     RW     0x00003F03   bit 0 ``candidate_enable``, bit 1
-                                           ``edge_enable``, bits 13:8 ``fitter_enable``;
-                                           other bits read 0
-0x04    ``STATUS``     RW1C   0x00000002   bit 0 ``cfg_pending`` (RO), bit 1 ``core_reset``
-                                           (RO), bit 2 ``framing_error`` (write 1 to
-                                           clear), bit 3 ``idle`` (RO)
-0x08    ``TILES_IN``   RO     0            tiles taken and complete (16 bits)
-0x0C    ``TILES_OUT``  RO     0            tiles sent with ``stream_last`` (16 bits)
-0x10    ``RAW_BLOCKS`` RO     0            raw blocks packed, each counted as its last
-                                           row is read again from staging (16 bits)
-0x14    ``CAND_WAITS`` RO     0            cycles in which a block read waited for a
-                                           candidate plane (16 bits)
-0x18    ``ID``         RO     0x4D434531   identification
-======= ============== ====== ============ ===============================================
+======= =============== ====== ============ ===============================================
+Address Name            Access Reset        Fields
+======= =============== ====== ============ ===============================================
+0x00    ``CONFIG``      RW     0x00003F03   bit 0 ``candidate_enable``, bit 1
+                                            ``edge_enable``, bits 13:8 ``fitter_enable``;
+                                            other bits read 0
+0x04    ``STATUS``      RW1C   0x00000002   bit 0 ``cfg_pending`` (RO), bit 1 ``core_reset``
+                                            (RO), bit 2 ``framing_error`` (write 1 to
+                                            clear), bit 3 ``idle`` (RO)
+0x08    ``TILES_IN``    RO     0            tiles taken and complete, each counted when
+                                            its last beat is written to staging (16 bits)
+0x0C    ``TILES_OUT``   RO     0            tiles sent with ``stream_last`` (16 bits)
+0x10    ``RAW_BLOCKS``  RO     0            raw blocks packed, each counted as its last
+                                            row is read again from staging (16 bits)
+0x14    ``CAND_WAITS``  RO     0            cycles in which a block read waited for a
+                                            candidate plane (16 bits)
+0x18    ``ID``          RO     0x4D434531   identification
+0x1C    ``READ_CYCLES`` RO     0            most cycles from a staging SRAM read to a
+                                            partition's input register since the core
+                                            reset (bits 3:0, saturating at 15)
+======= =============== ====== ============ ===============================================
 
 ``cfg_pending`` is 1 while a copy of ``CONFIG`` to the core is in progress.
 A read of ``STATUS`` is served only after every such copy has reached the
@@ -120,14 +127,15 @@ core, so ``cfg_pending`` reads 0 in every read that completes, and one
 read of ``STATUS`` after a write of ``CONFIG`` or a register reset shows
 that the copy is done. ``core_reset`` is 1 while the core is in reset or
 waiting for its configuration, and ``STATUS`` then reads exactly
-0x00000002. ``idle`` is 1 when no tile is staged or being received. After
-both resets ``STATUS`` reads 0x00000002 until the core holds its
-configuration, then 0x00000008. ``cfg_pending`` and ``core_reset`` are
-kept in the register block. ``framing_error``, ``idle`` and the counters
-live in the core, are read through the handshake and are cleared by a core
-reset only. A counter read returns its value before any event counted at
-the core edge that serves the read. Counters are 16 bits, wrap, and read 0
-in bits 31:16.
+0x00000002. ``idle`` is 1 when no tile is being received and every
+complete tile has sent its last stream beat. After both resets ``STATUS``
+reads 0x00000002 until the core holds its configuration, then 0x00000008.
+``cfg_pending`` and ``core_reset`` are kept in the register block.
+``framing_error``, ``idle``, the counters and ``READ_CYCLES`` live in the
+core, are read through the handshake and are cleared by a core reset only.
+A counter read returns its value before any event counted at the core edge
+that serves the read. Counters are 16 bits, wrap, and read 0 in bits
+31:16.
 
 Partition ports
 ---------------
@@ -180,7 +188,10 @@ value that the partition's input register takes at that edge.
   of a uniform, plane or raw block. For an edge block it rises after 13 edges
   with up to 6 two-color pixels, 14 with 7 to 14 and 15 with 15 or 16. This
   holds when a packed-block buffer is free and every earlier header has been
-  taken; otherwise the header follows as soon as both hold.
+  taken; otherwise the header follows as soon as both hold. A header held
+  for a buffer rises two edges after the ``pk_release`` that frees one, and
+  a header held behind an earlier one is offered one edge after the take of
+  the header before it.
 - Headers. Headers are offered in the order the blocks arrived.
   ``pk_hdr_take`` at edge e moves the header outputs to the next block, or
   drops ``pk_hdr_valid``, from edge e + 1. The top may take a header at edge
@@ -219,8 +230,8 @@ Case                        Outcome
                             resident tile and the tile being received are dropped, and
                             so is every block in the partitions. A tile in progress on
                             the stream ends without ``stream_last``. Candidate valid
-                            bits, the core's counters and ``framing_error`` are
-                            cleared. ``CONFIG`` keeps its value.
+                            bits, the core's counters, ``READ_CYCLES`` and
+                            ``framing_error`` are cleared. ``CONFIG`` keeps its value.
 ``rst_n`` released          The core leaves reset two edges of ``clk`` after the
                             release. The register block sees it through its
                             synchronizers and copies ``CONFIG`` to the core, and
@@ -236,8 +247,9 @@ access while ``rst_n`` is   Completes. A write of ``CONFIG`` updates the registe
 asserted                    is acknowledged once the register block has seen the core
                             reset, and the value is copied to the core when it leaves
                             reset. A read of ``CONFIG`` or ``ID`` returns the register.
-                            ``STATUS`` reads 0x00000002 and the counters read 0. A
-                            clear of ``STATUS`` changes nothing.
+                            ``STATUS`` reads 0x00000002, and the counters and
+                            ``READ_CYCLES`` read 0. A clear of ``STATUS`` changes
+                            nothing.
 ``reg_rst_n`` asserted      ``reg_ack`` falls at once, ``CONFIG`` returns to its reset
                             value, and an access in progress is abandoned. The core keeps
                             coding with the configuration it holds. A copy to the core
@@ -250,8 +262,12 @@ asserted                    is acknowledged once the register block has seen the
                             value, unless a write of ``CONFIG`` was served first.
 first cycle after           A request held on ``reg_req`` through the reset, or raised
 ``reg_rst_n`` is released   in the first cycle after it, is performed once the block is
-                            out of reset. A write whose ``reg_ack`` was cut by the
-                            reset is performed again if ``reg_req`` is still high.
+                            out of reset. An access held through the reset that the
+                            register block answers alone (at edge t + 1 under
+                            "Register port") is acknowledged at the fifth rising edge
+                            of ``reg_clk`` after the release. A write whose
+                            ``reg_ack`` was cut by the reset is performed again if
+                            ``reg_req`` is still high.
 ``rst_n`` released while    ``flush_ready`` stays low until the register block is out
 ``reg_rst_n`` is asserted   of reset and has copied ``CONFIG`` to the core.
 =========================== ===========================================================

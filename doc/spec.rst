@@ -251,8 +251,9 @@ Cycle Register                                      Place
 
 With the encoder idle and ``stream_ready`` high, the first stream beat of a
 tile of sixteen uniform blocks is sent exactly 59 cycles after the edge that
-takes its last flush beat. The bench checks this figure, which holds the read
-path at its fixed length.
+takes its last flush beat (``stream_valid`` is high in the cycle that begins
+at edge E + 59, E being the edge that takes the last flush beat). The bench
+checks this figure, which holds the read path at its fixed length.
 
 The read mux between ``rd_out`` and the bus entry register selects the bank
 group. Banks ``2k`` and ``2k + 1`` share their address and enable registers,
@@ -276,7 +277,7 @@ timing. Reads keep a fixed phase beside the block reads (cycles 0 and 1 of
 each pair), and writes take every other cycle through a two-entry write
 buffer.
 A counter of candidate waits is kept for test (register ``CAND_WAITS``), and
-stays at zero at full rate.
+stays at zero at full rate while no tile needs more than 32 stream beats.
 
 Partitions
 ~~~~~~~~~~
