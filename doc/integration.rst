@@ -32,8 +32,7 @@ DEF, netlist    ``mce_top`` after the routed repair, and ``mce_tile``. The top's
 LEF             ``mce_tile`` only (signal pins on M5, supply pins on M6)
 Liberty         ``mce_tile`` at SS, TT and FF, each written in a session of its own
                 corner
-SPEF            ``mce_tile`` at each corner. The top's is not written, because the
-                flow's extraction refuses a layout with shorts.
+SPEF            ``mce_tile`` and ``mce_top`` at SS, TT and FF
 SDC             the constraints of both levels in modes ``func`` and ``shift``, one
                 file for each corner, with each port budget as a plain delay that
                 includes that corner's clock arrival at the reference register
@@ -262,20 +261,21 @@ with the top's.
 =============================================== ================ ======================
 Figure                                          Value            Run
 =============================================== ================ ======================
-``clk`` to the top's registers, mean, SS        411.8 ps         clock stage, 9db7969
-spread of those arrivals, SS / FF               25.3 / 26.1 ps   clock stage, 9db7969
+``clk`` to the port registers, mean, SS         382 ps           top sign-off, 67ab70b
+``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, 67ab70b
+spread of the registers' arrivals, SS / FF      25.3 / 26.1 ps   clock stage, 9db7969
 partition's own insertion, SS / FF (views)      194.0 / 119.5 ps partition views, 8f5b6d9
-skew among the registers at the top's ports, SS 18.1 ps          top sign-off, f285c35
+skew among the registers at the top's ports, SS 18.8 ps          top sign-off, 67ab70b
 limit on that skew (5% of 888 ps)               44.4 ps
-clock slew at the registers, TT                 58.0 ps          top sign-off, f285c35
+clock slew at the registers, TT                 53.2 ps          top sign-off, 67ab70b
 =============================================== ================ ======================
 
-The clock stage's figures are the flow's own, before routing. No run has
-recorded the insertion of the layout of record or of ``reg_clk``.
+The clock stage's figures are the flow's own, before routing.
 
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock at the tile buffer and at the L2 write path
-must be balanced to that arrival (about 412 ps after ``clk`` at SS).
+must be balanced to that arrival (382 ps after ``clk`` at SS in the top's
+sign-off at 67ab70b).
 
 The two clocks meet in the register handshake alone. Every crossing goes
 through a two-stage synchronizer (``mce_sync``, two ``DFFASRHQNx1``
@@ -460,25 +460,22 @@ a ready latency of one cycle. The L2 write path must:
   ``stream_tag`` with 445 ps of the period left outside the block;
 - accept a tile that a core reset cuts short, without ``stream_last``.
 
-With ``stream_ready`` high the block can send a beat in every cycle. The
-outputs other than ``stream_valid`` keep their last values between beats.
-To hold one tile per 32 cycles the path must take up to one beat a cycle
+With ``stream_ready`` high the block can send a beat in every cycle. To
+hold one tile per 32 cycles the path must take up to one beat a cycle
 (see the specification, section "Rates").
 
 Known limits
 ------------
 
-- The top is not signed off. Its sign-off run in release 1.0 (commit
-  e819189) passes 22 checks, among them hold at every corner (+9.4 ps at
-  FF), setup on every functional path, the drop, the RTL and netlist checks
-  and the bench, and fails routing (11,414 violations), DRC (1,754 markers),
-  LVS (756 shorts), slews (1,849 pins at SS), setup on five scan inputs of
-  partition 3 (-40.9 ps) and the register clock slew on four pins
-  (60.173 ps against 60), as ``signoff/pending`` lists. The detailed route
-  does not close in the spine channels.
+- The top is not signed off. Its sign-off run in release 1.5 (commit
+  67ab70b) ends in SIGNOFF OPEN with 28 checks passed. Only the slews are
+  open, with 4 pins over the 0.32 ns limit at SS and 1 at TT (the worst
+  0.335 ns). Routing, DRC and LVS pass, as do setup and hold in both modes
+  at every corner (+33.3 ps at SS, +5.8 ps at FF), the clocks and the drop.
 - The SRAMs have a typical Liberty view only, timed at both corners with
   twice the derate, and no GDS, so the top's timing of the memories is an
   estimate, and the GDS holds them as empty cells.
-- No SPEF, LEF or Liberty of the top is built, and the top has not been timed
-  flat across its hierarchy. Its timing of the partitions rests on their
-  views.
+- No LEF or Liberty of the top is built. The hand-off builds the top's
+  SPEF, and flat timing across the hierarchy passes on the flow's SPEF in
+  mode ``func`` (setup +19.8 ps at SS, hold +7.1 ps at FF, 67ab70b). The
+  top's sign-off times the partitions through their views.
