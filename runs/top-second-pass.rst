@@ -50,8 +50,9 @@ after the select.
 RTL changes after freeze
 ------------------------
 
-Two changes were made to the top's RTL after the freeze at 0994e0d, each for
-a reason that a report gave. The partition's RTL did not change.
+Every change to the top's RTL after the freeze at 0994e0d is listed here
+with its reason. The first two were made in this pass. The partition's RTL
+did not change.
 
 - The plane store now takes the header plane into a register beside it
   (``incoming_plane``, clock-gated on ``plane_wr_valid``) and writes it into
@@ -70,6 +71,26 @@ With both, the top synthesizes to 47,593 cells and 13,638 registers (was
 48,077), and the placement stage gives +64.0 ps of setup slack at SS with
 ideal clocks and no negative slack at all (9db7969), against the target of
 about -44 ps.
+
+- A read latency monitor in the feeder (``mce_read_monitor``) stamps every
+  bus read when its cycle-0 registers load and, at each ``bus_valid`` of
+  the north and east spines, keeps the worst count of cycles to the
+  partition's input edge since the core reset, saturated at 15 (commit
+  1cd1855). Commit ccb7130 makes it readable as register ``READ_CYCLES`` at
+  0x1C, through the core's snapshot and handshake like the counters. The
+  reason is the design review's finding FP-2: the four-cycle bound from the
+  staging SRAM read to a partition's input register was held by an RTL
+  assertion alone and not shown by the testbench. Every bench run now reads
+  it and fails unless it reads 4 once a tile was sent. Both came with
+  release 1.1 (``runs/release-1.1.rst``).
+- The header planes of facing partitions were merged in each packer spine
+  (``mce_pk_spine``), each ANDed with its select and the pair ORed beside
+  their pins, so that one plane a pair ran along the arm (commit e8107b6).
+  The reason was the fourth pass's detailed route, with 675 of the north
+  channel's faults on header-plane nets at x = 150 to 170 um. With the
+  merge the route ended its first five rounds at 11,643 violations, against
+  4,834 without it, so commit 7a0b695 took it back, and ``mce_pk_spine`` is
+  again as at the freeze (``runs/top-fourth-pass.rst``).
 
 Clock tree
 ----------

@@ -38,9 +38,9 @@ rounds").
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
-RTL freeze is declared at commit 0994e0d. Two later changes to the top's RTL,
-each for a reason from a report, are recorded in `runs/top-second-pass.rst`;
-the partition's RTL has not changed.
+RTL freeze is declared at commit 0994e0d. Every later change to the top's
+RTL is listed with its reason in `runs/top-second-pass.rst` ("RTL changes
+after freeze"); the partition's RTL has not changed.
 
 Targets and measured results
 ----------------------------
