@@ -64,6 +64,7 @@ module mce_packer (
   logic [CONTEXTS-1:0][13:0] ctx_position;
   logic [CONTEXTS-1:0][13:0] ctx_end;
   logic [CONTEXTS-1:0][13:0] ctx_block_end;
+  logic [CONTEXTS-1:0][4:0]  ctx_urgency;
 
   logic         next_valid     [CONTEXTS];
   logic [2:0]   next_partition [CONTEXTS];
@@ -72,6 +73,7 @@ module mce_packer (
   logic [13:0]  next_position  [CONTEXTS];
   logic [13:0]  next_end       [CONTEXTS];
   logic [13:0]  next_block_end [CONTEXTS];
+  logic [4:0]   next_urgency   [CONTEXTS];
   logic         shift          [CONTEXTS];
   logic         kept           [CONTEXTS];
   logic         held           [CONTEXTS];
@@ -80,6 +82,7 @@ module mce_packer (
   logic [2:0]   moved_left     [CONTEXTS];
   logic [13:0]  moved_position [CONTEXTS];
   logic [13:0]  moved_end      [CONTEXTS];
+  logic [4:0]   moved_urgency  [CONTEXTS];
 
   // header pop and offset loop
   logic         pop;
@@ -93,6 +96,8 @@ module mce_packer (
   logic         tile_end;
   logic [13:0]  new_block_end;
   logic [13:0]  new_end;
+  logic [5:0]   new_last_word;
+  logic [4:0]   new_urgency;
 
   // word requests
   logic         reserve;
@@ -102,6 +107,7 @@ module mce_packer (
   logic         row_sent   [3];
   logic [4:0]   urgency    [CONTEXTS];
   logic         ahead      [CONTEXTS][CONTEXTS];
+  logic         same_arm   [CONTEXTS][CONTEXTS];
   logic         eligible   [CONTEXTS];
   logic         issue      [CONTEXTS];
   logic         second_arm [CONTEXTS];
@@ -197,6 +203,8 @@ module mce_packer (
   assign new_block_end = (head_mode == RAW) ? offset + 14'd2 : sum;
   assign new_end       = (words == 3'd1) ? new_block_end : offset + 14'd256;
   assign offset_next   = pop ? (tile_end ? rounded_high : sum_high) : offset_high;
+  assign new_last_word = offset[13:8] + 6'(words) - 6'd1;
+  assign new_urgency   = 5'(new_last_word >> 1) + 5'd8 - 5'(words) - oldest - 5'(send);
 
   // A block waits while a context still holds its partition, whose words
   // would otherwise answer the younger block's requests.
@@ -232,18 +240,19 @@ module mce_packer (
   assign reserve = raw_req_valid | (job_valid[0] & (send ? row_sent[0] : row_now[0]));
 
   // A partition sends one word a cycle, so a block's words must start in
-  // time for its last one. Each context is ranked by the beat of its last
-  // word's start less the words it has left, counted from the oldest unsent
-  // beat, and ties go to the older block.
+  // time for its last one. A context's urgency is the beat in which its last
+  // word starts, counted from the oldest unsent beat, less the words it has
+  // left, plus 8. It goes up by one with each word asked for and down by one
+  // with each beat sent. Contexts are ranked by it, and ties go to the older
+  // block.
   always_comb begin
-    logic [5:0] last_word;
     for (int i = 0; i < CONTEXTS; i++) begin
-      last_word  = ctx_position[i][13:8] - {oldest, 1'b0} + 6'(ctx_left[i]) - 6'd1;
-      urgency[i] = 5'(last_word >> 1) + 5'd8 - 5'(ctx_left[i]);
+      urgency[i] = ctx_urgency[i];
     end
     for (int i = 0; i < CONTEXTS; i++) begin
       for (int j = 0; j < CONTEXTS; j++) begin
-        ahead[j][i] = (urgency[j] < urgency[i]) | ((urgency[j] == urgency[i]) & (j < i));
+        ahead[j][i]    = (j != i) & ((urgency[j] < urgency[i]) | ((urgency[j] == urgency[i]) & (j < i)));
+        same_arm[j][i] = ctx_partition[j][0] == ctx_partition[i][0];
       end
     end
   end
@@ -251,29 +260,32 @@ module mce_packer (
   // word requests in rank order, at most two an arm and three in all, or one
   // while a raw row holds two writers
   always_comb begin
-    logic [1:0] same_ahead;
-    logic [1:0] other_ahead;
+    logic same_one;
+    logic same_two;
+    logic other_one;
+    logic other_two;
     for (int i = 0; i < CONTEXTS; i++) begin
       eligible[i] = ctx_valid[i] & (send ? room_sent[i] : room_now[i]);
     end
     for (int i = 0; i < CONTEXTS; i++) begin
-      same_ahead  = 2'd0;
-      other_ahead = 2'd0;
+      same_one  = 1'b0;
+      same_two  = 1'b0;
+      other_one = 1'b0;
+      other_two = 1'b0;
       for (int j = 0; j < CONTEXTS; j++) begin
-        if ((j != i) & ahead[j][i] & eligible[j]) begin
-          if (ctx_partition[j][0] == ctx_partition[i][0]) begin
-            same_ahead = (same_ahead == 2'd2) ? 2'd2 : same_ahead + 2'd1;
-          end else begin
-            other_ahead = (other_ahead == 2'd2) ? 2'd2 : other_ahead + 2'd1;
-          end
+        same_one  = same_one | (ahead[j][i] & eligible[j] & same_arm[j][i]);
+        other_one = other_one | (ahead[j][i] & eligible[j] & !same_arm[j][i]);
+        for (int k = 0; k < j; k++) begin
+          same_two  = same_two | (ahead[j][i] & eligible[j] & same_arm[j][i] & ahead[k][i] & eligible[k] & same_arm[k][i]);
+          other_two = other_two | (ahead[j][i] & eligible[j] & !same_arm[j][i] & ahead[k][i] & eligible[k] & !same_arm[k][i]);
         end
       end
       if (reserve) begin
-        issue[i] = eligible[i] & (same_ahead == 2'd0) & (other_ahead == 2'd0);
+        issue[i] = eligible[i] & !same_one & !other_one;
       end else begin
-        issue[i] = eligible[i] & (same_ahead != 2'd2) & !((same_ahead == 2'd1) & (other_ahead == 2'd2));
+        issue[i] = eligible[i] & !same_two & !(same_one & other_two);
       end
-      second_arm[i] = same_ahead != 2'd0;
+      second_arm[i] = same_one;
     end
   end
 
@@ -367,6 +379,7 @@ module mce_packer (
       moved_left[i]     = issue[i] ? ctx_left[i] - 3'd1 : ctx_left[i];
       moved_position[i] = issue[i] ? ctx_position[i] + 14'd256 : ctx_position[i];
       moved_end[i]      = issue[i] ? ((ctx_left[i] == 3'd2) ? ctx_block_end[i] : ctx_end[i] + 14'd256) : ctx_end[i];
+      moved_urgency[i]  = ctx_urgency[i] + 5'(issue[i]) - 5'(send);
     end
     for (int k = 0; k < CONTEXTS - 1; k++) begin
       held[k] = shift[k] ? ctx_valid[k + 1] : ctx_valid[k];
@@ -386,6 +399,7 @@ module mce_packer (
         next_position[k]  = offset;
         next_end[k]       = new_end;
         next_block_end[k] = new_block_end;
+        next_urgency[k]   = new_urgency;
       end else if (shift[k]) begin
         next_valid[k]     = (k < CONTEXTS - 1) & kept[(k + 1) % CONTEXTS];
         next_partition[k] = ctx_partition[(k + 1) % CONTEXTS];
@@ -394,6 +408,7 @@ module mce_packer (
         next_position[k]  = moved_position[(k + 1) % CONTEXTS];
         next_end[k]       = moved_end[(k + 1) % CONTEXTS];
         next_block_end[k] = ctx_block_end[(k + 1) % CONTEXTS];
+        next_urgency[k]   = moved_urgency[(k + 1) % CONTEXTS];
       end else begin
         next_valid[k]     = kept[k];
         next_partition[k] = ctx_partition[k];
@@ -402,6 +417,7 @@ module mce_packer (
         next_position[k]  = moved_position[k];
         next_end[k]       = moved_end[k];
         next_block_end[k] = ctx_block_end[k];
+        next_urgency[k]   = moved_urgency[k];
       end
     end
   end
@@ -418,9 +434,11 @@ module mce_packer (
         ctx_valid[i] <= next_valid[i];
       end
       offset_high <= offset_next;
-      // a block is taken only while it starts within ten beats of the
-      // oldest unsent beat, tested a cycle ahead
-      pop_room <= (offset_next[13:9] - oldest_next) < 5'd12;
+      // A block is taken only while the block before it started within
+      // twelve beats of the oldest unsent beat. The test uses the offset
+      // before this edge's pop, to keep the offset loop off its path, so a
+      // block can start up to sixteen beats ahead.
+      pop_room <= (offset_high[13:9] - oldest_next) < 5'd12;
     end
   end
 
@@ -432,6 +450,7 @@ module mce_packer (
       ctx_position[i]  <= next_position[i];
       ctx_end[i]       <= next_end[i];
       ctx_block_end[i] <= next_block_end[i];
+      ctx_urgency[i]   <= next_urgency[i];
     end
   end
 
@@ -680,6 +699,7 @@ module mce_packer (
       assert (!pop | (head_length[3:0] == 4'd2));
       // a request always names the partition's oldest unreleased block
       for (int i = 0; i < CONTEXTS; i++) begin
+        assert (!ctx_valid[i] | (ctx_urgency[i] == 5'((ctx_position[i][13:8] + 6'(ctx_left[i]) - 6'd1) >> 1) + 5'd8 - 5'(ctx_left[i]) - oldest));
         for (int j = 0; j < i; j++) begin
           assert (!(ctx_valid[i] & ctx_valid[j] & (ctx_partition[i] == ctx_partition[j])));
         end
