@@ -37,6 +37,8 @@ class Latency:
     # 1 when blocks ask in order of the beat their last word must start by,
     # 0 when the oldest block asks first
     ranked: int = 1
+    # 1 when the reach is judged on the offset before the last edge's pop
+    delayed_reach: int = 1
     # 1 when a block may be taken from the queue into the space of the beat sent at the same edge
     pop_after_send: int = 0
     # 1 when the spine steers any partition of an arm onto either data lane
@@ -130,6 +132,7 @@ class Model:
         # packer
         self.pop_next = 0
         self.offset = 0
+        self.reach_offset = 0
         self.oldest = 0
         self.contexts = []
         self.age = 0
@@ -260,6 +263,8 @@ class Model:
     # packer
 
     def pop(self, t):
+        reach_from = self.reach_offset if self.lat.delayed_reach else self.offset
+        self.reach_offset = self.offset
         if self.pop_next >= 16 * len(self.tiles):
             return
         sequence = self.pop_next
@@ -273,7 +278,7 @@ class Model:
         if block.mode == RAW and len(self.raw_jobs) >= 2:
             return
         oldest = self.oldest_before if not self.lat.pop_after_send else self.oldest
-        if self.offset - oldest >= self.lat.pop_reach:
+        if reach_from - oldest >= self.lat.pop_reach:
             return
         start = self.offset
         self.age += 1
@@ -423,8 +428,9 @@ WORKLOADS = {
     "raw 4 of 16": lambda n, i: (RAW, RAW_LENGTH) if i % 4 == 1 else (1, 642),
 }
 
-BRIEF = dict(request_register=1, output_stage=1, early_free=0, pop_reach=4096, contexts=3, steered_lanes=0, ranked=0)
-FOUR = dict(contexts=4, pop_reach=5120, ranked=0)
+BRIEF = dict(request_register=1, output_stage=1, early_free=0, pop_reach=4096, contexts=3, steered_lanes=0, ranked=0,
+             delayed_reach=0)
+FOUR = dict(contexts=4, pop_reach=5120, ranked=0, delayed_reach=0)
 
 VARIANTS = {
     "as first planned": Latency(**BRIEF),
@@ -434,8 +440,9 @@ VARIANTS = {
     "+ blocks taken within 5,120 bits": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120)),
     "+ four blocks held": Latency(**dict(BRIEF, request_register=0, output_stage=0, early_free=1, pop_reach=5120, contexts=4)),
     "+ steered lanes": Latency(**FOUR),
-    "+ six blocks, taken within 6,144 bits": Latency(ranked=0),
-    "+ ranked requests (chosen)": Latency(),
+    "+ six blocks, taken within 6,144 bits": Latency(ranked=0, delayed_reach=0),
+    "+ ranked requests": Latency(delayed_reach=0),
+    "+ reach judged before the last pop (chosen)": Latency(),
     "chosen, lane register at elbow": Latency(lane_register=1),
     "chosen, 2,048-bit window": Latency(window=2048, pop_reach=2048 + 1024),
     "chosen, staging takes no re-read cycles": Latency(free_raw=1),
