@@ -142,9 +142,13 @@ module mce_packer (
   logic [1:0][13:0] raw_front;
 
   // writer tags, delayed to the cycle in which the lane carries the word
-  logic [2:0][2:0]       coded_tag_valid;
-  logic [2:0][2:0][1:0]  coded_tag_lane;
-  logic [2:0][2:0][11:1] coded_tag_position;
+  logic                  issued_valid       [CONTEXTS];
+  logic [1:0]            issued_writer      [CONTEXTS];
+  logic [1:0]            issued_lane        [CONTEXTS];
+  logic [11:1]           issued_position    [CONTEXTS];
+  logic [2:1][2:0]       coded_tag_valid;
+  logic [2:1][2:0][1:0]  coded_tag_lane;
+  logic [2:1][2:0][11:1] coded_tag_position;
   logic                  tag_valid          [3];
   logic [1:0]            tag_lane           [3];
   logic [11:1]           tag_position       [3];
@@ -319,20 +323,26 @@ module mce_packer (
     end
   end
 
+  // A partition is held by one context at most, so its word and release
+  // come from the registers of that context, and only the valid bits wait
+  // for the ranking. A partition reads the word only with a request.
   always_comb begin
-    req_valid   = 8'b0;
-    req_lane    = 8'b0;
-    req_release = 8'b0;
+    logic last [8];
     for (int p = 0; p < 8; p++) begin
-      req_word[p] = 3'd0;
+      req_valid[p] = 1'b0;
+      req_word[p]  = 3'd0;
+      last[p]      = 1'b0;
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (issue[i] & (ctx_partition[i] == 3'(p))) begin
-          req_valid[p]   = 1'b1;
-          req_word[p]    = ctx_word[i];
-          req_lane[p]    = lane[i];
-          req_release[p] = ctx_left[i] == 3'd1;
+        if (ctx_valid[i] & (ctx_partition[i] == 3'(p))) begin
+          req_word[p] = ctx_word[i];
+          last[p]     = ctx_left[i] == 3'd1;
         end
+        req_valid[p] = req_valid[p] | (issue[i] & (ctx_partition[i] == 3'(p)));
       end
+    end
+    for (int p = 0; p < 8; p++) begin
+      req_release[p] = req_valid[p] & last[p];
+      req_lane[p]    = p[1] ^ (req_valid[p ^ 4] & ((p / 2 % 4 == 1) | (p / 2 % 4 == 2)));
     end
   end
 
@@ -349,16 +359,38 @@ module mce_packer (
     end
   end
 
+  // Each context's request is registered as it stands and put onto its
+  // writer's tag a cycle later, to keep that choice off the ranking's path.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        issued_valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        issued_valid[i] <= issue[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      issued_writer[i]   <= writer[i];
+      issued_lane[i]     <= {ctx_partition[i][0], lane[i]};
+      issued_position[i] <= ctx_position[i][11:1];
+    end
+  end
+
   always_comb begin
     for (int w = 0; w < 3; w++) begin
       tag_valid[w]    = 1'b0;
       tag_lane[w]     = 2'd0;
       tag_position[w] = 11'd0;
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (issue[i] & (writer[i] == 2'(w))) begin
+        if (issued_valid[i] & (issued_writer[i] == 2'(w))) begin
           tag_valid[w]    = 1'b1;
-          tag_lane[w]     = {ctx_partition[i][0], lane[i]};
-          tag_position[w] = ctx_position[i][11:1];
+          tag_lane[w]     = issued_lane[i];
+          tag_position[w] = issued_position[i];
         end
       end
     end
@@ -564,7 +596,7 @@ module mce_packer (
   // writer tags
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      for (int d = 0; d < 3; d++) begin
+      for (int d = 1; d < 3; d++) begin
         for (int w = 0; w < 3; w++) begin
           coded_tag_valid[d][w] <= 1'b0;
         end
@@ -574,8 +606,7 @@ module mce_packer (
       row_landing      <= 1'b0;
     end else begin
       for (int w = 0; w < 3; w++) begin
-        coded_tag_valid[0][w] <= tag_valid[w];
-        coded_tag_valid[1][w] <= coded_tag_valid[0][w];
+        coded_tag_valid[1][w] <= tag_valid[w];
         coded_tag_valid[2][w] <= coded_tag_valid[1][w];
       end
       raw_tag_valid[0] <= grant;
@@ -586,12 +617,10 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 3; w++) begin
-      coded_tag_lane[0][w]     <= tag_lane[w];
-      coded_tag_position[0][w] <= tag_position[w];
-      for (int d = 1; d < 3; d++) begin
-        coded_tag_lane[d][w]     <= coded_tag_lane[d - 1][w];
-        coded_tag_position[d][w] <= coded_tag_position[d - 1][w];
-      end
+      coded_tag_lane[1][w]     <= tag_lane[w];
+      coded_tag_position[1][w] <= tag_position[w];
+      coded_tag_lane[2][w]     <= coded_tag_lane[1][w];
+      coded_tag_position[2][w] <= coded_tag_position[1][w];
     end
     raw_tag_position[0] <= job_position[0][11:1];
     raw_tag_position[1] <= raw_tag_position[0];
