@@ -73,13 +73,13 @@
       "+test=rawmix",
       "+test=boundary",
       "+test=random1 +seed=1",
-      "+test=random2 +seed=2",
+      "+test=random2 +seed=2 +after=dense_random",
       "+test=stall",
       "+test=config",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=framing",
-      "+test=short_runs"
+      "+test=short_runs +after=dense_runs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -333,6 +333,94 @@ def case_short_runs(case):
             assert len(edge_pattern_tile(case, uniform_blocks, 16).beats) == beats
 
 
+# A step of two at pixel 5 or 6 in the first few channels of a flat block
+# gives residuals of 0 and 2 and width 3 in each stepped channel, so a plane
+# block of 130 + 48 bits a channel: 274 bits for three channels, 322 for four.
+def stepped_block(rng, channels):
+    mask = sum(0x02 << 8 * channel for channel in range(channels))
+    value = random_color(rng) & ~mask
+    position = 5 + rng.randrange(2)
+    return [solid(value + mask if p == position else value) for p in range(16)]
+
+
+# Block letters: e an edge block of 1,218 bits, u a uniform block (34 bits),
+# s and l plane blocks of 274 and 322 bits, r a raw block (2,050 bits).
+DENSE_BLOCKS = {
+    "e": (lambda rng: noise_block(rng, 16), edge_length(16)),
+    "u": (lambda rng: uniform_block(random_color(rng)), 34),
+    "s": (lambda rng: stepped_block(rng, 3), 274),
+    "l": (lambda rng: stepped_block(rng, 4), 322),
+    "r": (lambda rng: with_three_color(small_plane_block(rng), rng), 2050),
+}
+
+# Runs of short blocks among edge blocks at several places, two groups at or
+# above 32 beats, and raw blocks followed by short runs. The short blocks wait
+# together within the packer's reach while edge blocks or raw rows hold the
+# window and the writers.
+DENSE_GROUPS = (
+    "eeeeuuuuuueeeeee",
+    "uuuueeeelllleeee",
+    "eeeeeeeeuusuusuu",
+    "eeeeeelllleeeeee",
+    "eeeeeeellleeeeee",
+    "ruuuuueeeersssse",
+    "eeeruuuuuueeeeee",
+)
+
+
+def pattern_tile(case, pattern):
+    def layout(block):
+        return DENSE_BLOCKS[pattern[block]][0](case.rng)
+    return sized_tile(case, layout, [DENSE_BLOCKS[letter][1] for letter in pattern])
+
+
+def case_dense_runs(case):
+    for index, pattern in enumerate(DENSE_GROUPS):
+        if index:
+            case.tile([uniform_block(random_color(case.rng)) for _ in range(16)])
+        beats = None
+        for _ in range(6):
+            tile = pattern_tile(case, pattern)
+            assert beats is None or len(tile.beats) == beats
+            beats = len(tile.beats)
+
+
+# Under random stream back-pressure the packer's contexts fill with short
+# blocks of random length among edge blocks of random length, and a tile that
+# opens with a raw block, an edge block and three raw blocks leaves its fifth
+# block waiting behind two raw jobs while the partitions code a tile ahead.
+# More letters: E an edge block with 8 to 16 two-color pixels (962 to 1,218
+# bits), m a plane block of 642 bits, q a small plane block of random length.
+DENSE_RANDOM_TILES = 48
+
+
+def dense_mix_pattern(rng):
+    letters = [rng.choice("EEEEem") for _ in range(16)]
+    for _ in range(rng.randint(1, 3)):
+        length = rng.randint(3, 8)
+        start = rng.randrange(17 - length)
+        for block in range(start, start + length):
+            letters[block] = rng.choice("uuuqqsE")
+        if start and rng.random() < 0.5:
+            letters[start - 1] = "r"
+    return "".join(letters)
+
+
+def case_dense_random(case):
+    def layout(letter):
+        if letter == "E":
+            return noise_block(case.rng, case.rng.randint(8, 16))
+        if letter == "m":
+            return noise_block(case.rng, 0)
+        if letter == "q":
+            return small_plane_block(case.rng)
+        return DENSE_BLOCKS[letter][0](case.rng)
+
+    for index in range(DENSE_RANDOM_TILES):
+        pattern = "rerrr" + "e" * 11 if index % 3 == 0 else dense_mix_pattern(case.rng)
+        case.tile([layout(letter) for letter in pattern])
+
+
 # A single-color pixel that differs from the block's first color makes a
 # plane block, and must not be taken for uniform at any pixel column.
 def odd_pixel_block(rng, position):
@@ -470,6 +558,8 @@ CASES = (
     ("reg_reset", case_reg_reset),
     ("framing", case_framing),
     ("short_runs", case_short_runs),
+    ("dense_runs", case_dense_runs),
+    ("dense_random", case_dense_random),
 )
 
 

@@ -103,6 +103,7 @@ module mce_tb;
   // run settings
   string test_name = "workload";
   string case_root = "tests/cases";
+  string after_name = "";
   real clk_period = 0.888;
   int seed = 1;
   int cycle_limit = 60000;
@@ -282,31 +283,29 @@ module mce_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit load_case();
+  // a case is read in after the tiles already loaded, so that a run can offer
+  // a second case's tiles right after the first's
+  function automatic bit read_case(input string name);
     string directory;
-    directory = {case_root, "/", test_name};
+    int first;
+    directory = {case_root, "/", name};
     if (!readable({directory, "/tiles.hex"}) || !readable({directory, "/flush.hex"}) ||
         !readable({directory, "/stream.hex"})) begin
       fail({"case files missing in ", directory});
       return 1'b0;
     end
-    for (int i = 0; i < MAX_TILES; i++)
-      tile_mem[i] = '1;
-    for (int i = 0; i < MAX_BEATS; i++)
-      flush_mem[i] = '1;
-    for (int i = 0; i < MAX_STREAM; i++)
-      stream_mem[i] = '1;
-    $readmemh({directory, "/tiles.hex"}, tile_mem);
-    $readmemh({directory, "/flush.hex"}, flush_mem);
-    $readmemh({directory, "/stream.hex"}, stream_mem);
+    first = tile_count;
+    $readmemh({directory, "/tiles.hex"}, tile_mem, first);
+    $readmemh({directory, "/flush.hex"}, flush_mem, beat_total);
+    $readmemh({directory, "/stream.hex"}, stream_mem, stream_total);
 
     while (tile_count < MAX_TILES - 1 && tile_mem[tile_count][63:51] == '0)
       tile_count++;
-    if (tile_count == 0 || tile_count > MAX_TILES - 8) begin
-      fail($sformatf("tiles.hex holds %0d tiles", tile_count));
+    if (tile_count == first || tile_count > MAX_TILES - 8) begin
+      fail($sformatf("%s/tiles.hex holds %0d tiles", name, tile_count - first));
       return 1'b0;
     end
-    for (int t = 0; t < tile_count; t++) begin
+    for (int t = first; t < tile_count; t++) begin
       tile_start[t] = beat_total;
       stream_offset[t] = stream_total;
       if (tile_beats(t) == 0 || (tile_dropped(t) && tile_expect(t) != 0)) begin
@@ -327,13 +326,27 @@ module mce_tb;
     tile_start[tile_count] = beat_total;
     stream_offset[tile_count] = stream_total;
     if (flush_mem[beat_total - 1][1027:1025] != 3'b000 || flush_mem[beat_total][1025] != 1'b1) begin
-      fail($sformatf("flush.hex does not hold the %0d beats that tiles.hex offers", beat_total));
+      fail($sformatf("%s/flush.hex does not hold the beats that its tiles.hex offers", name));
       return 1'b0;
     end
     if ((stream_total > 0 && stream_mem[stream_total - 1][512] != 1'b0) || stream_mem[stream_total][512] != 1'b1) begin
-      fail($sformatf("stream.hex does not hold the %0d beats that tiles.hex expects", stream_total));
+      fail($sformatf("%s/stream.hex does not hold the beats that its tiles.hex expects", name));
       return 1'b0;
     end
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case();
+    for (int i = 0; i < MAX_TILES; i++)
+      tile_mem[i] = '1;
+    for (int i = 0; i < MAX_BEATS; i++)
+      flush_mem[i] = '1;
+    for (int i = 0; i < MAX_STREAM; i++)
+      stream_mem[i] = '1;
+    if (!read_case(test_name))
+      return 1'b0;
+    if (after_name != "" && !read_case(after_name))
+      return 1'b0;
     for (int t = 0; t < MAX_TILES; t++) begin
       first_cycle[t] = -1;
       last_cycle[t] = -1;
@@ -1159,6 +1172,7 @@ module mce_tb;
     bit loaded;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("after=%s", after_name));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", cycle_limit));
@@ -1167,7 +1181,7 @@ module mce_tb;
     measure_raw_cycles = test_name == "raw";
     check_periods = test_name == "rawmix" || test_name == "boundary" || test_name == "short_runs";
     measure_latency = test_name == "boundary";
-    random_traffic = test_name == "random1" || test_name == "random2";
+    random_traffic = test_name == "random1" || test_name == "random2" || test_name == "dense_random";
     stall_traffic = test_name == "stall";
     require_busy_reset = test_name == "core_reset";
     early_config = test_name == "config";
@@ -1176,8 +1190,8 @@ module mce_tb;
     flush_random = next_random(32'h9E37_79B9 ^ seed);
     ready_random = next_random(32'h85EB_CA6B ^ (seed << 8));
     setup_done = 1'b1;
-    $display("test %s, case %s/%s, clk %0.3f ns, reg_clk %0.1f ns, seed %0d", test_name, case_root, test_name,
-             clk_period, REG_PERIOD, seed);
+    $display("test %s, case %s/%s%s, clk %0.3f ns, reg_clk %0.1f ns, seed %0d", test_name, case_root, test_name,
+             after_name == "" ? "" : {" then ", after_name}, clk_period, REG_PERIOD, seed);
     loaded = load_case();
     if (!loaded) begin
       $display("BENCH FAIL");
