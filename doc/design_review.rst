@@ -136,12 +136,21 @@ findings from a reading of the repository at commit 6193b67.
    * - R2-3
      - With a 2,048-bit window and loops of four to six cycles from request to
        placement, an edge-heavy 32-beat tile takes about 37 cycles and an
-       all-raw tile about 87.
+       all-raw tile about 87. With the 4,096-bit window, four block contexts
+       and the oldest block asking first, 32-beat tiles with three uniform
+       blocks at their start or together among edge blocks take 33 or 34
+       cycles, and 34-beat tiles 35.
      - blocks both rates
-     - Window of 4,096 bits with a 12-bit offset and a 13-bit unsent count.
-       Space is reserved at request time. The offset loop stays one cycle.
+     - Window of 4,096 bits, with space reserved at request time and positions
+       modulo 16,384 bits. Six block contexts take blocks within twelve beats
+       of the oldest unsent beat, one a partition, and ask in order of the
+       beat in which each block's last word starts less its words left. The
+       offset loop stays one cycle.
      - ``test=boundary`` (13 edge blocks of 1,218 bits and 3 uniform ones),
-       ``test=raw``
+       ``test=short_runs +after=dense_runs`` (uniform blocks at the start,
+       the end and in between, and runs of four to eight short blocks, each
+       tile held to its bound exactly), ``test=raw``; the packer's unit
+       bench, runs ``rate_short`` and ``rate_short34``
    * - R3-1
      - Under each pair of the top's M7 straps stand 21 to 24 partition pins,
        each of which must be reached by an M6 jog inside its 0.72 um pin:

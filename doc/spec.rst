@@ -298,17 +298,33 @@ Packer
 ~~~~~~
 
 The packer keeps a 4,096-bit window (sixteen 256-bit words, eight beats) and
-a 12-bit running offset. Its loop adds each block's length to the offset in
-one cycle, in block order, and the registered offset selects the shift of
-the next words. Three 256-bit writers place words in the window, each block
-going in order to the first free writer, one word a cycle. A raw block takes
-two writers together and is fed from staging one 512-bit row a cycle (bank
-pair 0-1 of its group for an even block, 2-3 for an odd one).
+a running offset, both in stream bits modulo 16,384. Its loop adds each
+block's length to the offset in one cycle, in block order, and the
+registered offset selects the shift of the next words. A block is taken from
+the header queue into one of six block contexts once it starts within twelve
+beats of the oldest unsent beat and no context holds a block of its
+partition. Each context asks its partition for one word a cycle, at most
+three words are asked for in a cycle and at most two on each arm, and three
+256-bit writers place them in the window. Each arm's first word goes to its
+own writer and a second word to the third writer. A raw block takes two
+writers together and is fed from staging one 512-bit row a cycle (bank pair
+0-1 of its group for an even block, 2-3 for an odd one), and a coded word
+then takes the third writer alone.
 
-A 13-bit count of unsent bits holds back every word that would end more than
-4,096 bits past the oldest unsent bit. Space is reserved when a word is
-requested, so a word that arrives is always placed. A beat is sent when all
-its bits are placed, or when the tile's last block is placed.
+A word is asked for only when it ends within 4,096 bits of the oldest unsent
+bit. Space is thus reserved when a word is requested, so a word that arrives
+is always placed. It is placed five cycles after the request. A beat is sent
+when all its bits are placed, or when the tile's last block is placed.
+
+With the window full, the words of a beat can be asked for only in the four
+cycles from the departure of the beat eight places earlier, and a partition
+sends one word a cycle, so a block of 1,218 bits needs five cycles for its
+2.4 beats. The contexts therefore ask in order of urgency: the beat in which
+a block's last word starts, less the words the block has left, with ties to
+the older block. Where the oldest block asks first, or four contexts take
+blocks within ten beats, tiles with a few short blocks at their start or
+together among edge blocks run at 33 to 35 cycles (design review, case
+R2-3).
 
 A 2,048-bit window with an 11-bit offset is too small. With read and request
 loops of four to six cycles it holds too few beats in flight: an edge-heavy
@@ -341,7 +357,9 @@ re-read rows for each raw block. A re-read takes its group at once, so when it
 falls in the group's write phase it holds the flush port for a cycle, and a
 raw block then costs up to four cycles instead of two. With many raw blocks
 the stream is the limit and the re-reads fill cycles in which the banks would
-otherwise wait. The bench allows one cycle over these bounds for arbitration.
+otherwise wait. The bench holds each tile without raw blocks that follows
+tiles like it to ``P`` exactly, and allows one cycle over the bounds of a tile
+with raw blocks for arbitration.
 
 Size
 ----

@@ -91,6 +91,16 @@ about -44 ps.
   merge the route ended its first five rounds at 11,643 violations, against
   4,834 without it, so commit 7a0b695 took it back, and ``mce_pk_spine`` is
   again as at the freeze (``runs/top-fourth-pass.rst``).
+- The packer holds six block contexts instead of four, takes a block once it
+  starts within twelve beats of the oldest unsent beat instead of ten, and
+  only while no context holds its partition, and ranks its word requests by
+  the beat in which each block's last word starts less its words left
+  instead of taking the oldest block first. Stream positions are counted
+  modulo 16,384 bits instead of 8,192 (commit bf91fb5). The reason was a
+  report that 32-beat tiles with three uniform blocks at their start or
+  together among edge blocks ran at 33 or 34 cycles instead of the
+  specification's 32, and 34-beat tiles at 35. The top was laid out again
+  from synthesis (``runs/top-ninth-pass.rst``).
 
 Clock tree
 ----------
