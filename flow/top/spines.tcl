@@ -136,44 +136,69 @@ proc join_spines_where_they_stand {insts margin} {
 
 # A buffer that repair drops over a tile, where no row can hold it, is
 # legalized to the nearest free row, which can lie 150 um off its wire. Such
-# a buffer is taken out again. remove_buffers with no name would strip every
-# buffer, so it runs only with names.
+# a buffer is taken out again. A chain of such buffers, as hold repair makes,
+# stands inside the box of its own neighbours, so a buffer is judged against
+# the pins that its chain of buffers joins. remove_buffers with no name would
+# strip every buffer, so it runs only with names.
+proc is_plain_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
+}
+
+proc chain_ends {inst} {
+  set ends {}
+  set seen [dict create $inst 1]
+  set open [list $inst]
+  while {[llength $open]} {
+    set open [lassign $open current]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set next [$other getInst]
+        if {[dict exists $seen $next]} {
+          continue
+        }
+        dict set seen $next 1
+        if {[is_plain_buffer $next] && [dict size $seen] < 16} {
+          lappend open $next
+        } else {
+          lassign [$other getAvgXY] - x y
+          lappend ends [list $x $y]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $ends
+}
+
 proc remove_detours {limit} {
   set block [ord::get_db_block]
   set reach [expr {round($limit * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set names {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![is_plain_buffer $inst]} {
       continue
     }
-    set xs {}
-    set ys {}
     set clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set clock [expr {$clock || [$net getSigType] eq "CLOCK"}]
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lassign [$other getAvgXY] - x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
       }
     }
-    if {$clock || ![llength $xs]} {
+    set ends [chain_ends $inst]
+    if {$clock || ![llength $ends]} {
       continue
     }
+    set xs [lsort -integer [lmap end $ends {lindex $end 0}]]
+    set ys [lsort -integer [lmap end $ends {lindex $end 1}]]
     lassign [$inst getLocation] x y
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
     set off_x [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])}]
     set off_y [expr {max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
     if {$off_x + $off_y > $reach} {
