@@ -673,11 +673,9 @@ module mce_packer (
   );
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      released[p] = 1'b0;
-      for (int i = 0; i < CONTEXTS; i++) begin
-        released[p] = released[p] | (release_valid[i] & (release_partition[i] == 3'(p)));
-      end
+    released = 8'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      released = released | ({7'b0, release_valid[i]} << release_partition[i]);
     end
   end
 
