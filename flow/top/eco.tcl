@@ -246,6 +246,36 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
     # buffers, and the wires of 19,897 nets then had to be routed again.
     repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
+    # On the layout of 5f8151b this repair put its buffers before the scan
+    # inputs of partitions 1 and 3, 10 um from their ports at the notch, 100
+    # um away at the far end of the channel, and those paths then missed
+    # setup by up to 84 ps. A new buffer that stands more than the detour
+    # limit outside the pins its chain of buffers joins is taken out again;
+    # port paths then get their buffers beside the endpoint below.
+    set reach [expr {round($detour_limit * $dbu)}]
+    set strays {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] || ![is_plain_buffer $inst]} {
+        continue
+      }
+      set ends [chain_ends $inst]
+      if {![llength $ends]} {
+        continue
+      }
+      set xs [lsort -integer [lmap end $ends {lindex $end 0}]]
+      set ys [lsort -integer [lmap end $ends {lindex $end 1}]]
+      lassign [$inst getLocation] x y
+      set off_x [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])}]
+      set off_y [expr {max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+      if {$off_x + $off_y > $reach} {
+        lappend strays [$inst getName]
+      }
+    }
+    if {[llength $strays]} {
+      remove_buffers {*}$strays
+    }
+    puts "new buffers taken out of detours: [llength $strays]"
+
     # Port paths short of their own margin get buffers before their endpoint,
     # enough of them at the fast corner's delay of one buffer.
     set port_hold_buffers 0
