@@ -45,7 +45,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/groute.odb
 top-droute: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-slew: $(TOP_BUILD)/slew3.odb
+top-slew: $(TOP_BUILD)/slew4.odb
 top-final: $(TOP_FINAL_VIEWS) $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_FINAL)/mce_top_$(corner).spef)
 
 # sign-off extracts the layout itself, so it needs the views alone
@@ -95,7 +95,10 @@ $(TOP_BUILD)/slew2.digest: $(TOP_BUILD)/slew1.digest FORCE
 $(TOP_BUILD)/slew3.digest: $(TOP_BUILD)/slew2.digest FORCE
 	$(call top_digest,flow/top/slew.tcl $(TOP_CLOSING_SCRIPTS) $<)
 
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/slew3.digest FORCE
+$(TOP_BUILD)/slew4.digest: $(TOP_BUILD)/slew3.digest FORCE
+	$(call top_digest,flow/top/slew.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/slew4.digest FORCE
 	$(call top_digest,flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_GDS) $<)
 
 # the digests that read the partition's views wait for them
@@ -129,7 +132,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest | $(TOP_BUILD)/groute.odb
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest | $(TOP_BUILD)/route.odb
 	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/eco.tcl,$(TOP_BUILD)/eco.log)
 
-# the last slew repair on the routed repair's layout, in three rounds
+# the last slew repair on the routed repair's layout, in four rounds
 $(TOP_BUILD)/slew1.odb: $(TOP_BUILD)/slew1.digest | $(TOP_BUILD)/eco.odb
 	$(TOP_CLOSING_ENV) SLEW_INPUT=eco SLEW_STAGE=slew1 $(call place_and_route,flow/top/slew.tcl,$(TOP_BUILD)/slew1.log)
 
@@ -139,8 +142,11 @@ $(TOP_BUILD)/slew2.odb: $(TOP_BUILD)/slew2.digest | $(TOP_BUILD)/slew1.odb
 $(TOP_BUILD)/slew3.odb: $(TOP_BUILD)/slew3.digest | $(TOP_BUILD)/slew2.odb
 	$(TOP_CLOSING_ENV) SLEW_INPUT=slew2 SLEW_STAGE=slew3 $(call place_and_route,flow/top/slew.tcl,$(TOP_BUILD)/slew3.log)
 
+$(TOP_BUILD)/slew4.odb: $(TOP_BUILD)/slew4.digest | $(TOP_BUILD)/slew3.odb
+	$(TOP_CLOSING_ENV) SLEW_INPUT=slew3 SLEW_STAGE=slew4 $(call place_and_route,flow/top/slew.tcl,$(TOP_BUILD)/slew4.log)
+
 # layout, netlist and merged GDS, then the parasitics of each corner in a session of its own
-$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/slew3.odb
+$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/slew4.odb
 	mkdir -p $(TOP_FINAL)
 	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,flow/top/final.tcl,$(TOP_FINAL)/final.log)
 
