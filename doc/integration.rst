@@ -261,21 +261,21 @@ with the top's.
 =============================================== ================ ======================
 Figure                                          Value            Run
 =============================================== ================ ======================
-``clk`` to the port registers, mean, SS         382 ps           top sign-off, 67ab70b
-``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, 67ab70b
+``clk`` to the port registers, mean, SS         413 ps           top sign-off, 71d5bbc
+``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, 71d5bbc
 spread of the registers' arrivals, SS / FF      25.3 / 26.1 ps   clock stage, 9db7969
 partition's own insertion, SS / FF (views)      194.0 / 119.5 ps partition views, 8f5b6d9
-skew among the registers at the top's ports, SS 18.8 ps          top sign-off, 67ab70b
+skew among the registers at the top's ports, SS 9.3 ps           top sign-off, 71d5bbc
 limit on that skew (5% of 888 ps)               44.4 ps
-clock slew at the registers, TT                 53.2 ps          top sign-off, 67ab70b
+clock slew at the registers                     41.6 ps          top sign-off, 71d5bbc
 =============================================== ================ ======================
 
 The clock stage's figures are the flow's own, before routing.
 
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock at the tile buffer and at the L2 write path
-must be balanced to that arrival (382 ps after ``clk`` at SS in the top's
-sign-off at 67ab70b).
+must be balanced to that arrival (413 ps after ``clk`` at SS in the top's
+sign-off at 71d5bbc).
 
 The two clocks meet in the register handshake alone. Every crossing goes
 through a two-stage synchronizer (``mce_sync``, two ``DFFASRHQNx1``
@@ -467,15 +467,19 @@ hold one tile per 32 cycles the path must take up to one beat a cycle
 Known limits
 ------------
 
-- The top is not signed off. Its sign-off run in release 1.5 (commit
-  67ab70b) ends in SIGNOFF OPEN with 28 checks passed. Only the slews are
-  open, with 4 pins over the 0.32 ns limit at SS and 1 at TT (the worst
-  0.335 ns). Routing, DRC and LVS pass, as do setup and hold in both modes
-  at every corner (+33.3 ps at SS, +5.8 ps at FF), the clocks and the drop.
+- The top is not signed off. Its sign-off run in release 1.6 (commit
+  71d5bbc) ends in SIGNOFF FAIL with 25 checks passed. It fails on 9 pins
+  over the 0.32 ns slew limit at SS (the worst 0.464 ns), one short on M6,
+  which routing and LVS report, and the register comparison with the RTL
+  in the packer's writer tags. Setup and hold pass in both modes at every
+  corner (+10.8 ps at SS, +5.9 ps at FF), as do DRC, the clocks and the
+  drop.
 - The SRAMs have a typical Liberty view only, timed at both corners with
   twice the derate, and no GDS, so the top's timing of the memories is an
   estimate, and the GDS holds them as empty cells.
-- No LEF or Liberty of the top is built. The hand-off builds the top's
-  SPEF, and flat timing across the hierarchy passes on the flow's SPEF in
-  mode ``func`` (setup +19.8 ps at SS, hold +7.1 ps at FF, 67ab70b). The
-  top's sign-off times the partitions through their views.
+- No LEF or Liberty of the top is built. The flow wrote no SPEF of the top
+  at 71d5bbc, because its extraction found two nets touching, so the
+  hand-off's top SPEF and flat timing across the hierarchy were not made
+  for this layout; at 67ab70b flat timing passed in mode ``func`` (setup
+  +19.8 ps at SS, hold +7.1 ps at FF). The top's sign-off times the
+  partitions through their views.

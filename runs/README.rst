@@ -405,3 +405,39 @@ figure that the stage does not give.
      - 70,565
      - 12,166.3
      - 60.7%
+   * - `top-ninth-pass <top-ninth-pass.rst>`_
+     - 5f8151b
+     - top
+     - global route
+     - +1.6
+     - 0
+     - -14.2
+     - 0 edges
+     - -
+     - 71,186
+     - 12,347.2
+     - 60.8%
+   * - `release-1.6 <release-1.6.rst>`_
+     - 4ba7c65
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.6 <release-1.6.rst>`_
+     - 71d5bbc
+     - top
+     - sign-off, failed
+     - +10.8
+     - 0
+     - +5.9
+     - 0 edges
+     - 1
+     - 74,668
+     - 12,622.2
+     - 60.9%

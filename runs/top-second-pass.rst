@@ -99,8 +99,18 @@ about -44 ps.
   modulo 16,384 bits instead of 8,192 (commit bf91fb5). The reason was a
   report that 32-beat tiles with three uniform blocks at their start or
   together among edge blocks ran at 33 or 34 cycles instead of the
-  specification's 32, and 34-beat tiles at 35. The top was laid out again
-  from synthesis (``runs/top-ninth-pass.rst``).
+  specification's 32, and 34-beat tiles at 35. Commits dcdec9c and 1d5fd93
+  took the new logic off the longest paths, for the layout's setup misses:
+  each context keeps its urgency in a register, the reach test uses the
+  offset before the edge's pop, request words and releases come from the
+  holding context's registers, and writer tags are chosen a cycle after the
+  request. The top was laid out again from synthesis
+  (``runs/top-ninth-pass.rst``).
+- Commit e56ef86 formed the packer's tile release as an OR of matching bits,
+  because the shift it replaced leaves ``tile_release`` unknown in four-state
+  simulation after reset. It changed the synthesized netlist, and the top
+  laid out from it missed setup after the clock tree, so e5067b9 took it
+  back (``runs/top-ninth-pass.rst``).
 
 Clock tree
 ----------

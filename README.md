@@ -18,23 +18,22 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.5 is commit 67ab70b (tag `v1.5`), recorded in
-`runs/release-1.5.rst`; releases 1.4 (7701a75), 1.3 (2635eab), 1.2
-(df61554), 1.1 (7009155) and 1.0 (e819189) are in the run records of the
-same names. The partition `mce_tile` is signed off (SIGNOFF PASS). The top
-`mce_top` is **not signed off**: its sign-off ends in SIGNOFF OPEN, because
-4 pins are over the slew limit at SS (the worst 0.335 ns against 0.32 ns)
-and 1 at TT. Its routing,
-DRC and LVS checks pass, as do setup, hold, clocks and drop, and flat
-timing across the hierarchy and the port clock targets pass on the flow's
-SPEF. Commit 1007a21, after the release, runs the last slew repair in three
-rounds. Its top's sign-off, at f037537 in a build folder of its own, passed
-every check of the layout, slews included (the worst 0.3194 ns at SS against
-0.32 ns), and failed only on `levels`, because the partition's own sign-off
-had run in another build folder; `signoff/pending` is empty from f037537 on.
-The top is signed off only once a run with the partition's run beside it
-gives SIGNOFF PASS (`runs/top-eighth-pass.rst`, "Sign-off of the three
-rounds").
+Release 1.6 is recorded in `runs/release-1.6.rst` and tagged `v1.6`; its
+RTL, scripts and constraints are those of commit 71d5bbc. Releases 1.5
+(67ab70b), 1.4 (7701a75), 1.3 (2635eab), 1.2 (df61554), 1.1 (7009155) and
+1.0 (e819189) are in the run records of the same names. Release 1.6 changes
+the packer so that tiles without raw blocks run at one per 32 cycles
+whatever the order of their block lengths, and lays the top out again from
+synthesis (`runs/top-ninth-pass.rst`). The partition `mce_tile` is signed
+off (SIGNOFF PASS). The top `mce_top` is **not signed off**: its sign-off,
+run beside the partition's in one build folder, ends in SIGNOFF FAIL on
+four checks: 9 pins over the slew limit at SS (the worst 0.464 ns against
+0.32 ns), one short on M6 (routing and LVS), and 90 registers of the
+packer's writer tags whose next states the register comparison with the RTL
+finds different (see Open items). Setup and hold pass at every corner in
+both modes, as do DRC, clocks, drop, the gate-level bench and the bench,
+whose runs hold every checked tile without raw blocks to `max(32, B)`
+cycles.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -45,45 +44,42 @@ after freeze"); the partition's RTL has not changed.
 Targets and measured results
 ----------------------------
 
-Figures of release 1.5 come from the steps of `make signoff` run one by one
-at 67ab70b (`runs/release-1.5.rst`), rows that name release 1.4 from its
-`make signoff` run of 7701a75 (`runs/release-1.4.rst`), and rows that name
-release 1.3 from that of 2635eab (`runs/release-1.3.rst`), since releases
-1.4 and 1.5 changed only the top's slew repair on the routes and their
-records do not give those figures; rows that name release 1.0 (e819189) come from
-`runs/release-1.0.rst`, since later releases did not change what they
-measure or their runs do not give them.
+Figures of release 1.6 come from the steps of `make signoff` run one by one
+in one build folder at 71d5bbc (`runs/release-1.6.rst`). Rows that name
+release 1.3 (2635eab) come from `runs/release-1.3.rst` and rows that name
+release 1.0 (e819189) from `runs/release-1.0.rst`, since later releases did
+not change what they measure or their runs do not give them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32 cycles | bench workload run, release 1.3, 2635eab |
-| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.3, 2635eab |
-| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.3, 2635eab |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.5, 67ab70b |
-| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.5, 67ab70b |
-| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.3, 2635eab |
+| Tile rate, no raw block | 32 cycles | 32 cycles (workload run); every checked tile of `short_runs` and `dense_runs` at `max(32, B)`, 34 for 34-beat tiles | bench, release 1.6, 71d5bbc |
+| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.6, 71d5bbc |
+| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.6, 71d5bbc |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.6, 4ba7c65 (partition of release 1.5) |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.6 |
+| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.6, 71d5bbc |
 | Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.3, 2635eab |
 | Partition power at TT, workload | none | 12.12 mW | release 1.3, 2635eab |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; slews open | release 1.5, 67ab70b |
-| Top setup at SS, all paths | 0 ps | +33.3 ps | release 1.5, 67ab70b |
-| Top hold at FF | 0 ps | +5.8 ps | release 1.5, 67ab70b |
-| Top routing, DRC, LVS | no violation; no class beyond a stock block's | routing, DRC and LVS checks pass (0 router violations, no DRC class beyond a stock block's, no open or short) | release 1.5, 67ab70b |
-| Top slew | 320 ps | 4 pins over at SS and 1 at TT, worst 0.335 ns (46 and 0.635 ns in release 1.4) | release 1.5, 67ab70b |
-| Top register clock slew | 60 ps | 53.2 ps at TT | release 1.5, 67ab70b |
-| Top static IR drop | 2% | 1.80% VDD, 1.65% VSS | release 1.5, 67ab70b |
-| Top port skew | sign-off's | 18.8 ps at SS against 44.4 ps, passes | release 1.5, 67ab70b |
-| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 382 ps / 63 ps | release 1.5, 67ab70b |
-| Partition clock pins against the top's registers | within 44.4 ps of the mean | worst +43.8 ps at SS and +19.8 ps at FF, on the flow's SPEF | `make check-targets`, release 1.5, 67ab70b |
-| Flat timing across the hierarchy, `func` | 0 ps | setup +19.8 ps at SS, hold +7.1 ps at FF | `make check-flat-timing`, release 1.5, 67ab70b |
-| Top global route | no edge short of tracks | 0 edges short at the global route stage | release 1.3, 2635eab |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.3, 2635eab |
-| SLVT share, partition / top / all | at most 35% | 8.9% / 10.1% / 9.2% | `make check-targets`, release 1.5, 67ab70b |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.5, 67ab70b |
-| No control output unknown after reset | none | none of 169 | `make check-reset-x`, release 1.5, 67ab70b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; slews, routing, LVS and the register comparison fail | release 1.6, 71d5bbc |
+| Top setup at SS, all paths | 0 ps | +10.8 ps | release 1.6, 71d5bbc |
+| Top hold at FF | 0 ps | +5.9 ps | release 1.6, 71d5bbc |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | 1 router violation, a short on M6 (`_014121_` to `_018661_`), which LVS reports too; DRC passes | release 1.6, 71d5bbc |
+| Top slew | 320 ps | 9 pins over at SS, 6 at TT and 5 at FF, worst 0.464 ns | release 1.6, 71d5bbc |
+| Top register clock slew | 60 ps | 41.6 ps | release 1.6, 71d5bbc |
+| Top static IR drop | 2% | 1.80% (worst rail) | release 1.6, 71d5bbc |
+| Top port skew | sign-off's | 9.3 ps at SS against 44.4 ps, passes | release 1.6, 71d5bbc |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 413 ps / 63 ps | release 1.6, 71d5bbc |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | not measured: the flow kept no parasitics of the top (two nets touch) | `make check-targets`, release 1.6, 71d5bbc |
+| Flat timing across the hierarchy, `func` | 0 ps | not measured, for the same reason | `make check-flat-timing`, release 1.6, 71d5bbc |
+| Top global route | no edge short of tracks | 0 edges short at the global route stage | flow, release 1.6, 71d5bbc |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.6, 71d5bbc |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 10.4% / 9.2% | `make check-targets`, release 1.6, 71d5bbc |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.6, 71d5bbc |
+| No control output unknown after reset | none | `u_packer.tile_release` unknown (fails) | `make check-reset-x`, release 1.6, 71d5bbc |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.3, 2635eab |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 19 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`) | release 1.3, 2635eab |
-| Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.3, 2635eab |
-| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 47,573, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.0, e819189 |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 17 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`), and two survivors in the packer's request ranking are not proved (see Open items) | release 1.6, 71d5bbc |
+| Line and branch coverage, partition / top | 90% | 100% and 100% (release 1.3) / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.6, 71d5bbc for the top |
+| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 49,301, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.6, 71d5bbc |
 
 Figures that rest on the SRAMs' typical-only model or on the partition's
 timing views at the top are estimates.
@@ -91,34 +87,34 @@ timing views at the top are estimates.
 Open items
 ----------
 
-- 4 pins are over the slew limit at SS and 1 at TT (46 at SS in release
-  1.4), the worst 0.335 ns against 0.32 ns. They are nets along the north
-  channel, routed over 1.3 to 2.8 times their span. The routed repair
-  splits slow scan enable nets and routes the other slow nets again, from
-  its third pass on M6 and M7 alone, and a last stage gives slow nets'
-  drivers faster and stronger cells (`runs/top-seventh-pass.rst`,
-  `runs/top-eighth-pass.rst`). Commit 1007a21 runs that stage three times;
-  sign-off then found no pin over the limit, the worst 0.6 ps under it, but
-  its run failed on `levels` (see Release). Repeaters on the routed layout left the route open in every
-  trial, and repeaters on long register outputs at placement moved the
-  clock tree and timing elsewhere.
-- The register clock slew of the top is 53.2 ps against 60 ps, and its
-  hold at FF +5.8 ps; both pass, with less margin than in release 1.2.
-- The partitions' clock pins are not aimed at the top's register arrival
-  less their own insertion by the flow; measured on the flow's SPEF, they
-  lie within 43.8 ps of the mean at SS, against 44.4 ps (42.6 ps in
-  release 1.4).
-- Two mutants survive the benches, and sign-off's prover decides neither,
-  so its mutant check still counts them. An open prover proves both equal to
-  the design (`make check-mutant-proofs`). `tail_phase` in the partition is
-  proved through an invariant. `buffer_coded` in the top writes a raw
-  block's plane into the plane SRAM, which no port shows. A comparison of
-  the plane store with its mutant proves their valid bits equal, and their
-  candidate planes equal wherever the valid bit is set, given that no
-  candidate read meets its entry in the write buffer. A second proof shows
-  that order at the top with the partitions cut out. That a clear valid bit
-  keeps the plane out of the partition's choice is read from the RTL and not
-  proved (`tests/cases/README.rst`, `checks/README.rst`).
+- The top is not signed off (see Release). Its sign-off at release 1.6
+  fails on four checks:
+  - slews: 9 pins over the 0.32 ns limit at SS, 6 at TT and 5 at FF, the
+    worst 0.464 ns at the D input of `u_feeder.u_north_spine.bus_data_n[131]`,
+    whose net the fourth round of the last slew repair routed again
+    (`runs/top-ninth-pass.rst`, run G; the third round left 5 at SS in the
+    flow's count);
+  - routing and LVS: one short on M6 between `_014121_` and `_018661_` at
+    (296.94, 109.58) um, at the east elbow;
+  - rtl: 90 of 13,924 registers' next states differ from the RTL and 6 have
+    no partner, all in the packer's writer tags (`coded_tag_position`,
+    `issued_position`), whose stage array is declared `[2:1]`. That the
+    check pairs these bits wrongly is read from the failing names and not
+    proved; the gate-level bench on the final netlist passes.
+- The four-state reset check fails on `u_packer.tile_release` (see
+  `runs/release-1.6.rst`); commit e56ef86 mends it and was taken back
+  because its netlist laid out worse.
+- The flow's final stage kept no parasitics of the top (two nets touch), so
+  flat timing across the hierarchy and the partitions' clock pins against
+  the top's registers were not measured for release 1.6.
+- Three control mutants survive the top's benches: `buffer_coded`, proved
+  equal to the design (`make check-mutant-proofs`), and two in the packer's
+  request ranking (96, a `same_two` term inverted, and 106, `room_now` of
+  context 4). Both only delay a word request; the runs that reach them
+  check data under back-pressure, and in full-rate runs that reached them no
+  tile's last beat moved (`tests/cases/README.rst`). No proof covers them.
+- `tail_phase` in the partition survives its bench and is proved equal to
+  the design through an invariant (`make check-mutant-proofs`).
 - The top's RTL before and after its arrays were packed was not proved
   equivalent: the proof ran out of its budget twice with no counterexample.
 
