@@ -16,8 +16,9 @@ top's synthesis: the partition's sign-off (``make signoff-tile``), the top's
 flow (``make top-final``), the top's sign-off (``make signoff-top``) and
 the own checks. The flow's last stage, which writes the top's parasitics,
 failed, so ``make top-final`` ended in an error after writing the views that
-sign-off reads. Neither ``make signoff`` as one command, ``.ci/run`` nor a
-rebuild from a clean clone was run on this commit.
+sign-off reads. ``make signoff`` as one command and a rebuild of the layout
+from a clean clone were not run. A local ``.ci/run`` from a clean clone of
+02db822 with an empty home ended in ``ci: 9 passed, 0 failed``.
 
 The partition's sign-off ended::
 
