@@ -300,8 +300,9 @@ read data                      ``reg_clk`` qualified: held from the acknowledge 
 ============================== =========== ==========================================
 
 The constraints bound every path between the clocks to 888 ps, clock
-latency aside, and cut hold on them. The clocks may have any frequency and
-phase relation, with ``reg_clk`` at 200 MHz at most.
+latency aside, and cut hold on them. The clocks may have any phase
+relation, with ``reg_clk`` at 200 MHz at most and ``clk`` as the interface
+requires around a register reset (Interface, "Resets").
 
 Resets
 ------
@@ -438,7 +439,9 @@ ready handshake. It must:
   tile's ``flush_tag`` with its first beat;
 - expect ``flush_ready`` low for a cycle or more within a tile while staging
   reads an older tile, low after every core reset until the block has its
-  configuration, and low while four complete tiles are resident.
+  configuration, low while four complete tiles are resident, and low in
+  every other cycle while three complete tiles are resident and beats 0 to
+  30 of the fourth have been taken (Interface, "Flush port").
 
 ``flush_ready`` comes from a register inside the block, gated only by the
 core reset, so no path runs from the port's inputs to it within a cycle. A

@@ -57,8 +57,9 @@ sender holds the beat until it is taken. ``flush_ready`` may fall between
 any two beats: for a cycle or more while a beat waits to be written (a raw
 re-read of an older tile holds its bank group, or the first beat of tile
 ``m`` waits for the end of the block read of tile ``m - 2``), from a core
-reset until the core holds its configuration, and while four complete
-tiles are resident. No beat of a fifth tile is taken while four complete
+reset until the core holds its configuration, while four complete tiles are
+resident, and in every other cycle while three complete tiles are resident
+and beats 0 to 30 of the fourth have been taken, and for no other reason. No beat of a fifth tile is taken while four complete
 tiles are resident.
 
 Stream port
@@ -254,7 +255,10 @@ asserted                    is acknowledged once the register block has seen the
                             value, and an access in progress is abandoned. The core keeps
                             coding with the configuration it holds. A copy to the core
                             in progress may or may not reach it, and the copy after the
-                            release decides.
+                            release decides. ``clk`` must run, at a period of at most
+                            4 ns, from the assertion of ``reg_rst_n`` until the copy
+                            after the release has reached the core; otherwise the core
+                            can keep the value of the abandoned copy.
 ``reg_rst_n`` released      The register block leaves reset four rising edges of
                             ``reg_clk`` after the release. It then copies ``CONFIG`` to
                             the core before any access that needs the core, so tiles

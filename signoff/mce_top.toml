@@ -53,7 +53,7 @@ reason = "the core's synchronized reset enters the register clock only as the da
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.link_data", "u_regs.link_kind"]
-reason = "held from before the request rises until the acknowledge comes back; the core takes them only in the cycle that its synchronized request serves"
+reason = "held from before the request rises until the acknowledge comes back; the core takes them only in the cycle that its synchronized request serves, provided clk runs at a period of at most 4 ns from the assertion of reg_rst_n until the copy after the release has reached the core"
 
 [[crossing]]
 scheme = "qualified"
