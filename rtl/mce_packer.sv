@@ -145,19 +145,19 @@ module mce_packer (
   logic                  issued_valid       [CONTEXTS];
   logic [1:0]            issued_writer      [CONTEXTS];
   logic [1:0]            issued_lane        [CONTEXTS];
-  logic [11:1]           issued_position    [CONTEXTS];
-  logic [2:1][2:0]       coded_tag_valid;
-  logic [2:1][2:0][1:0]  coded_tag_lane;
-  logic [2:1][2:0][11:1] coded_tag_position;
+  logic [10:0]           issued_position    [CONTEXTS];
+  logic [1:0][2:0]       coded_tag_valid;
+  logic [1:0][2:0][1:0]  coded_tag_lane;
+  logic [1:0][2:0][10:0] coded_tag_position;
   logic                  tag_valid          [3];
   logic [1:0]            tag_lane           [3];
-  logic [11:1]           tag_position       [3];
+  logic [10:0]           tag_position       [3];
   logic [1:0]            raw_tag_valid;
-  logic [1:0][11:1]      raw_tag_position;
+  logic [1:0][10:0]      raw_tag_position;
 
   logic [2:0]    take;
   logic [3:0]    take_lane     [3];
-  logic [11:1]   take_position [3];
+  logic [10:0]   take_position [3];
   logic [1023:0] lane_data;
   logic          row_landing;
   logic [2:0]    write_valid;
@@ -596,7 +596,7 @@ module mce_packer (
   // writer tags
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      for (int d = 1; d < 3; d++) begin
+      for (int d = 0; d < 2; d++) begin
         for (int w = 0; w < 3; w++) begin
           coded_tag_valid[d][w] <= 1'b0;
         end
@@ -606,8 +606,8 @@ module mce_packer (
       row_landing      <= 1'b0;
     end else begin
       for (int w = 0; w < 3; w++) begin
-        coded_tag_valid[1][w] <= tag_valid[w];
-        coded_tag_valid[2][w] <= coded_tag_valid[1][w];
+        coded_tag_valid[0][w] <= tag_valid[w];
+        coded_tag_valid[1][w] <= coded_tag_valid[0][w];
       end
       raw_tag_valid[0] <= grant;
       raw_tag_valid[1] <= raw_tag_valid[0];
@@ -617,10 +617,10 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 3; w++) begin
-      coded_tag_lane[1][w]     <= tag_lane[w];
-      coded_tag_position[1][w] <= tag_position[w];
-      coded_tag_lane[2][w]     <= coded_tag_lane[1][w];
-      coded_tag_position[2][w] <= coded_tag_position[1][w];
+      coded_tag_lane[0][w]     <= tag_lane[w];
+      coded_tag_position[0][w] <= tag_position[w];
+      coded_tag_lane[1][w]     <= coded_tag_lane[0][w];
+      coded_tag_position[1][w] <= coded_tag_position[0][w];
     end
     raw_tag_position[0] <= job_position[0][11:1];
     raw_tag_position[1] <= raw_tag_position[0];
@@ -632,16 +632,16 @@ module mce_packer (
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
-      take[w]      = coded_tag_valid[2][w];
-      take_lane[w] = coded_tag_valid[2][w] ? 4'b1 << coded_tag_lane[2][w] : 4'b0;
+      take[w]      = coded_tag_valid[1][w];
+      take_lane[w] = coded_tag_valid[1][w] ? 4'b1 << coded_tag_lane[1][w] : 4'b0;
     end
     take[0] = take[0] | raw_tag_valid[1];
     take[1] = take[1] | raw_tag_valid[1];
   end
 
-  assign take_position[0] = raw_tag_valid[1] ? raw_tag_position[1] : coded_tag_position[2][0];
-  assign take_position[1] = raw_tag_valid[1] ? raw_tag_position[1] + 11'd128 : coded_tag_position[2][1];
-  assign take_position[2] = coded_tag_position[2][2];
+  assign take_position[0] = raw_tag_valid[1] ? raw_tag_position[1] : coded_tag_position[1][0];
+  assign take_position[1] = raw_tag_valid[1] ? raw_tag_position[1] + 11'd128 : coded_tag_position[1][1];
+  assign take_position[2] = coded_tag_position[1][2];
 
   for (genvar w = 0; w < 3; w++) begin : g_writer
     localparam logic [3:0] LANES = (w == 0) ? 4'b0011 : (w == 1) ? 4'b1100 : 4'b1111;
@@ -673,9 +673,11 @@ module mce_packer (
   );
 
   always_comb begin
-    released = 8'b0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      released = released | ({7'b0, release_valid[i]} << release_partition[i]);
+    for (int p = 0; p < 8; p++) begin
+      released[p] = 1'b0;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        released[p] = released[p] | (release_valid[i] & (release_partition[i] == 3'(p)));
+      end
     end
   end
 
@@ -720,7 +722,7 @@ module mce_packer (
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(raw_tag_valid[1] & (coded_tag_valid[2][0] | coded_tag_valid[2][1])));
+      assert (!(raw_tag_valid[1] & (coded_tag_valid[1][0] | coded_tag_valid[1][1])));
       assert (row_landing == raw_row_valid);
       assert (!raw_req_valid | (job_valid[0] & (raw_req_row == job_row[0]) & (raw_req_block == job_block[0])));
       assert (!(pop & tile_end & tile_end_valid[head_slot]));
