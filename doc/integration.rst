@@ -27,8 +27,9 @@ View            Content
 =============== ===================================================================
 GDS             ``mce_top`` with the partitions merged. The two SRAM kinds have no
                 layout in the PDK and stand as empty cells.
-DEF, netlist    ``mce_top`` after the routed repair, and ``mce_tile``. The top's scan
-                netlist is its placed netlist with the chains stitched.
+DEF, netlist    ``mce_top`` after the routed repair and its ECO, and ``mce_tile``.
+                The top's scan netlist is the routed netlist of the ECO's first
+                stage, with the chains as placement stitched them.
 LEF             ``mce_tile`` only (signal pins on M5, supply pins on M6)
 Liberty         ``mce_tile`` at SS, TT and FF, each written in a session of its own
                 corner

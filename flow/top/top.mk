@@ -98,7 +98,50 @@ $(TOP_BUILD)/slew3.digest: $(TOP_BUILD)/slew2.digest FORCE
 $(TOP_BUILD)/slew4.digest: $(TOP_BUILD)/slew3.digest FORCE
 	$(call top_digest,flow/top/slew.tcl $(TOP_CLOSING_SCRIPTS) $<)
 
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/slew4.digest FORCE
+# The layout of record is an ECO on the layout of the packer of
+# ECO_BASE_COMMIT: that packer's netlist is laid out by the stages above to
+# the third slew round in a build folder of its own, and the release ECO
+# then renames the writer tags' registers, puts in the tile release logic of
+# this synthesis and routes the nets it touched.
+ECO_BASE_COMMIT ?= 71d5bbc
+ECO_BASE ?= build/eco_base
+eco_base_files = $(patsubst rtl/mce_packer.sv,$(ECO_BASE)/rtl/mce_packer.sv,$(call design_files,mce_top))
+
+$(ECO_BASE)/rtl/mce_packer.sv:
+	mkdir -p $(@D)
+	git show $(ECO_BASE_COMMIT):rtl/mce_packer.sv > $@
+
+$(ECO_BASE)/synth/mce_top.v: $(ECO_BASE)/rtl/mce_packer.sv
+	rm -rf $(@D) && mkdir -p $(@D)
+	DESIGN=mce_top SYNTH_DIR=$(@D) SDC_FILE=constraints/mce_top.func.sdc RTL_FILES="$(eco_base_files)" \
+		SLOW_LIBS="$(mce_top_libs)" DONT_USE="$(synth_dont_use)" BLACKBOXES="$(mce_top_boxes)" RESETS="$(mce_top_resets)" \
+		THREADS=$(SYNTH_THREADS) $(call synthesize,$(@D))
+
+.PHONY: top-eco-base top-patch top-clean
+top-eco-base: $(ECO_BASE)/synth/mce_top.v
+	$(MAKE) --no-print-directory TOP_BUILD=$(ECO_BASE)/top TOP_NETLIST=$(ECO_BASE)/synth/mce_top.v $(ECO_BASE)/top/slew3.odb
+
+$(TOP_BUILD)/release_cone.tcl: flow/top/release_cone.py $(TOP_NETLIST)
+	mkdir -p $(@D)
+	$(PYTHON) $< $(TOP_NETLIST) $@
+
+$(TOP_BUILD)/patch.digest: $(TOP_BUILD)/release_cone.tcl top-eco-base FORCE
+	$(call top_digest,flow/top/patch.tcl $(TOP_CLOSING_SCRIPTS) $< $(ECO_BASE)/top/slew3.digest)
+
+$(TOP_BUILD)/patch.odb: $(TOP_BUILD)/patch.digest
+	$(TOP_CLOSING_ENV) PATCH_INPUT=$(ECO_BASE)/top/slew3.odb RELEASE_CONE=$(TOP_BUILD)/release_cone.tcl \
+		$(call place_and_route,flow/top/patch.tcl,$(TOP_BUILD)/patch.log)
+top-patch: $(TOP_BUILD)/patch.odb
+
+# the router's markers routed again, and the drivers of slow pins quickened
+$(TOP_BUILD)/clean.digest: $(TOP_BUILD)/patch.digest FORCE
+	$(call top_digest,flow/top/clean.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/clean.odb: $(TOP_BUILD)/clean.digest | $(TOP_BUILD)/patch.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/clean.tcl,$(TOP_BUILD)/clean.log)
+top-clean: $(TOP_BUILD)/clean.odb
+
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/clean.digest FORCE
 	$(call top_digest,flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_GDS) $<)
 
 # the digests that read the partition's views wait for them
@@ -146,7 +189,7 @@ $(TOP_BUILD)/slew4.odb: $(TOP_BUILD)/slew4.digest | $(TOP_BUILD)/slew3.odb
 	$(TOP_CLOSING_ENV) SLEW_INPUT=slew3 SLEW_STAGE=slew4 $(call place_and_route,flow/top/slew.tcl,$(TOP_BUILD)/slew4.log)
 
 # layout, netlist and merged GDS, then the parasitics of each corner in a session of its own
-$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/slew4.odb
+$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/clean.odb
 	mkdir -p $(TOP_FINAL)
 	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,flow/top/final.tcl,$(TOP_FINAL)/final.log)
 

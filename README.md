@@ -124,11 +124,21 @@ Building
 The flow is make-driven Tcl, one script a stage with a saved database each.
 `make tile-final` takes the partition from RTL to GDS, LEF, Liberty at SS, TT
 and FF (each written in a session of its own corner), netlist and SPEF in
-`build/mce_tile/final/`. `make top-final` takes the top from its synthesis
-and the partition's views through placement, clock tree, routing, the
-routed repair and the last slew repair (`flow/top/top.mk`, databases in
-`build/top/`) to its DEF,
-netlist, GDS and SPEF in `build/mce_top/final/`. `make top-routed-picture`
+`build/mce_tile/final/`. The top's layout is an ECO on the layout of the
+packer of commit 71d5bbc (`ECO_BASE_COMMIT` in `flow/top/top.mk`).
+`make top-eco-base` takes that packer (read with `git show`, so the
+repository's history must be present) and the rest of the RTL through
+synthesis, placement, clock tree, routing, the routed repair and three
+rounds of the last slew repair into `build/eco_base/`. `make top-final`
+then runs the ECO on it in `build/top/`: the stage `patch` renames the
+writer tags' registers and puts in the tile release logic of the current
+synthesis (`flow/top/patch.tcl`, with `flow/top/release_cone.py`), and the
+stages `clean1` and `clean2` mend the pins still over the slew limit and
+route the router's markers again (`flow/top/clean.tcl`). The top's DEF,
+netlist, GDS and SPEF land in `build/mce_top/final/`. The same stages can
+lay the current netlist out from synthesis (`make top-slew
+TOP_BUILD=DIR`), which is not
+the layout of record. `make top-routed-picture`
 and `make top-placed-picture` draw the routed and the placed top. The project needs the ASAP7 platform of
 OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Python 3, and the synthesis,
 place-and-route, equivalence and simulation tools named in `tools/README.rst`,
@@ -158,8 +168,9 @@ from the stages above:
 | `mce_tile` | LEF, GDS, netlist, Liberty and SPEF at SS, TT and FF, SDC of `func` and `shift` at each corner |
 | `mce_top` | GDS with the partitions merged, DEF, routed netlist, scan netlist, SPEF and SDC as above |
 
-The scan netlist is the top's placed netlist, with its chains stitched and
-before the clock tree. The constraints in `constraints/` count the port
+The top's scan netlist is the netlist of the release ECO's stage `patch`,
+routed, with its chains as placement stitched them and before the last slew
+mends. The constraints in `constraints/` count the port
 budgets from the mean clock arrival at the registers through a helper of the
 sign-off command, which integration does not have. For each mode and corner,
 `flow/handoff/resolve_sdc.py` therefore writes the same constraints with plain
