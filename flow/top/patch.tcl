@@ -18,11 +18,11 @@ source $::env(RELEASE_CONE)
 set renamed 0
 for {set context 0} {$context < 6} {incr context} {
   for {set bit 1} {$bit <= 11} {incr bit} {
-    set inst [$block findInst "u_packer.issued_position\[$context\]\[$bit\]\$_DFF_P_"]
+    set inst [$block findInst "u_packer.issued_position\\\[$context\\\]\\\[$bit\\\]\$_DFF_P_"]
     if {$inst eq "NULL"} {
       error "the base layout has no u_packer.issued_position\[$context\]\[$bit\]"
     }
-    $inst rename "u_packer.issued_position\[$context\]\[[expr {$bit - 1}]\]\$_DFF_P_"
+    $inst rename "u_packer.issued_position\\\[$context\\\]\\\[[expr {$bit - 1}]\\\]\$_DFF_P_"
     incr renamed
   }
 }
