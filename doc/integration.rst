@@ -471,19 +471,17 @@ hold one tile per 32 cycles the path must take up to one beat a cycle
 Known limits
 ------------
 
-- The top is not signed off. Its sign-off run in release 1.6 (commit
-  71d5bbc) ends in SIGNOFF FAIL with 25 checks passed. It fails on 9 pins
-  over the 0.32 ns slew limit at SS (the worst 0.464 ns), one short on M6,
-  which routing and LVS report, and the register comparison with the RTL
-  in the packer's writer tags. Setup and hold pass in both modes at every
-  corner (+10.8 ps at SS, +5.9 ps at FF), as do DRC, the clocks and the
-  drop.
+- The top is not signed off. Its sign-off run in release 1.7 (commit
+  a700ce0) ends in SIGNOFF FAIL on 5 pins over the 0.32 ns slew limit at SS
+  and 2 at TT and FF (the worst 0.359 ns), long nets of the north and east
+  channels. Setup and hold pass in both modes at every corner
+  (+48.0 ps at SS, +6.1 ps at FF), as do routing, LVS, DRC, the register
+  comparison, the clocks and the drop.
 - The SRAMs have a typical Liberty view only, timed at both corners with
   twice the derate, and no GDS, so the top's timing of the memories is an
   estimate, and the GDS holds them as empty cells.
-- No LEF or Liberty of the top is built. The flow wrote no SPEF of the top
-  at 71d5bbc, because its extraction found two nets touching, so the
-  hand-off's top SPEF and flat timing across the hierarchy were not made
-  for this layout; at 67ab70b flat timing passed in mode ``func`` (setup
-  +19.8 ps at SS, hold +7.1 ps at FF). The top's sign-off times the
-  partitions through their views.
+- No LEF or Liberty of the top is built. The top's SPEF at SS, TT and FF
+  comes from the flow's final stage. Flat timing across the hierarchy
+  passes in both modes (setup +19.8 ps at SS in mode ``func``, hold
+  +6.6 ps at FF); the top's sign-off times the partitions through their
+  views.

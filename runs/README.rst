@@ -441,3 +441,51 @@ figure that the stage does not give.
      - 74,668
      - 12,622.2
      - 60.9%
+   * - `top-tenth-pass <top-tenth-pass.rst>`_
+     - 102bb4d
+     - top
+     - global route, from synthesis
+     - -394.6
+     - -2,176.4
+     - -69.7
+     - 4 edges
+     - -
+     - 76,538
+     - 12,605.8
+     - 60.9%
+   * - `top-tenth-pass <top-tenth-pass.rst>`_
+     - 3e0cd4f
+     - top
+     - release ECO, clean
+     - +37.3
+     - 0
+     - +6.6
+     - -
+     - 0
+     - 74,636
+     - 12,620.7
+     - 60.9%
+   * - `release-1.7 <release-1.7.rst>`_
+     - a700ce0
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.7 <release-1.7.rst>`_
+     - a700ce0
+     - top
+     - sign-off, failed (slews)
+     - +48.0
+     - 0
+     - +6.1
+     - 0 edges
+     - 0
+     - 74,674
+     - 12,622.3
+     - 60.9%

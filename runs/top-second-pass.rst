@@ -111,6 +111,12 @@ about -44 ps.
   simulation after reset. It changed the synthesized netlist, and the top
   laid out from it missed setup after the clock tree, so e5067b9 took it
   back (``runs/top-ninth-pass.rst``).
+- Commit 102bb4d forms the tile release as that OR again, for the same
+  reason, and declares the packer's writer tags (``coded_tag_valid``,
+  ``coded_tag_lane``, ``coded_tag_position``) and ``issued_position`` with
+  ranges from 0, because sign-off's register comparison paired the bits of
+  the old ranges with their neighbours' functions. The layout takes both
+  by an ECO on the layout of 71d5bbc (``runs/top-tenth-pass.rst``).
 
 Clock tree
 ----------
