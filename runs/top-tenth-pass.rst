@@ -52,10 +52,10 @@ the same with the release as a  73,541   +28.0     -233.1    -9.4
 masked shift
 =============================== ======== ========= ========= ===========
 
-Placement's repair of the new netlists inserted 8,200 to 12,000 buffers
-against none for 71d5bbc, whose sizing alone took the worst path from -533
-to -5 ps; the global route then found 13,300 tracks over 115% of what
-detailed routing can fill, against 6,900 to 9,900, and detoured the bus
+Placement's timing repair of the new netlists inserted 8,200 to 12,000
+buffers against none for 71d5bbc, whose sizing alone took the worst path
+from -533 to -5 ps; the global route then found 13,300 to 21,100 tracks over
+115% of what detailed routing can fill, against 6,900 to 9,900, and detoured the bus
 repeaters of the north channel (759 ps in one wire to ``u_tile6``). The
 second form was not routed further.
 
