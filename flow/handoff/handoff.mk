@@ -22,7 +22,7 @@ handoff_top_views := FORCE
 handoff_top_place := FORCE
 else
 handoff_top_views := $(TOP_FINAL_VIEWS) $(foreach corner,$(TOP_SPEF_CORNERS),$(TOP_FINAL)/mce_top_$(corner).spef)
-handoff_top_place := $(TOP_BUILD)/patch.odb
+handoff_top_place := $(TOP_BUILD)/spot.odb
 endif
 
 # timing sessions on each level's routed layout, one corner each
@@ -68,11 +68,11 @@ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	$(eval $(call handoff_sdc,mce_tile,$(mode),$(corner),tile))\
 	$(eval $(call handoff_sdc,mce_top,$(mode),$(corner),top))))
 
-# the top's netlist with its scan chains, from the release ECO's database, before the slew mends
+# the top's netlist with its scan chains, from the last routed database
 $(HANDOFF_WORK)/mce_top/mce_top.scan.v: $(handoff_top_place) flow/handoff/netlist.tcl
 	@echo "scan netlist of mce_top"
 	@mkdir -p $(@D)
-	@HANDOFF_INPUT=$(TOP_BUILD)/patch.odb HANDOFF_OUTPUT=$@ \
+	@HANDOFF_INPUT=$(TOP_BUILD)/spot.odb HANDOFF_OUTPUT=$@ \
 		$(call place_and_route,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/mce_top/scan_netlist.log)
 
 # every view, its checksum and where it came from
@@ -93,7 +93,7 @@ handoff: $(handoff_compared) $(HANDOFF_WORK)/mce_top/mce_top.scan.v \
 	@$(call handoff_view,mce_top,gds,$(TOP_FINAL)/mce_top.gds,top-final,$(TOP_BUILD)/final.digest)
 	@$(call handoff_view,mce_top,def,$(TOP_FINAL)/mce_top.def,top-final,$(TOP_BUILD)/final.digest)
 	@$(call handoff_view,mce_top,netlist,$(TOP_FINAL)/mce_top.v,top-final,$(TOP_BUILD)/final.digest)
-	@$(call handoff_view,mce_top,scan-netlist,$(HANDOFF_WORK)/mce_top/mce_top.scan.v,top-patch,$(TOP_BUILD)/patch.digest)
+	@$(call handoff_view,mce_top,scan-netlist,$(HANDOFF_WORK)/mce_top/mce_top.scan.v,top-spot,$(TOP_BUILD)/spot.digest)
 	@$(foreach corner,$(TOP_SPEF_CORNERS),\
 		$(call handoff_view,mce_top,spef,$(TOP_FINAL)/mce_top_$(corner).spef,top-final,$(TOP_BUILD)/final.digest))
 	@$(foreach level,mce_tile mce_top,$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\

@@ -9,7 +9,7 @@ if {[info exists ::env(TOP_CORNER)]} {
   foreach library [concat $::env(${upper}_LIBS) $::env(TOP_${upper}_MACRO_LIBS)] {
     read_liberty $library
   }
-  read_db $::env(TOP_BUILD)/clean.odb
+  read_db $::env(TOP_BUILD)/spot.odb
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
   source $::env(KIT_RC)
@@ -18,7 +18,7 @@ if {[info exists ::env(TOP_CORNER)]} {
   write_spef $final/mce_top_$corner.spef
 } else {
   read_timing
-  read_db $::env(TOP_BUILD)/clean.odb
+  read_db $::env(TOP_BUILD)/spot.odb
 
   # layout and netlist of the last routed database
   write_def $final/mce_top.def

@@ -117,7 +117,7 @@ $(ECO_BASE)/synth/mce_top.v: $(ECO_BASE)/rtl/mce_packer.sv
 		SLOW_LIBS="$(mce_top_libs)" DONT_USE="$(synth_dont_use)" BLACKBOXES="$(mce_top_boxes)" RESETS="$(mce_top_resets)" \
 		THREADS=$(SYNTH_THREADS) $(call synthesize,$(@D))
 
-.PHONY: top-eco-base top-patch top-clean
+.PHONY: top-eco-base top-patch top-clean top-spot
 top-eco-base: $(ECO_BASE)/synth/mce_top.v
 	$(MAKE) --no-print-directory TOP_BUILD=$(ECO_BASE)/top TOP_NETLIST=$(ECO_BASE)/synth/mce_top.v $(ECO_BASE)/top/slew3.odb
 
@@ -135,13 +135,21 @@ top-patch: $(TOP_BUILD)/patch.odb
 
 # the router's markers routed again, and the drivers of slow pins quickened
 $(TOP_BUILD)/clean.digest: $(TOP_BUILD)/patch.digest FORCE
-	$(call top_digest,flow/top/clean.tcl $(TOP_CLOSING_SCRIPTS) $<)
+	$(call top_digest,flow/top/clean.tcl flow/top/markers.tcl $(TOP_CLOSING_SCRIPTS) $<)
 
 $(TOP_BUILD)/clean.odb: $(TOP_BUILD)/clean.digest | $(TOP_BUILD)/patch.odb
 	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/clean.tcl,$(TOP_BUILD)/clean.log)
 top-clean: $(TOP_BUILD)/clean.odb
 
-$(TOP_BUILD)/final.digest: $(TOP_BUILD)/clean.digest FORCE
+# repeaters for the last pins over the slew limit
+$(TOP_BUILD)/spot.digest: $(TOP_BUILD)/clean.digest FORCE
+	$(call top_digest,flow/top/spot.tcl flow/top/markers.tcl $(TOP_CLOSING_SCRIPTS) $<)
+
+$(TOP_BUILD)/spot.odb: $(TOP_BUILD)/spot.digest | $(TOP_BUILD)/clean.odb
+	$(TOP_CLOSING_ENV) $(call place_and_route,flow/top/spot.tcl,$(TOP_BUILD)/spot.log)
+top-spot: $(TOP_BUILD)/spot.odb
+
+$(TOP_BUILD)/final.digest: $(TOP_BUILD)/spot.digest FORCE
 	$(call top_digest,flow/top/final.tcl $(TOP_CLOSING_SCRIPTS) $(TOP_TILE_GDS) $<)
 
 # the digests that read the partition's views wait for them
@@ -189,7 +197,7 @@ $(TOP_BUILD)/slew4.odb: $(TOP_BUILD)/slew4.digest | $(TOP_BUILD)/slew3.odb
 	$(TOP_CLOSING_ENV) SLEW_INPUT=slew3 SLEW_STAGE=slew4 $(call place_and_route,flow/top/slew.tcl,$(TOP_BUILD)/slew4.log)
 
 # layout, netlist and merged GDS, then the parasitics of each corner in a session of its own
-$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/clean.odb
+$(TOP_FINAL_VIEWS) &: $(TOP_BUILD)/final.digest | $(TOP_BUILD)/spot.odb
 	mkdir -p $(TOP_FINAL)
 	$(TOP_CLOSING_ENV) TOP_FINAL=$(TOP_FINAL) TOP_TILE_GDS=$(TOP_TILE_GDS) $(call place_and_route,flow/top/final.tcl,$(TOP_FINAL)/final.log)
 
