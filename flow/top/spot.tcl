@@ -17,7 +17,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Spot repeaters for the last pins over the 320 ps slew limit at SS. Sign-off
 # of the clean stage's layout (release 1.7) found five pins on four nets over
-# it, each on a wire that runs along a full channel at two to four times its
+# it, each on a wire that runs along a full channel at two to five times its
 # pins' span, and two wires of the east spine from the plane store lie within
 # 3 ps of it. One repeater on each takes over the far loads, part way along
 # the straight line from the driver to them, and only the nets that it
