@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=raw",
       "+test=rawmix",
-      "+test=boundary",
+      "+test=boundary +after=two_orders",
       "+test=random1 +seed=1",
       "+test=random2 +seed=2 +after=dense_random",
       "+test=stall",

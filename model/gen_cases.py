@@ -421,6 +421,25 @@ def case_dense_random(case):
         case.tile([layout(letter) for letter in pattern])
 
 
+# Like tiles share only their beat and raw block counts, so a group may offer
+# two orders of the same blocks in turn, here uniform and edge blocks
+# alternating and another order, after a tile of sixteen uniform blocks. In
+# the alternating order the last word of each edge block is asked for in the
+# cycle in which the next edge block of its arm asks for its first.
+ORDER_GROUPS = (
+    ("ueueueueueueueue", "eeuuueueuueeueue"),
+    ("ueueueueueueueue", "uueeueueeueuueue"),
+    ("ueueueueueueueue", "eueeuueeueuuueue"),
+)
+
+
+def case_two_orders(case):
+    for first, second in ORDER_GROUPS:
+        case.tile([uniform_block(random_color(case.rng)) for _ in range(16)])
+        for pattern in (first, first, second, first, second, first, second, first):
+            assert len(pattern_tile(case, pattern).beats) == 20
+
+
 # A single-color pixel that differs from the block's first color makes a
 # plane block, and must not be taken for uniform at any pixel column.
 def odd_pixel_block(rng, position):
@@ -560,6 +579,7 @@ CASES = (
     ("short_runs", case_short_runs),
     ("dense_runs", case_dense_runs),
     ("dense_random", case_dense_random),
+    ("two_orders", case_two_orders),
 )
 
 
