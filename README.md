@@ -102,12 +102,13 @@ Open items
   floorplan with more room in the north channel.
 - Not run for release 1.7: `make signoff` as one command, a rebuild of the
   layout from a clean clone and `make handoff`.
-- Three control mutants survive the top's benches: `buffer_coded`, proved
-  equal to the design (`make check-mutant-proofs`), and two in the packer's
-  request ranking (96, a `same_two` term inverted, and 106, `room_now` of
-  context 4). Both only delay a word request; the runs that reach them
-  check data under back-pressure, and in full-rate runs that reached them no
-  tile's last beat moved (`tests/cases/README.rst`). No proof covers them.
+- Two control mutants survive the top's benches: `buffer_coded`, proved
+  equal to the design (`make check-mutant-proofs`), and 106 in the packer's
+  request ranking (`room_now` of context 4). It only delays a word request in
+  a cycle without a send, which moves stream beats under back-pressure alone,
+  where the specification gives no timing (`tests/cases/README.rst`). No
+  proof covers it. Mutant 96 (a `same_two` term inverted) is caught by the
+  `two_orders` case.
 - `tail_phase` in the partition survives its bench and is proved equal to
   the design through an invariant (`make check-mutant-proofs`).
 - The top's RTL before and after its arrays were packed was not proved
