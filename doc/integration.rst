@@ -28,8 +28,8 @@ View            Content
 GDS             ``mce_top`` with the partitions merged. The two SRAM kinds have no
                 layout in the PDK and stand as empty cells.
 DEF, netlist    ``mce_top`` after the routed repair and its ECO, and ``mce_tile``.
-                The top's scan netlist is the routed netlist of the ECO's first
-                stage, with the chains as placement stitched them.
+                The top's scan netlist is the routed netlist of the last stage,
+                with the chains as placement stitched them.
 LEF             ``mce_tile`` only (signal pins on M5, supply pins on M6)
 Liberty         ``mce_tile`` at SS, TT and FF, each written in a session of its own
                 corner
@@ -471,17 +471,14 @@ hold one tile per 32 cycles the path must take up to one beat a cycle
 Known limits
 ------------
 
-- The top is not signed off. Its sign-off run in release 1.7 (commit
-  a700ce0) ends in SIGNOFF FAIL on 5 pins over the 0.32 ns slew limit at SS
-  and 2 at TT and FF (the worst 0.359 ns), long nets of the north and east
-  channels. Setup and hold pass in both modes at every corner
-  (+48.0 ps at SS, +6.1 ps at FF), as do routing, LVS, DRC, the register
-  comparison, the clocks and the drop.
+- Both levels are signed off at release 1.8 (commit efd68e9). The top's
+  margins are thin: hold +3.7 ps at FF, and the slowest pin at 0.3165 ns
+  against the 0.32 ns slew limit at SS. Setup is +48.1 ps at SS.
 - The SRAMs have a typical Liberty view only, timed at both corners with
   twice the derate, and no GDS, so the top's timing of the memories is an
   estimate, and the GDS holds them as empty cells.
 - No LEF or Liberty of the top is built. The top's SPEF at SS, TT and FF
   comes from the flow's final stage. Flat timing across the hierarchy
   passes in both modes (setup +19.8 ps at SS in mode ``func``, hold
-  +6.6 ps at FF); the top's sign-off times the partitions through their
+  +4.5 ps at FF); the top's sign-off times the partitions through their
   views.

@@ -489,3 +489,39 @@ figure that the stage does not give.
      - 74,674
      - 12,622.3
      - 60.9%
+   * - `top-eleventh-pass <top-eleventh-pass.rst>`_
+     - c1f22db
+     - top
+     - ECO, spot
+     - +37.4
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 74,642
+     - 12,621.4
+     - 60.9%
+   * - `release-1.8 <release-1.8.rst>`_
+     - efd68e9
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.8 <release-1.8.rst>`_
+     - efd68e9
+     - top
+     - sign-off, passed
+     - +48.1
+     - 0
+     - +3.7
+     - 0 edges
+     - 0
+     - 74,680
+     - 12,623.0
+     - 60.9%

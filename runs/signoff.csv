@@ -19,16 +19,16 @@ mce_top,bench_cycles,1330
 mce_top,bench_raw_tile_cycles,65
 mce_top,bench_sram_to_tile_cycles,4
 mce_top,bench_tile_cycles,32
-mce_top,cell_area_um2,12622.3
+mce_top,cell_area_um2,12623
 mce_top,core_area_um2,168713
 mce_top,die_area_um2,168934
 mce_top,excepted_endpoints,204
 mce_top,exceptions,18
-mce_top,hold_slack_ns,0.006076
+mce_top,hold_slack_ns,0.003734
 mce_top,max_delays_ns,16.095
 mce_top,period_ns,0.888
 mce_top,power_mw,213.27
-mce_top,setup_slack_ns,0.048013
+mce_top,setup_slack_ns,0.048083
 mce_top,synth_cells,49470
 mce_top,timed_endpoints,71836
-mce_top,wire_length_um,2.14341e+06
+mce_top,wire_length_um,2.14266e+06

@@ -18,21 +18,18 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.7 is recorded in `runs/release-1.7.rst` and tagged `v1.7`; its
-RTL, scripts and constraints are those of commit a700ce0. Releases 1.6
-(71d5bbc), 1.5 (67ab70b), 1.4 (7701a75), 1.3 (2635eab), 1.2 (df61554), 1.1
-(7009155) and 1.0 (e819189) are in the run records of the same names.
-Release 1.7 forms the packer's tile release from known terms, so that it is
-0 after reset in four-state simulation, declares the packer's writer tags
-with ranges from 0, so that sign-off's register comparison pairs their
-bits, and lays the top out as an ECO on the layout of release 1.6
-(`runs/top-tenth-pass.rst`). The partition `mce_tile` is signed off
-(SIGNOFF PASS). The top `mce_top` is **not signed off**: its sign-off ends
-in SIGNOFF FAIL on its slews alone, with 5 pins over the 0.32 ns limit at
-SS and 2 at TT and FF, the worst 0.359 ns (see Open items). Its other 28
-checks pass, routing, LVS, DRC, the register comparison and setup and hold
-at every corner in both modes among them. Flat timing, the targets, both
-scan shifts, the reset check and the mutant proofs pass too.
+Release 1.8 is recorded in `runs/release-1.8.rst` and tagged `v1.8`; its
+RTL, scripts, constraints and cases are those of commit efd68e9. Releases
+1.7 (a700ce0), 1.6 (71d5bbc), 1.5 (67ab70b), 1.4 (7701a75), 1.3 (2635eab),
+1.2 (df61554), 1.1 (7009155) and 1.0 (e819189) are in the run records of
+the same names. Both levels are signed off: the partition `mce_tile` and
+the top `mce_top` each end their sign-off in SIGNOFF PASS. Release 1.8 adds
+the stage `spot` to the top's ECO, which splits six slow nets with a
+repeater each (`runs/top-eleventh-pass.rst`), so that no pin is over the
+0.32 ns slew limit at any corner, and the case `two_orders`, which catches
+one more of the packer's mutants. The RTL is that of release 1.7. Flat
+timing, the targets, both scan shifts, the reset check and the mutant proofs
+pass too.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -43,42 +40,42 @@ after freeze"); the partition's RTL has not changed.
 Targets and measured results
 ----------------------------
 
-Figures of release 1.7 come from the steps of `make signoff` run one by one
-in one build folder at a700ce0 (`runs/release-1.7.rst`). Rows that name
-release 1.6 (71d5bbc), 1.3 (2635eab) or 1.0 (e819189) come from the run
-records of the same names, since later releases did not change what they
-measure or their runs do not give them.
+Figures of release 1.8 come from the steps of `make signoff` run one by one
+in one build folder at efd68e9 (`runs/release-1.8.rst`). Rows that name
+release 1.7 (a700ce0), 1.6 (71d5bbc), 1.3 (2635eab) or 1.0 (e819189) come
+from the run records of the same names, since later releases did not change
+what they measure or their runs do not give them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32 cycles (workload run); every checked tile of `short_runs` and `dense_runs` at `max(32, B)`, 34 for 34-beat tiles | bench, release 1.7, a700ce0 |
-| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.7, a700ce0 |
-| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.7, a700ce0 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.7 (partition of release 1.5) |
-| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.7 |
-| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.7, a700ce0 |
+| Tile rate, no raw block | 32 cycles | 32 cycles (workload run); every checked tile of `short_runs`, `dense_runs` and `two_orders` at `max(32, B)`, 34 for 34-beat tiles | bench, release 1.8, efd68e9 |
+| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.8, efd68e9 |
+| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.8, efd68e9 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.8 (partition of release 1.5) |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.8 |
+| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.8, efd68e9 |
 | Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.3, 2635eab |
 | Partition power at TT, workload | none | 12.12 mW | release 1.3, 2635eab |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; electrical (slews) fails | release 1.7, a700ce0 |
-| Top setup at SS, all paths | 0 ps | +48.0 ps | release 1.7, a700ce0 |
-| Top hold at FF | 0 ps | +6.1 ps | release 1.7, a700ce0 |
-| Top routing, DRC, LVS | no violation; no class beyond a stock block's | no router violation, no LVS short or open, DRC passes | release 1.7, a700ce0 |
-| Top slew | 320 ps | 5 pins over at SS, 2 at TT and 2 at FF, worst 0.359 ns (fails) | release 1.7, a700ce0 |
-| Top register clock slew | 60 ps | 41.6 ps | release 1.7, a700ce0 |
-| Top static IR drop | 2% | 1.80% (worst rail) | release 1.7, a700ce0 |
-| Top port skew | sign-off's | 9.3 ps at SS against 44.4 ps, passes | release 1.7, a700ce0 |
-| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 413 ps / 63 ps | release 1.7, a700ce0 |
-| Partition clock pins against the top's registers | within 44.4 ps of the mean | pass at SS and FF (10,768 registers, from 421.9 to 468.4 ps about a mean of 439.9 ps at SS) | `make check-targets`, release 1.7, a700ce0 |
-| Flat timing across the hierarchy | 0 ps | setup +19.8 ps at SS and hold +6.6 ps at FF in mode `func`, both modes pass | `make check-flat-timing`, release 1.7, a700ce0 |
-| Top global route | no edge short of tracks | 0 edges short at the base layout's global route stage | flow, release 1.7 (base of 71d5bbc) |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.7, a700ce0 |
-| SLVT share, partition / top / all | at most 35% | 8.9% / 10.4% / 9.2% | `make check-targets`, release 1.7, a700ce0 |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.7, a700ce0 |
-| No control output unknown after reset | none | none of 169 signals unknown | `make check-reset-x`, release 1.7, a700ce0 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.8, efd68e9 |
+| Top setup at SS, all paths | 0 ps | +48.1 ps | release 1.8, efd68e9 |
+| Top hold at FF | 0 ps | +3.7 ps | release 1.8, efd68e9 |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | no router violation, no LVS short or open, DRC passes | release 1.8, efd68e9 |
+| Top slew | 320 ps | no pin over at any corner, worst 0.3165 ns at SS | release 1.8, efd68e9 |
+| Top register clock slew | 60 ps | 41.7 ps | release 1.8, efd68e9 |
+| Top static IR drop | 2% | 1.80% (worst rail) | release 1.8, efd68e9 |
+| Top port skew | sign-off's | 9.3 ps at SS against 44.4 ps, passes | release 1.8, efd68e9 |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 413 ps / 63 ps | release 1.8, efd68e9 |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | pass at SS and FF (10,768 registers, from 421.9 to 468.2 ps about a mean of 439.9 ps at SS) | `make check-targets`, release 1.8, efd68e9 |
+| Flat timing across the hierarchy | 0 ps | setup +19.8 ps at SS and hold +4.5 ps at FF in mode `func`, both modes pass | `make check-flat-timing`, release 1.8, efd68e9 |
+| Top global route | no edge short of tracks | 0 edges short at the base layout's global route stage | flow, release 1.8 (base of 71d5bbc) |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.8, efd68e9 |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 10.4% / 9.2% | `make check-targets`, release 1.8, efd68e9 |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.8, efd68e9 |
+| No control output unknown after reset | none | none of 169 signals unknown | `make check-reset-x`, release 1.8, efd68e9 |
 | Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.3, 2635eab |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 17 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`), and two survivors in the packer's request ranking are not proved (see Open items) | release 1.7, a700ce0 |
-| Line and branch coverage, partition / top | 90% | 100% and 100% (release 1.3) / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.7, a700ce0 for the top |
-| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 49,470, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.7, a700ce0 |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 18 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`), and the survivor `room_now` in the packer's request ranking is not proved (see Open items) | release 1.8, efd68e9 |
+| Line and branch coverage, partition / top | 90% | 100% and 100% (release 1.3) / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.8, efd68e9 for the top |
+| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 49,470, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.8, efd68e9 |
 
 Figures that rest on the SRAMs' typical-only model or on the partition's
 timing views at the top are estimates.
@@ -86,22 +83,18 @@ timing views at the top are estimates.
 Open items
 ----------
 
-- The top is not signed off (see Release). Its sign-off at release 1.7
-  fails on its slews alone: 5 pins over the 0.32 ns limit at SS and 2 at TT
-  and FF, the worst 0.359 ns at the input of the output buffer
-  `output1207` and 0.342 ns at the D input of
-  `u_feeder.u_north_spine.bus_data_n[378]`. They are long nets of the north
-  and east channels routed over 1.5 to 3 times their span, which the ECO's
-  last route left; release 1.5 had 4 pins, the worst 0.335 ns. The row
-  stands in `signoff/pending`. Repeaters and stronger buffers tried in the
-  ECO moved other wires of the full channels over the limit
-  (`runs/top-tenth-pass.rst`).
+- The top's margins are thin: hold +3.7 ps at FF, and the slowest pin at
+  0.3165 ns against the 0.32 ns slew limit at SS (sign-off, release 1.8).
+  Any further ECO of the top must be judged against both.
+- The flow's own extraction and sign-off's differ on single nets by up to
+  19 ps of slew at the far pin (`runs/top-eleventh-pass.rst`), so the flow's
+  slew counts are not sign-off's. The stage `spot` names its nets from
+  sign-off's report.
 - The top's layout of record is an ECO on the layout of 71d5bbc. The
   current netlist laid out from synthesis ended its global route at
   -394.6 ps, so a change of the top's RTL needs either another ECO or a
   floorplan with more room in the north channel.
-- Not run for release 1.7: `make signoff` as one command, a rebuild of the
-  layout from a clean clone and `make handoff`.
+- Not run for release 1.8: `make signoff` as one command.
 - Two control mutants survive the top's benches: `buffer_coded`, proved
   equal to the design (`make check-mutant-proofs`), and 106 in the packer's
   request ranking (`room_now` of context 4). It only delays a word request in
@@ -128,9 +121,11 @@ synthesis, placement, clock tree, routing, the routed repair and three
 rounds of the last slew repair into `build/eco_base/`. `make top-final`
 then runs the ECO on it in `build/top/`: the stage `patch` renames the
 writer tags' registers and puts in the tile release logic of the current
-synthesis (`flow/top/patch.tcl`, with `flow/top/release_cone.py`), and the
-stages `clean1` and `clean2` mend the pins still over the slew limit and
-route the router's markers again (`flow/top/clean.tcl`). The top's DEF,
+synthesis (`flow/top/patch.tcl`, with `flow/top/release_cone.py`), the
+stage `clean` routes the nets of the router's markers again and gives the
+drivers of slow pins a faster threshold voltage (`flow/top/clean.tcl`), and
+the stage `spot` splits six named slow nets with a repeater each
+(`flow/top/spot.tcl`). The top's DEF,
 netlist, GDS and SPEF land in `build/mce_top/final/`. The same stages can
 lay the current netlist out from synthesis (`make top-slew
 TOP_BUILD=DIR`), which is not
@@ -164,9 +159,8 @@ from the stages above:
 | `mce_tile` | LEF, GDS, netlist, Liberty and SPEF at SS, TT and FF, SDC of `func` and `shift` at each corner |
 | `mce_top` | GDS with the partitions merged, DEF, routed netlist, scan netlist, SPEF and SDC as above |
 
-The top's scan netlist is the netlist of the release ECO's stage `patch`,
-routed, with its chains as placement stitched them and before the last slew
-mends. The constraints in `constraints/` count the port
+The top's scan netlist is the netlist of the last routed stage, `spot`,
+with its chains as placement stitched them. The constraints in `constraints/` count the port
 budgets from the mean clock arrival at the registers through a helper of the
 sign-off command, which integration does not have. For each mode and corner,
 `flow/handoff/resolve_sdc.py` therefore writes the same constraints with plain
