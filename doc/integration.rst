@@ -12,8 +12,7 @@ and ``reg_clk`` (5 ns), which are asynchronous to each other.
 What is seen at the ports and registers cycle by cycle is given in the
 Carmine-MCE interface, and the derivation of the floorplan in the
 Carmine-MCE specification (section "Floorplan"). Each figure here names the
-run and commit that gave it. The block is not signed off (see "Known
-limits").
+run and commit that gave it.
 
 Views
 -----
