@@ -103,15 +103,19 @@ $(TOP_BUILD)/slew4.digest: $(TOP_BUILD)/slew3.digest FORCE
 # the third slew round in a build folder of its own, and the release ECO
 # then renames the writer tags' registers, puts in the tile release logic of
 # this synthesis and routes the nets it touched.
+# That packer is committed as flow/top/eco_base/mce_packer.sv, so that the
+# layout rebuilds without the repository's history; `make eco-base-rtl`
+# writes it again from ECO_BASE_COMMIT where the history is present.
 ECO_BASE_COMMIT ?= 71d5bbc
 ECO_BASE ?= build/eco_base
-eco_base_files = $(patsubst rtl/mce_packer.sv,$(ECO_BASE)/rtl/mce_packer.sv,$(call design_files,mce_top))
+ECO_BASE_RTL = flow/top/eco_base/mce_packer.sv
+eco_base_files = $(patsubst rtl/mce_packer.sv,$(ECO_BASE_RTL),$(call design_files,mce_top))
 
-$(ECO_BASE)/rtl/mce_packer.sv:
-	mkdir -p $(@D)
-	git show $(ECO_BASE_COMMIT):rtl/mce_packer.sv > $@
+.PHONY: eco-base-rtl
+eco-base-rtl:
+	git show $(ECO_BASE_COMMIT):rtl/mce_packer.sv > $(ECO_BASE_RTL)
 
-$(ECO_BASE)/synth/mce_top.v: $(ECO_BASE)/rtl/mce_packer.sv
+$(ECO_BASE)/synth/mce_top.v: $(ECO_BASE_RTL)
 	rm -rf $(@D) && mkdir -p $(@D)
 	DESIGN=mce_top SYNTH_DIR=$(@D) SDC_FILE=constraints/mce_top.func.sdc RTL_FILES="$(eco_base_files)" \
 		SLOW_LIBS="$(mce_top_libs)" DONT_USE="$(synth_dont_use)" BLACKBOXES="$(mce_top_boxes)" RESETS="$(mce_top_resets)" \

@@ -115,8 +115,9 @@ The flow is make-driven Tcl, one script a stage with a saved database each.
 and FF (each written in a session of its own corner), netlist and SPEF in
 `build/mce_tile/final/`. The top's layout is an ECO on the layout of the
 packer of commit 71d5bbc (`ECO_BASE_COMMIT` in `flow/top/top.mk`).
-`make top-eco-base` takes that packer (read with `git show`, so the
-repository's history must be present) and the rest of the RTL through
+`make top-eco-base` takes that packer (committed as
+`flow/top/eco_base/mce_packer.sv`, which `make eco-base-rtl` writes again
+from the history) and the rest of the RTL through
 synthesis, placement, clock tree, routing, the routed repair and three
 rounds of the last slew repair into `build/eco_base/`. `make top-final`
 then runs the ECO on it in `build/top/`: the stage `patch` renames the
