@@ -1,5 +1,5 @@
 .PHONY: check-flat-timing check-flat-timing-fails check-flat-timing-parasitics-fails check-targets check-targets-fails check-scan-top check-scan-tile-routed \
-	check-mutant-proofs check-mutant-proofs-fails
+	check-reset-x-netlist check-reset-x-netlist-fails check-mutant-proofs check-mutant-proofs-fails
 
 CHECKS_BUILD ?= build/checks
 
@@ -60,6 +60,22 @@ check-scan-top:
 
 check-scan-tile-routed:
 	$(PYTHON) checks/scan/run.py $(CHECK_TILE_DIR)/mce_tile.v --chains 8 --build $(CHECKS_BUILD)/scan/mce_tile_routed
+
+# control signals after reset from an unknown state, on the routed netlists of the top and its partition
+reset_x_netlist = $(PYTHON) checks/reset_x/run.py --block-netlist $(CHECK_TILE_DIR)/mce_tile.v
+
+check-reset-x-netlist:
+	$(reset_x_netlist) --netlist $(CHECK_TOP_NETLIST) --build $(CHECKS_BUILD)/reset_x_netlist
+
+# the first tile_release register with its D pin left open must be found unknown
+check-reset-x-netlist-fails:
+	@mkdir -p $(CHECKS_BUILD)/reset_x_netlist_fails
+	awk '/ \\u_packer\.tile_release\[0\]\$$/ { open = 1 } open && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D()"); open = 0 } { print }' \
+		$(CHECK_TOP_NETLIST) > $(CHECKS_BUILD)/reset_x_netlist_fails/mce_top.v
+	! $(reset_x_netlist) --netlist $(CHECKS_BUILD)/reset_x_netlist_fails/mce_top.v --build $(CHECKS_BUILD)/reset_x_netlist_fails \
+		> $(CHECKS_BUILD)/reset_x_netlist_fails/result.txt
+	cat $(CHECKS_BUILD)/reset_x_netlist_fails/result.txt
+	grep -q '^unknown: u_packer.tile_release ' $(CHECKS_BUILD)/reset_x_netlist_fails/result.txt
 
 # proofs that surviving mutants change nothing
 check-mutant-proofs:

@@ -77,6 +77,7 @@ module reset_x_tb;
   int   ready_cycle = -1;
   int   stream_data_unknown = 0;
   int   reg_rdata_unknown = 0;
+  int   scan_out_unknown = 0;
   bit   reported [string];
   bit   listed [string];
 
@@ -131,7 +132,29 @@ module reset_x_tb;
         stream_data_unknown++;
         expect_known("stream_data with stream_valid", stream_valid !== 1'b0);
       end
+      if ($isunknown(scan_out)) begin
+        scan_out_unknown++;
+      end
+    end
+  end
 
+  // register clock domain
+  always @(negedge reg_clk) begin
+    if (reg_checking) begin
+      expect_known("reg_ack", $isunknown(reg_ack));
+      if ($isunknown(reg_rdata)) begin
+        reg_rdata_unknown++;
+        expect_known("reg_rdata with reg_ack", reg_ack !== 1'b0);
+      end
+    end
+  end
+
+`ifdef RESET_X_NETLIST
+  `include "reset_x_netlist.svh"
+`else
+  // internal signals by their RTL names
+  always @(negedge clk) begin
+    if (core_checking) begin
       expect_known("core_rst_n", $isunknown(dut.core_rst_n));
 
       expect_known("u_core_cfg.link_ack", $isunknown(dut.u_core_cfg.link_ack));
@@ -251,24 +274,20 @@ module reset_x_tb;
   `TILE_CHECKS(u_tile6)
   `TILE_CHECKS(u_tile7)
 
-  // register clock domain
   always @(negedge reg_clk) begin
     if (reg_checking) begin
-      expect_known("reg_ack", $isunknown(reg_ack));
-      if ($isunknown(reg_rdata)) begin
-        reg_rdata_unknown++;
-        expect_known("reg_rdata with reg_ack", reg_ack !== 1'b0);
-      end
       expect_known("reg_rst_n_sync", $isunknown(dut.reg_rst_n_sync));
       expect_known("u_regs.reg_ack_q", $isunknown(dut.u_regs.reg_ack_q));
       expect_known("u_regs.link_req", $isunknown(dut.u_regs.link_req));
     end
   end
+`endif
 
   task automatic finish_run();
     $display("checked %0d signals in %0d samples, %0d unknown", listed.num(), samples, unknown_samples);
     $display("stream_data or stream_tag unknown in %0d core cycles, reg_rdata unknown in %0d register cycles",
              stream_data_unknown, reg_rdata_unknown);
+    $display("scan_out unknown in %0d core cycles", scan_out_unknown);
     if (ready_cycle < 0) begin
       $error("flush_ready never rose after the resets");
     end else begin
