@@ -247,7 +247,7 @@ signoff-top: top-views
 	@$(call signoff_level,mce_top)
 
 signoff_steps := tile-final top-final signoff-tile signoff-top check-scan-tile-routed check-scan-top check-reset-x \
-	check-flat-timing check-targets check-mutant-proofs
+	check-reset-x-netlist check-flat-timing check-targets check-mutant-proofs
 signoff:
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \

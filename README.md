@@ -144,7 +144,8 @@ Only its SIGNOFF PASS counts as signed off.
 included, and then runs `signoff run` on the partition and on the top, each
 with `--record` and its own `--out` (`build/signoff/mce_tile` and
 `build/signoff/mce_top`), the scan shift through every chain of both levels,
-the four-state reset check, flat timing and the targets check
+the four-state reset check on the RTL and on the routed netlists, flat
+timing, the targets check and the proofs of the surviving mutants
 (`checks/checks.mk`). Every step runs even when an earlier one fails, and the
 last line counts those that passed and failed. A level passes only when its
 run ends in SIGNOFF PASS. `SIGNOFF_JOBS` (8 by default) sets the cores of each
