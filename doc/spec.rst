@@ -864,11 +864,15 @@ over the limit again on M6 and M7. On the layout of release 1.4 the first
 round left 4 pins over the limit in sign-off's count at SS, and in trials
 the second and third took the flow's count to none
 (``runs/top-eighth-pass.rst``).
-A repeater on the routed
-layout, among cells that are already routed, left the route open in every
-trial, and repeaters on the long register outputs at placement moved the
-clock tree and timing elsewhere: setup at -125.8 ps after the detailed
-route.
+Repeaters on the long register outputs at placement moved the clock tree
+and timing elsewhere: setup at -125.8 ps after the detailed route. On the
+routed layout, repeaters whose nets were routed again through full channels
+left the route open. The stage ``spot`` of the top's ECO
+(``flow/top/spot.tcl``) sets one repeater on each of six named nets, part
+way along the line from the driver to its far loads, with every other cell
+locked, and only the nets that it splits lose their wires. It takes the nets
+from sign-off's report, and with it no pin is over the limit at any corner
+in sign-off (release 1.8, efd68e9).
 
 The splits add levels to the scan enable tree, which the flow times at the
 core clock to give it a tree and hold repair, and which shifts at 10 ns.
@@ -963,7 +967,7 @@ powers.
      - sign-off's
      - 12.6 mV, 1.80%
      - 11.5 mV, 1.65%
-   * - top sign-off, layout of record
+   * - top sign-off, second pass, hold repair
      - f285c35
      - sign-off's
      - 1.80%
@@ -1131,5 +1135,6 @@ mode ``func``, so of the 620 ps outside the partition the top's wires between
 its scan pin and the partition's keep 265 ps. These wires run along the spine channel, up
 to 114 um from the die's pin to the scan pins of partitions 5 and 7. In the
 partition's sign-off run the scan outputs met their budget with 105.8 ps to
-spare at SS. The top's timing of these ports rests on the partitions' timing
-views and is an estimate until the top is timed flat across the hierarchy.
+spare at SS. The top's sign-off times these ports on the partitions' timing
+views, and flat timing across the hierarchy (``make check-flat-timing``)
+times them through the partitions' routed netlists.
