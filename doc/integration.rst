@@ -71,7 +71,7 @@ Pins
 Every signal pin is 0.256 um long into the die, as wide as its layer's wire,
 and on a routing track of its layer. Along each edge the pins follow the
 order of the list below from the first named end. The spans come from the
-pins stage at commit 9cbdb84, and the pin script has not changed since.
+pins stage at commit a8cce91, and the pin script has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ pins stage at commit 9cbdb84, and the pin script has not changed since.
      - ``scan_in[8p:8p+7]``, ``scan_out[8p:8p+7]`` for each ``p`` in turn
      - west edge, northward, in the north spine channel
      - M4
-     - y = 304.76 to 310.81
+     - y = 304.94 to 310.39
    * - scan of partitions 3, 1, 7 and 5
      - as above
      - notch, right edge, northward, in the east spine channel
@@ -261,13 +261,13 @@ with the top's.
 =============================================== ================ ======================
 Figure                                          Value            Run
 =============================================== ================ ======================
-``clk`` to the port registers, mean, SS         413 ps           top sign-off, 71d5bbc
-``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, 71d5bbc
+``clk`` to the port registers, mean, SS         413 ps           top sign-off, efd68e9
+``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, efd68e9
 spread of the registers' arrivals, SS / FF      25.3 / 26.1 ps   clock stage, 9db7969
 partition's own insertion, SS / FF (views)      194.0 / 119.5 ps partition views, 8f5b6d9
-skew among the registers at the top's ports, SS 9.3 ps           top sign-off, 71d5bbc
+skew among the registers at the top's ports, SS 9.3 ps           top sign-off, efd68e9
 limit on that skew (5% of 888 ps)               44.4 ps
-clock slew at the registers                     41.6 ps          top sign-off, 71d5bbc
+clock slew at the registers                     41.7 ps          top sign-off, efd68e9
 =============================================== ================ ======================
 
 The clock stage's figures are the flow's own, before routing.
@@ -275,7 +275,7 @@ The clock stage's figures are the flow's own, before routing.
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock at the tile buffer and at the L2 write path
 must be balanced to that arrival (413 ps after ``clk`` at SS in the top's
-sign-off at 71d5bbc).
+sign-off at efd68e9).
 
 The two clocks meet in the register handshake alone. Every crossing goes
 through a two-stage synchronizer (``mce_sync``, two ``DFFASRHQNx1``
