@@ -159,8 +159,8 @@ findings from a reading of the repository at commit 6193b67.
      - The pins stand in a band above the core (0.44 um deep, about 7 M6
        tracks), and the M7 straps run over them again (e7a4465). A 21.6 um
        gap in the M7 straps (a3f3787) was tried and dropped, see R3-5.
-     - detailed route of e7a4465 (``runs/top-third-pass.rst``); the route
-       does not close
+     - detailed route of e7a4465 (``runs/top-third-pass.rst``); sign-off's
+       routing check, which passes in release 1.8
    * - R3-2
      - The north spine channel carries the arm's traffic, not only hookups:
        171 to 215 through nets on M2 and 177 to 191 on M4 at x = 160 um,
@@ -265,8 +265,8 @@ findings from a reading of the repository at commit 6193b67.
      - A track budget by layer and region (specification, "Arm routing"),
        the pins reached from above (R3-1, R3-4, R3-7), and the findings
        R3-1 to R3-9 on that plan.
-     - global routes of ``runs/top-third-pass.rst``; the detailed route does
-       not close, ``signoff/pending`` (routing)
+     - global routes of ``runs/top-third-pass.rst``; sign-off's routing
+       check, which passes in release 1.8
    * - FP-2
      - The four-cycle bound was held by an RTL assertion from the read issue
        to the arm bus, and not shown by the testbench from the SRAM read to a
