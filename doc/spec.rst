@@ -857,7 +857,8 @@ buffers that drive slow nets the strong buffer of their threshold voltage,
 before the nets are routed again; the router is then called a second time,
 since it stops once its count falls slowly and a further call goes on from
 the wires it left. A last stage after the repair (``flow/top/slew.tcl``),
-run three times, each round on the database of the one before, gives each
+run in rounds, each on the database of the one before (three for the base
+of the layout of record, four in ``make top-slew``), gives each
 remaining slow net's driver a faster threshold voltage, the protected ones
 too, and then the strongest cell of its family, and routes what is still
 over the limit again on M6 and M7. On the layout of release 1.4 the first
