@@ -230,7 +230,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sign-off of both levels, rebuilt to GDS, then the own checks of checks/checks.mk;
+# sign-off of both levels, rebuilt to GDS, then the own checks;
 # every step runs, and a level counts as passed only on SIGNOFF PASS
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record

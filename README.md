@@ -146,7 +146,7 @@ with `--record` and its own `--out` (`build/signoff/mce_tile` and
 `build/signoff/mce_top`), the scan shift through every chain of both levels,
 the four-state reset check on the RTL and on the routed netlists, flat
 timing, the targets check and the proofs of the surviving mutants
-(`checks/checks.mk`). Every step runs even when an earlier one fails, and the
+(`checks/checks.mk`, and `check-reset-x` in the Makefile). Every step runs even when an earlier one fails, and the
 last line counts those that passed and failed. A level passes only when its
 run ends in SIGNOFF PASS. `SIGNOFF_JOBS` (8 by default) sets the cores of each
 sign-off run, and `SIGNOFF_RECORD=` compares the figures with
