@@ -119,7 +119,7 @@ def main():
             "Each SDC holds for its own corner: its port budgets count from the routed clock arrival at that corner.",
             "The partition holds no SRAM, so its Liberty and SDC do not rest on the SRAMs' typical-only model.",
             "A stage digest is the one that make keeps of the stage's inputs: the same digest means the same inputs.",
-            "The top's scan netlist is its placed netlist, with the scan chains stitched and before the clock tree.",
+            "The top's scan netlist is the routed netlist of the last stage of its ECO (spot), with the chains as placement stitched them.",
         ],
         "views": entries,
     }
