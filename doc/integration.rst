@@ -235,12 +235,13 @@ out between the levels, since their drops add: 1% (7 mV) in the partition and
 =================== ================ ================ =======================
 Level               VDD              VSS              Run
 =================== ================ ================ =======================
-partition, 1%       1.02 mV, 0.145%  0.83 mV, 0.119%  partition sign-off,
-                                                      9cbdb84
-top, 2%             1.80%            1.65%            top sign-off, f285c35
+partition, 1%       0.83 mV, 0.118%  1.09 mV, 0.156%  partition sign-off,
+                                                      release 1.9, a8641dc
+top, 2%             12.6 mV, 1.80%   11.5 mV, 1.65%   top sign-off, release
+                                                      1.9, a8641dc
 =================== ================ ================ =======================
 
-Both levels' worst drops are measured at the workload's power (214.3 mW for
+Both levels' worst drops are measured at the workload's power (213.3 mW for
 the block at TT in the top's run). The top's worst lies at the plane
 memories in the elbow. The specification (section "Static drop") says which
 powers each figure takes for the memories and partitions.
@@ -261,13 +262,13 @@ with the top's.
 =============================================== ================ ======================
 Figure                                          Value            Run
 =============================================== ================ ======================
-``clk`` to the port registers, mean, SS         413 ps           top sign-off, efd68e9
-``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, efd68e9
+``clk`` to the port registers, mean, SS         413 ps           top sign-off, a8641dc
+``reg_clk`` to the port registers, mean, SS     63 ps            top sign-off, a8641dc
 spread of the registers' arrivals, SS / FF      25.3 / 26.1 ps   clock stage, 9db7969
 partition's own insertion, SS / FF (views)      194.0 / 119.5 ps partition views, 8f5b6d9
-skew among the registers at the top's ports, SS 9.3 ps           top sign-off, efd68e9
+skew among the registers at the top's ports, SS 9.3 ps           top sign-off, a8641dc
 limit on that skew (5% of 888 ps)               44.4 ps
-clock slew at the registers                     41.7 ps          top sign-off, efd68e9
+clock slew at the registers                     41.7 ps          top sign-off, a8641dc
 =============================================== ================ ======================
 
 The clock stage's figures are the flow's own, before routing.
@@ -275,7 +276,7 @@ The clock stage's figures are the flow's own, before routing.
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip's clock at the tile buffer and at the L2 write path
 must be balanced to that arrival (413 ps after ``clk`` at SS in the top's
-sign-off at efd68e9).
+sign-off at a8641dc).
 
 The two clocks meet in the register handshake alone. Every crossing goes
 through a two-stage synchronizer (``mce_sync``, two ``DFFASRHQNx1``
@@ -351,17 +352,17 @@ has its own pair of ports, and no chain is longer than 1,000 flip-flops.
 Chains         Logic                        Clock       Length               Run
 ============== ============================ =========== ==================== =============================
 ``8p`` to      partition ``p``, its chains  ``clk``     seven of 924, one of scan shift check of the
-``8p + 7``     0 to 7                                   922                  routed partition, d9838b5
-64 to 79       the top's ``clk``            ``clk``     at most 848          scan shift check of the top,
-               flip-flops                                                    cf5e0ed
+``8p + 7``     0 to 7                                   922                  top, release 1.9, a8641dc
+64 to 79       the top's ``clk``            ``clk``     fifteen of 864, one  scan shift check of the top,
+               flip-flops                               of 859               release 1.9, a8641dc
 80             the top's ``reg_clk``        ``reg_clk`` 66                   scan shift check of the top,
-               flip-flops                                                    cf5e0ed
+               flip-flops                                                    release 1.9, a8641dc
 ============== ============================ =========== ==================== =============================
 
-In all, 72,744 scan flip-flops are on the 81 chains (cf5e0ed). The top's
-own chains are stitched by placement, one clock to a chain. The partition's
-chains do not invert the pattern overall, and the check reports each chain's
-polarity.
+In all, 73,005 scan flip-flops are on the 81 chains (release 1.9). The
+top's own chains are stitched by placement, one clock to a chain. Chain 79
+inverts the pattern overall and the others do not. The check reports each
+chain's polarity.
 
 ``scan_en`` is a constant in each mode (0 in ``func``, 1 in ``shift``), and
 no mode times a change of it. The test controller must therefore switch it
@@ -470,7 +471,7 @@ hold one tile per 32 cycles the path must take up to one beat a cycle
 Known limits
 ------------
 
-- Both levels are signed off at release 1.8 (commit efd68e9). The top's
+- Both levels are signed off at release 1.9 (commit a8641dc). The top's
   margins are thin: hold +3.7 ps at FF, and the slowest pin at 0.3165 ns
   against the 0.32 ns slew limit at SS. Setup is +48.1 ps at SS.
 - The SRAMs have a typical Liberty view only, timed at both corners with

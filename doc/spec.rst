@@ -491,11 +491,11 @@ SLVT cells                      8.9%        35%
 setup slack at SS               +51.8 ps    0
 hold slack at FF                +9.0 ps     0
 static drop on VDD / VSS        0.118% /    1%
-                                0.157%
+                                0.156%
 =============================== =========== ========
 
-The figures come from the partition's sign-off run in release 1.0 (commit
-e819189, ``runs/release-1.0.rst``), which passed, except the SLVT share and
+The figures come from the partition's sign-off run in release 1.9 (commit
+a8641dc, ``runs/release-1.9.rst``), which passed, except the SLVT share and
 utilization, which the targets check gave on the same build. At 57.1% the
 partition is 0.9 points under its utilization limit.
 
@@ -1035,9 +1035,10 @@ The arrivals come from the routed repair stage at commit 8f5b6d9. The
 timing views give ``min_clock_tree_path`` and ``max_clock_tree_path`` at the
 clock pin, and the figures above are those for a clock edge without slew.
 The top takes their midpoint, so its balance of the partitions rests on the
-views and is an estimate. The partition's sign-off run measured 22.9 ps of
-skew over its 7,390 clock pins, and 9.9 ps at SS among the 1,050 registers at
-its ports, against the 44.4 ps (5% of the period) that sign-off allows there.
+views and is an estimate. In the partition's sign-off run of release 1.9
+(a8641dc) the 1,050 registers at its ports lie within 7.1 ps of their mean
+arrival at SS, against the 44.4 ps (5% of the period) that sign-off allows
+there.
 
 Top tree
 ~~~~~~~~
@@ -1135,7 +1136,7 @@ The top's scan ports spend 40% of the period (355 ps) outside the block in
 mode ``func``, so of the 620 ps outside the partition the top's wires between
 its scan pin and the partition's keep 265 ps. These wires run along the spine channel, up
 to 114 um from the die's pin to the scan pins of partitions 5 and 7. In the
-partition's sign-off run the scan outputs met their budget with 105.8 ps to
-spare at SS. The top's sign-off times these ports on the partitions' timing
+partition's sign-off run of release 1.9 (a8641dc) the scan outputs met their
+budget with 103.3 ps to spare at SS. The top's sign-off times these ports on the partitions' timing
 views, and flat timing across the hierarchy (``make check-flat-timing``)
 times them through the partitions' routed netlists.

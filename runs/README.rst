@@ -525,3 +525,27 @@ figure that the stage does not give.
      - 74,680
      - 12,623.0
      - 60.9%
+   * - `release-1.9 <release-1.9.rst>`_
+     - a8641dc
+     - tile
+     - sign-off, passed
+     - +51.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 30,409
+     - 5,351.8
+     - 57.1%
+   * - `release-1.9 <release-1.9.rst>`_
+     - a8641dc
+     - top
+     - sign-off, passed
+     - +48.1
+     - 0
+     - +3.7
+     - 0 edges
+     - 0
+     - 74,680
+     - 12,623.0
+     - 60.9%

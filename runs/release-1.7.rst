@@ -86,8 +86,7 @@ targets                        pass    SLVT 8.9 / 10.4 / 9.2%, partition utiliza
                                        44.4 ps of the mean at SS and FF
 ============================== ======= ==============================================
 
-The runs' summary lines are in ``runs/signoff/mce_top.txt`` and
-``runs/signoff/mce_tile.txt`` (release 1.6's are kept with its commit in
-their names), and their figures in ``runs/signoff.csv``. A local
+The runs' summary lines are in ``runs/signoff/mce_top_a700ce0.txt`` and
+``runs/signoff/mce_tile_a700ce0.txt``, and their figures in ``runs/signoff.csv``. A local
 ``.ci/run`` from a clean clone of a700ce0, with an empty home and a clean
 environment, ended in ``ci: 9 passed, 0 failed``.

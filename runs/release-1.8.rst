@@ -102,6 +102,5 @@ times under the original and the written constraints (two levels, two
 modes, three corners) passed, the largest difference 0.000977 ps against a
 tolerance of 0.01 ps. The scan netlist now comes from the stage ``spot``.
 
-The runs' summary lines are in ``runs/signoff/mce_top.txt`` and
-``runs/signoff/mce_tile.txt`` (those of releases 1.6 and 1.7 are kept with
-their commits in their names), and their figures in ``runs/signoff.csv``.
+The runs' summary lines are in ``runs/signoff/mce_top_efd68e9.txt`` and
+``runs/signoff/mce_tile_efd68e9.txt``, and their figures in ``runs/signoff.csv``.

@@ -18,18 +18,18 @@ in `doc/` (reStructuredText). Run records are in `runs/`.
 Release
 -------
 
-Release 1.8 is recorded in `runs/release-1.8.rst` and tagged `v1.8`; its
-RTL, scripts, constraints and cases are those of commit efd68e9. Releases
-1.7 (a700ce0), 1.6 (71d5bbc), 1.5 (67ab70b), 1.4 (7701a75), 1.3 (2635eab),
-1.2 (df61554), 1.1 (7009155) and 1.0 (e819189) are in the run records of
-the same names. Both levels are signed off: the partition `mce_tile` and
-the top `mce_top` each end their sign-off in SIGNOFF PASS. Release 1.8 adds
-the stage `spot` to the top's ECO, which splits six slow nets with a
-repeater each (`runs/top-eleventh-pass.rst`), so that no pin is over the
-0.32 ns slew limit at any corner, and the case `two_orders`, which catches
-one more of the packer's mutants. The RTL is that of release 1.7. Flat
-timing, the targets, both scan shifts, the reset check and the mutant proofs
-pass too.
+Release 1.9 is recorded in `runs/release-1.9.rst` and tagged `v1.9`; its
+RTL, scripts, constraints and cases are those of commit a8641dc, and its
+layout is that of release 1.8. Releases 1.8 (efd68e9), 1.7 (a700ce0), 1.6
+(71d5bbc), 1.5 (67ab70b), 1.4 (7701a75), 1.3 (2635eab), 1.2 (df61554), 1.1
+(7009155) and 1.0 (e819189) are in the run records of the same names. Both
+levels are signed off: the partition `mce_tile` and the top `mce_top` each
+end their sign-off in SIGNOFF PASS. For release 1.9, `make signoff` ran as
+one command in a copy of the repository without its history, rebuilt both
+levels from the RTL to final views byte for byte those of release 1.8, and
+passed all its ten steps: both sign-off runs, both scan shifts, the reset check, flat
+timing, the targets and the mutant proofs. The reset check on the routed
+netlists (`make check-reset-x-netlist`) is new in this release and passes.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
@@ -40,42 +40,40 @@ after freeze"); the partition's RTL has not changed.
 Targets and measured results
 ----------------------------
 
-Figures of release 1.8 come from the steps of `make signoff` run one by one
-in one build folder at efd68e9 (`runs/release-1.8.rst`). Rows that name
-release 1.7 (a700ce0), 1.6 (71d5bbc), 1.3 (2635eab) or 1.0 (e819189) come
-from the run records of the same names, since later releases did not change
-what they measure or their runs do not give them.
+Figures of release 1.9 come from one run of `make signoff` at a8641dc
+(`runs/release-1.9.rst`), and the routed netlists' reset check from a run
+at 0cd7fea on the same build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile rate, no raw block | 32 cycles | 32 cycles (workload run); every checked tile of `short_runs`, `dense_runs` and `two_orders` at `max(32, B)`, 34 for 34-beat tiles | bench, release 1.8, efd68e9 |
-| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.8, efd68e9 |
-| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.8, efd68e9 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release 1.8 (partition of release 1.5) |
-| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.8 |
-| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.8, efd68e9 |
-| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.3, 2635eab |
-| Partition power at TT, workload | none | 12.12 mW | release 1.3, 2635eab |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.8, efd68e9 |
-| Top setup at SS, all paths | 0 ps | +48.1 ps | release 1.8, efd68e9 |
-| Top hold at FF | 0 ps | +3.7 ps | release 1.8, efd68e9 |
-| Top routing, DRC, LVS | no violation; no class beyond a stock block's | no router violation, no LVS short or open, DRC passes | release 1.8, efd68e9 |
-| Top slew | 320 ps | no pin over at any corner, worst 0.3165 ns at SS | release 1.8, efd68e9 |
-| Top register clock slew | 60 ps | 41.7 ps | release 1.8, efd68e9 |
-| Top static IR drop | 2% | 1.80% (worst rail) | release 1.8, efd68e9 |
-| Top port skew | sign-off's | 9.3 ps at SS against 44.4 ps, passes | release 1.8, efd68e9 |
-| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 413 ps / 63 ps | release 1.8, efd68e9 |
-| Partition clock pins against the top's registers | within 44.4 ps of the mean | pass at SS and FF (10,768 registers, from 421.9 to 468.2 ps about a mean of 439.9 ps at SS) | `make check-targets`, release 1.8, efd68e9 |
-| Flat timing across the hierarchy | 0 ps | setup +19.8 ps at SS and hold +4.5 ps at FF in mode `func`, both modes pass | `make check-flat-timing`, release 1.8, efd68e9 |
-| Top global route | no edge short of tracks | 0 edges short at the base layout's global route stage | flow, release 1.8 (base of 71d5bbc) |
-| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.8, efd68e9 |
-| SLVT share, partition / top / all | at most 35% | 8.9% / 10.4% / 9.2% | `make check-targets`, release 1.8, efd68e9 |
-| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top) | release 1.8, efd68e9 |
-| No control output unknown after reset | none | none of 169 signals unknown | `make check-reset-x`, release 1.8, efd68e9 |
-| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.3, 2635eab |
-| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 18 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`), and the survivor `room_now` in the packer's request ranking is not proved (see Open items) | release 1.8, efd68e9 |
-| Line and branch coverage, partition / top | 90% | 100% and 100% (release 1.3) / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.8, efd68e9 for the top |
-| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 49,470, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.8, efd68e9 |
+| Tile rate, no raw block | 32 cycles | 32 cycles (workload run); every checked tile of `short_runs`, `dense_runs` and `two_orders` at `max(32, B)`, 34 for 34-beat tiles | bench, release 1.9, a8641dc |
+| Tile rate, all raw | 66 cycles | 65 cycles | bench raw run, release 1.9, a8641dc |
+| Staging SRAM read to partition input register | 4 cycles | 4 cycles in every bench run (register `READ_CYCLES`, read by the bench after each run) | goal `bench_sram_to_tile_cycles`, release 1.9, a8641dc |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, and the lock check in a run of its own | release 1.9, a8641dc (layout of release 1.5) |
+| Partition setup at SS, 888 ps / hold at FF | 0 ps | +51.8 ps / +9.0 ps | release 1.9, a8641dc |
+| Partition utilization | 58% | 57.1% | `make check-targets`, release 1.9, a8641dc |
+| Partition static IR drop, VDD / VSS | 1% | 0.118% / 0.156% | release 1.9, a8641dc |
+| Partition power at TT, workload | none | 12.12 mW | release 1.9, a8641dc |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and the lock check in a run of its own | release 1.9, a8641dc |
+| Top setup at SS, all paths | 0 ps | +48.1 ps | release 1.9, a8641dc |
+| Top hold at FF | 0 ps | +3.7 ps | release 1.9, a8641dc |
+| Top routing, DRC, LVS | no violation; no class beyond a stock block's | no router violation, no LVS short or open, DRC passes | release 1.9, a8641dc |
+| Top slew | 320 ps | no pin over at any corner, worst 0.3165 ns at SS | release 1.9, a8641dc |
+| Top register clock slew | 60 ps | 41.7 ps | release 1.9, a8641dc |
+| Top static IR drop, VDD / VSS | 2% | 1.80% / 1.65% | release 1.9, a8641dc |
+| Top port skew | sign-off's | 9.3 ps at SS against 44.4 ps, passes | release 1.9, a8641dc |
+| Top clock insertion at SS, `clk` / `reg_clk` (sign-off's mean arrival at the port registers) | none | 413 ps / 63 ps | release 1.9, a8641dc |
+| Partition clock pins against the top's registers | within 44.4 ps of the mean | pass at SS and FF (10,768 registers, from 421.9 to 468.2 ps about a mean of 439.9 ps at SS) | `make check-targets`, release 1.9, a8641dc |
+| Flat timing across the hierarchy | 0 ps | setup +19.8 ps at SS and hold +4.5 ps at FF in mode `func`, both modes pass | `make check-flat-timing`, release 1.9, a8641dc |
+| Top global route | no edge short of tracks | 0 edges short at the base layout's global route stage | flow, release 1.9 (base of 71d5bbc) |
+| Channels between partitions | at most 12 um | 11.880 um | `make check-targets`, release 1.9, a8641dc |
+| SLVT share, partition / top / all | at most 35% | 8.9% / 10.4% / 9.2% | `make check-targets`, release 1.9, a8641dc |
+| Scan shift through every chain | every chain | 8 of 8 (tile), 81 of 81 (top, 73,005 flip-flops) | release 1.9, a8641dc |
+| No control output unknown after reset | none | none of 169 signals unknown in the RTL, none of 147 in the routed netlists | `make check-reset-x`, release 1.9, a8641dc; `make check-reset-x-netlist` at 0cd7fea on the same build |
+| Mutants caught, all / control (tile) | 85% / 70% | 29 of 30 / 20 of 20; the survivor `tail_phase` is proved equal to the design (`make check-mutant-proofs`) | release 1.9, a8641dc |
+| Mutants caught, all / control (top) | 85% / 70% | 30 of 30 / 18 of 20; the survivor `buffer_coded` is proved equal to the design at the plane store's outputs (`make check-mutant-proofs`), and the survivor `room_now` in the packer's request ranking is not proved (see Open items) | release 1.9, a8641dc |
+| Line and branch coverage, partition / top | 90% | 100% and 100% / 100% and 99.8% (the one branch left, at line 88 of the read latency monitor, is argued unreachable by reasoning and not proved) | release 1.9, a8641dc |
+| Top cells at synthesis (tiles and SRAMs as boxes) | 18,000 estimated; 48,000 derived from 13,687 register bits at 3.49 cells each (specification, "Size"); sign-off's bar 54,000 | 49,470, over the estimate because the 4,096-bit packer window, the bus, spine and lane registers and staging's registers hold 10,926 bits, with the selects that load them | release 1.9, a8641dc |
 
 Figures that rest on the SRAMs' typical-only model or on the partition's
 timing views at the top are estimates.
@@ -84,7 +82,7 @@ Open items
 ----------
 
 - The top's margins are thin: hold +3.7 ps at FF, and the slowest pin at
-  0.3165 ns against the 0.32 ns slew limit at SS (sign-off, release 1.8).
+  0.3165 ns against the 0.32 ns slew limit at SS (sign-off, release 1.9).
   Any further ECO of the top must be judged against both.
 - The flow's own extraction and sign-off's differ on single nets by up to
   19 ps of slew at the far pin (`runs/top-eleventh-pass.rst`), so the flow's
@@ -94,7 +92,6 @@ Open items
   current netlist laid out from synthesis ended its global route at
   -394.6 ps, so a change of the top's RTL needs either another ECO or a
   floorplan with more room in the north channel.
-- Not run for release 1.8: `make signoff` as one command.
 - Two control mutants survive the top's benches: `buffer_coded`, proved
   equal to the design (`make check-mutant-proofs`), and 106 in the packer's
   request ranking (`room_now` of context 4). It only delays a word request in
@@ -146,12 +143,14 @@ with `--record` and its own `--out` (`build/signoff/mce_tile` and
 `build/signoff/mce_top`), the scan shift through every chain of both levels,
 the four-state reset check on the RTL and on the routed netlists, flat
 timing, the targets check and the proofs of the surviving mutants
-(`checks/checks.mk`, and `check-reset-x` in the Makefile). Every step runs even when an earlier one fails, and the
-last line counts those that passed and failed. A level passes only when its
+(`checks/checks.mk`, and `check-reset-x` in the Makefile). Every step runs
+even when an earlier one fails, and the last line counts those that passed
+and failed. A level passes only when its
 run ends in SIGNOFF PASS. `SIGNOFF_JOBS` (8 by default) sets the cores of each
 sign-off run, and `SIGNOFF_RECORD=` compares the figures with
-`runs/signoff.csv` instead of rewriting it. The top's sign-off alone takes
-about an hour.
+`runs/signoff.csv` instead of rewriting it. With `make -j2` on 15 cores the
+whole run took 165 minutes from an empty build folder (release 1.9), and the
+top's sign-off about an hour of it.
 
 `make handoff` builds the hand-off views of both levels into `build/handoff/`,
 from the stages above:
