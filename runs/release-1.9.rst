@@ -97,11 +97,29 @@ top's scan netlist still said that it came from placement, so it was
 corrected at 188e953 and the manifest written again from the same view
 list; it names 28 views and commit 188e953.
 
-Not run
--------
+Release bars, more DRC windows and CI
+-------------------------------------
 
-- ``.ci/run`` was not run on this machine. CI passed on the commits of
-  release 1.8.
+Both levels were also run with sign-off's release bars (``signoff run
+--release``) at 61375c2, on the views of the build of release 1.8, which
+are byte for byte those above. Both passed, with the lock compared and the
+figures equal to ``runs/signoff.csv``::
+
+    SIGNOFF PASS mce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off's DRC reads a sample of the die's 10 um windows: 36 of the
+partition's 100 and 345 of the top's 1,722. Two more draws of the
+partition (``--only drc --seed 2`` and ``--seed 3``) and one more of the
+top (``--seed 2``) were run, and each passed (3 of 3 items). They counted
+other numbers of markers in the rules that stock blocks break too than the
+default draw of both full runs (partition 29,762 and 30,028 against
+29,614, top 378,777 against 384,033), so they read other windows. Which windows each draw took
+was not listed, so the share of the die that the draws cover together is
+not known.
+
+``.ci/run`` ran in a clone of 61375c2 with an empty home folder and passed
+(``ci: 9 passed, 0 failed``, 14.6 minutes).
 
 The summary lines are in ``runs/signoff/mce_top.txt`` and
 ``runs/signoff/mce_tile.txt`` (those of release 1.8 are kept with their

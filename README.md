@@ -30,6 +30,8 @@ levels from the RTL to final views byte for byte those of release 1.8, and
 passed all its ten steps: both sign-off runs, both scan shifts, the reset check, flat
 timing, the targets and the mutant proofs. The reset check on the routed
 netlists (`make check-reset-x-netlist`) is new in this release and passes.
+Both levels also pass with sign-off's release bars (`signoff run
+--release`), and CI's `.ci/run` passes from a clean clone.
 
 The outlines are frozen: the partition at 99.198 x 97.20 um (9,642.05 um2)
 and the top's L in a bounding box of 408.942 x 413.100 um (168,934 um2).
