@@ -46,7 +46,7 @@ flow_scripts = flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl 
 closing_env = $(flow_env) CORNERS="slow fast"
 
 .PHONY: all tile tile-synth tile-handoff tile-floorplan tile-grid tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-pictures tile-equiv tile-early tile-check \
-	tile-check-fails top-synth top-early top-bench tile-bench cases model-test check-reset-x check-scan-tile ci clean FORCE \
+	tile-check-fails top-synth top-early top-bench tile-bench tile-unit tile-unit-fails cases model-test check-reset-x check-scan-tile ci clean FORCE \
 	signoff signoff-tile signoff-top
 .PRECIOUS: build/%/synth.digest build/%/handoff.digest build/%/floorplan.digest build/%/grid.digest build/%/place.digest \
 	build/%/equiv.digest build/%/synth.stamp build/%/handoff.stamp build/%/floorplan.stamp build/%/grid.stamp \
@@ -206,6 +206,15 @@ top-bench:
 tile-bench:
 	$(SIGNOFF) run signoff/mce_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci/mce_tile
 
+# the partition's unit bench at every accepted fitter count, with lint and the synthesis tool's RTL rules
+tile-unit:
+	$(PYTHON) tests/tile/run_tile_test.py --fitters 4,2,3,5,6 --threads 4 --build build/tile_unit
+
+# each one-line fault of tests/cases/tile_mutants must fail the checks that its entry names
+tile-unit-fails:
+	$(PYTHON) tests/tile/run_tile_test.py --mutants tests/cases/tile_mutants/mutants.json --threads 4 \
+		--build build/tile_unit_fails
+
 # reference model and the cases it writes
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -221,7 +230,7 @@ check-scan-tile: build/mce_tile/place.stamp
 	$(PYTHON) checks/scan/run.py build/mce_tile/place/mce_tile.v --chains 8 --build build/checks/scan/mce_tile
 
 # every check runs, and the count of those that failed decides
-ci_checks := model-test top-bench tile-bench tile-place tile-equiv tile-early top-early tile-check tile-check-fails
+ci_checks := model-test top-bench tile-bench tile-unit tile-unit-fails tile-place tile-equiv tile-early top-early tile-check tile-check-fails
 ci:
 	@passed=0; failed=0; \
 	for check in $(ci_checks); do \

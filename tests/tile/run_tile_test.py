@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Unit bench of the tile partition: blocks from the reference model, through mce_tile in the simulator."""
+"""Unit bench of the tile partition: blocks from the reference model, through mce_tile in the simulator.
+
+With --mutants, each one-line fault of the file is put into a copy of the RTL, and the checks that its
+entry names must fail on it."""
 
 import argparse
+import json
 import os
 import pathlib
 import random
@@ -20,6 +24,8 @@ from mce_model import (  # noqa: E402
 RTL = ["mce_tile.sv", "mce_tile_reduce.sv", "mce_tile_sums.sv", "mce_tile_fit.sv", "mce_tile_predict.sv",
        "mce_tile_choose.sv", "mce_tile_code.sv", "mce_tile_frag.sv", "mce_tile_pack.sv", "mce_clock_gate.sv"]
 KIT_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CLOCK_GATE_CELL = "ICGx1_ASAP7_75t_R"
+SIM_TIMEOUT_S = 300
 SCENARIOS = ["rate", "stall", "random", "reset"]
 MISUSES = {
     "take_without_header": ["take_needs_header"],
@@ -194,9 +200,14 @@ def coverage(blocks):
 
 # simulator
 
-def run(command, log, cwd=ROOT):
+def run(command, log, cwd=ROOT, env=None, timeout=None):
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+        try:
+            result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                    env=None if env is None else {**os.environ, **env}, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            handle.write(f"\nTIMEOUT after {timeout} s\n")
+            return None
     return result.returncode
 
 
@@ -205,58 +216,73 @@ def kit_cells():
     return str(pathlib.Path(flow) / KIT_CELLS)
 
 
-def lint(build, num_fitters):
+def lint(build, rtl, num_fitters):
     command = ["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timing", "--timescale", "1ps/1ps",
-               f"-GNUM_FITTERS={num_fitters}", "tests/tile/lint.vlt"] + [f"rtl/{name}" for name in RTL] + \
+               f"-GNUM_FITTERS={num_fitters}", "tests/tile/lint.vlt"] + [str(rtl / name) for name in RTL] + \
               ["-v", kit_cells(), "--top-module", "mce_tile"]
     return run(command, build / f"lint_{num_fitters}.log") == 0
 
 
-def compile_bench(build, num_fitters, threads):
-    obj = build / f"obj_{num_fitters}"
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "--timescale", "1ps/1ps",
-               "-Wno-fatal", "-Wno-SPECIFYIGN", f"-GNUM_FITTERS={num_fitters}", "--top-module", "tb_mce_tile",
-               "-Mdir", str(obj), "tests/tile/tb_mce_tile.sv"] + [f"rtl/{name}" for name in RTL] + \
-              ["-v", kit_cells()]
-    if run(command, build / f"build_{num_fitters}.log") != 0:
-        return None
-    return obj / "Vtb_mce_tile"
+# the synthesis tool's RTL rules: no latch, loop, undriven or multiply driven net
+def rules(build, rtl, num_fitters):
+    files = build / "rtl.f"
+    files.write_text("".join(f"{rtl / name}\n" for name in RTL))
+    env = {"LINT_PARAMETERS": f"NUM_FITTERS={num_fitters}", "LINT_CELLS": kit_cells(),
+           "LINT_BLACKBOX": CLOCK_GATE_CELL}
+    log = build / f"rules_{num_fitters}.log"
+    return run(["bash", "tools/lint.sh", "mce_tile", str(files), str(log.with_suffix(".tool.log"))], log,
+               env=env) == 0
 
 
-def simulate(binary, vectors, scenario, count, seed, log):
-    command = [str(binary), f"+vectors={vectors}", f"+scenario={scenario}", f"+blocks={count}", f"+seed={seed}"]
-    run(command, log)
-    text = pathlib.Path(log).read_text()
+# the simulator builds and runs the bench at once; its files list is written here
+def bench_files(build, rtl, num_fitters):
+    files = build / f"files_{num_fitters}.f"
+    files.write_text("".join(f"{line}\n" for line in [str(rtl / name) for name in RTL] +
+                             ["tests/tile/tb_mce_tile.sv", f"-v {kit_cells()}"]))
+    return files, num_fitters
+
+
+def simulate(bench, plusargs, seed, threads, log):
+    files, num_fitters = bench
+    code = run(["bash", "tools/sim.sh", "rtl", str(files), "tb_mce_tile", str(seed), str(log)] + plusargs,
+               pathlib.Path(str(log) + ".run"), env={"SIM_PARAMETERS": f"NUM_FITTERS={num_fitters}",
+                                                     "SIM_THREADS": str(threads)}, timeout=SIM_TIMEOUT_S)
+    text = pathlib.Path(log).read_text(errors="replace") if pathlib.Path(log).exists() else ""
+    return code, text
+
+
+def scenario_run(bench, vectors, scenario, count, seed, threads, log):
+    code, text = simulate(bench, [f"+vectors={vectors}", f"+scenario={scenario}", f"+blocks={count}",
+                                  f"+seed={seed}"], seed, threads, log)
     result = re.search(r"^RESULT (\w+) .*$", text, re.M)
     latency = re.search(r"^LATENCY.*$", text, re.M)
-    last = text.strip().splitlines()[-1] if text.strip() else ""
-    failed = result is None or result.group(1) != "PASS" or "Assertion failed" in text or "%Error" in text \
-        or not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text or last.startswith("BENCH FAIL")
-    return not failed, (result.group(0) if result else "no RESULT line"), (latency.group(0) if latency else "")
+    failed = code != 0 or result is None or result.group(1) != "PASS" or "BENCH FAIL" in text \
+        or not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^ASSERTION FAILED ", text, re.M)
+    if code is None:
+        line = f"no end within {SIM_TIMEOUT_S} s"
+    elif result is None:
+        line = f"no RESULT line, exit {code}"
+    else:
+        line = result.group(0) + ("" if code == 0 else f", exit {code}")
+    return not failed, line, (latency.group(0) if latency else "")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--blocks", type=int, default=1200)
-    parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--fitters", default="4,2,3,5,6", help="fitter counts to build, the first gets every scenario")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--build", default=str(ROOT / "build" / "tile"))
-    args = parser.parse_args()
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
 
-    build = pathlib.Path(args.build)
-    build.mkdir(parents=True, exist_ok=True)
-    count = min(args.blocks, MAX_BLOCKS)
-    passed = failed = 0
-
-    def record(name, ok, line=""):
-        nonlocal passed, failed
+    def record(self, name, ok, line=""):
         print(f"{'PASS' if ok else 'FAIL'} {name} {line}".rstrip())
         if ok:
-            passed += 1
+            self.passed += 1
         else:
-            failed += 1
+            self.failed += 1
 
+
+def unit(args, build, tally):
+    rtl = ROOT / "rtl"
+    count = min(args.blocks, MAX_BLOCKS)
     for position, fitters in enumerate(int(f) for f in args.fitters.split(",")):
         vectors = build / f"vectors_{fitters}"
         blocks = make_vectors(count, args.seed + fitters, fitters)
@@ -265,16 +291,14 @@ def main():
               ", ".join(f"{name} {modes.get(mode, 0)}" for name, mode in
                         (("uniform", UNIFORM), ("plane", PLANE), ("edge", EDGE), ("raw", RAW))))
         print(f"     channel choices {coverage(blocks)}")
-        record(f"lint fitters={fitters}", lint(build, fitters))
-        binary = compile_bench(build, fitters, args.threads)
-        if binary is None:
-            record(f"build fitters={fitters}", False)
-            continue
+        tally.record(f"lint fitters={fitters}", lint(build, rtl, fitters))
+        tally.record(f"synthesis rules fitters={fitters}", rules(build, rtl, fitters))
+        bench = bench_files(build, rtl, fitters)
         scenarios = SCENARIOS if position == 0 else ["rate", "random"]
         for scenario in scenarios:
             log = build / f"run_{fitters}_{scenario}.log"
-            ok, line, latency = simulate(binary, vectors, scenario, count, args.seed, log)
-            record(f"{scenario} fitters={fitters}", ok, line)
+            ok, line, latency = scenario_run(bench, vectors, scenario, count, args.seed, args.threads, log)
+            tally.record(f"{scenario} fitters={fitters}", ok, line)
             if latency:
                 print(f"     {latency}")
 
@@ -282,11 +306,12 @@ def main():
         if position == 0:
             for misuse, names in MISUSES.items():
                 log = build / f"misuse_{misuse}.log"
-                run([str(binary), f"+vectors={vectors}", f"+blocks={count}", f"+misuse={misuse}"], log)
-                text = log.read_text()
-                fired = re.findall(r"Assertion failed in \S+\.(\w+)", text)
-                record(f"assertion on {misuse}", bool(fired) and fired[0] in names,
-                       f"fired {fired[0] if fired else 'nothing'}")
+                simulate(bench, [f"+vectors={vectors}", f"+blocks={count}", f"+misuse={misuse}"], args.seed,
+                         args.threads, log)
+                text = log.read_text(errors="replace") if log.exists() else ""
+                fired = re.findall(r"^ASSERTION FAILED \S+\.(\w+)$", text, re.M)
+                tally.record(f"assertion on {misuse}", bool(fired) and fired[0] in names,
+                             f"fired {fired[0] if fired else 'nothing'}")
 
         # the bench must see a wrong word
         if position == 0:
@@ -296,11 +321,74 @@ def main():
             target = 5 * (count // 2)
             lines[target] = f"{int(lines[target], 16) ^ 1 << 200:064x}"
             (broken / "words.hex").write_text("\n".join(lines) + "\n")
-            ok, line, _ = simulate(binary, broken, "rate", count, args.seed, build / "run_broken.log")
-            record("bench rejects a corrupted word", not ok, line)
+            ok, line, _ = scenario_run(bench, broken, "rate", count, args.seed, args.threads,
+                                       build / "run_broken.log")
+            tally.record("bench rejects a corrupted word", not ok, line)
 
-    print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+
+# one-line faults: each must fail every check that its entry names
+def mutants(args, build, tally):
+    count = min(args.blocks, MAX_BLOCKS)
+    entries = json.loads(pathlib.Path(args.mutants).read_text())
+    if not entries:
+        tally.record("mutants listed", False, f"{args.mutants} lists none")
+    for entry in entries:
+        name = entry["name"]
+        where = build / name
+        rtl = where / "rtl"
+        if where.exists():
+            shutil.rmtree(where)
+        shutil.copytree(ROOT / "rtl", rtl)
+        source = rtl / entry["file"]
+        lines = source.read_text().splitlines(keepends=True)
+        found = [k for k, line in enumerate(lines) if line.strip() == entry["old"].strip()]
+        if len(found) != 1:
+            tally.record(f"{name} applied", False, f"its line stands {len(found)} times in rtl/{entry['file']}")
+            continue
+        k = found[0]
+        indent = lines[k][:len(lines[k]) - len(lines[k].lstrip())]
+        lines[k] = indent + entry["new"].strip() + "\n"
+        source.write_text("".join(lines))
+        print(f"{name}: rtl/{entry['file']} line {k + 1}: {entry['new'].strip()}")
+        for fitters in entry["fitters"]:
+            for check in entry["caught_by"]:
+                if check == "rules":
+                    tally.record(f"synthesis rules refuse {name} fitters={fitters}", not rules(where, rtl, fitters))
+                elif check == "bench":
+                    vectors = where / f"vectors_{fitters}"
+                    write_vectors(vectors, make_vectors(count, args.seed + fitters, fitters))
+                    bench = bench_files(where, rtl, fitters)
+                    results = []
+                    for scenario in ["rate", "random"]:
+                        ok, line, _ = scenario_run(bench, vectors, scenario, count, args.seed, args.threads,
+                                                   where / f"run_{fitters}_{scenario}.log")
+                        results.append(ok)
+                        print(f"     {scenario}: {line}")
+                    tally.record(f"bench catches {name} fitters={fitters}", not all(results),
+                                 f"{results.count(False)} of {len(results)} runs fail")
+                else:
+                    tally.record(f"{name} check {check}", False, "no such check")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--blocks", type=int, default=1200)
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--fitters", default="4,2,3,5,6", help="fitter counts to build, the first gets every scenario")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--build", default=str(ROOT / "build" / "tile"))
+    parser.add_argument("--mutants", help="JSON list of one-line faults that must be caught")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    tally = Tally()
+    if args.mutants:
+        mutants(args, build, tally)
+    else:
+        unit(args, build, tally)
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 0 if tally.failed == 0 and tally.passed > 0 else 1
 
 
 if __name__ == "__main__":

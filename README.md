@@ -185,7 +185,20 @@ Testing
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the reference model's tests, the top-level bench with mutants and
-coverage at both levels, the partition's flow to placement with its
-equivalence check, the early sign-off checks of both levels, and the
-floorplan and scan check with its failing case. Own checks that sign-off does
-not make are described in `checks/README.rst`.
+coverage at both levels, the partition's unit bench, the partition's flow to
+placement with its equivalence check, the early sign-off checks of both
+levels, and the floorplan and scan check with its failing case. Own checks
+that sign-off does not make are described in `checks/README.rst`.
+
+Sign-off's bench and mutants see the partition only as the top builds it, with
+four fitters. `make tile-unit` runs the partition's unit bench
+(`tests/tile/run_tile_test.py`) at each accepted fitter count, 4, 2, 3, 5 and
+6: lint, the synthesis tool's RTL rules (no latch, loop, undriven or multiply
+driven net), and 1,200 blocks from the reference model through `mce_tile` in
+the simulator, compared at its ports. At four fitters it also runs stalls and
+a reset in mid-traffic, makes each protocol assertion fire on its own misuse,
+and must fail on a corrupted expected word. `make tile-unit-fails` puts each
+one-line fault of `tests/cases/tile_mutants/mutants.json` into a copy of the
+RTL and requires the checks that the entry names to fail on it. The unit
+benches of the packer, the register bank and the feeder (`tests/packer`,
+`tests/regs`, `tests/feeder`, each a `run.sh`) are not part of `make ci`.
